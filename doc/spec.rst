@@ -1,0 +1,429 @@
+.. ============================================================================
+.. spec.rst    Aosta-TLE design specification and floorplan
+.. ============================================================================
+
+==================================
+Aosta-TLE design specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+Aosta-TLE is the tag localization engine of an eight-element phased-array UHF
+RFID reader. It integrates the element-interleaved baseband samples of each tag
+reply into a reply buffer, correlates every element against the reference
+rebuilt from the decoded reply bits, calibrates the eight correlations, measures
+the Doppler phase, scans 64 steering angles for the peak, turns phase across
+frequency hops into range, and filters range and angle for each tag. One report
+of two 64-bit words leaves for each reply. The ports, registers and arithmetic
+are given in the interface specification.
+
+The block is one flat hardened level, ``aosta_tle``, in sky130hd with ten SRAMs
+of the kit's sky130_sram_macros. clk_smp runs at 81.92 MHz (12.207 ns) and is
+timed at ss_100C_1v60. The parameter ``LANES`` sets the number of complex MAC
+lanes and is 2.
+
+Clocks, modes and resets
+========================
+
+The block has four clocks, listed below with their uncertainties.
+
+==========  ===========  =========  ===================  ==========================================
+Clock       Port edge    Period     Setup / hold unc.    Registers
+==========  ===========  =========  ===================  ==========================================
+clk_smp     west, middle 12.207 ns  0.37 / 0.05 ns       all but the two rows below
+clk_host    east         16.0 ns    0.48 / 0.05 ns       report FIFO read side and report port
+clk_ring    north        50.0 ns    1.5 / 0.05 ns        ring node
+clk_scan    south        40.0 ns    1.2 / 0.05 ns        every register, in shift mode only
+==========  ===========  =========  ===================  ==========================================
+
+clk_smp, clk_host and clk_ring are asynchronous to each other. The two modes are
+set by case analysis as follows.
+
+=====  =================================================  ==========================================
+Mode   Case analysis                                      Clocks
+=====  =================================================  ==========================================
+func   test_mode = 0, scan_en = 0                         clk_smp, clk_host, clk_ring
+shift  test_mode = 1, scan_en = 1, all resets high        clk_scan through each domain's clock mux
+=====  =================================================  ==========================================
+
+Each domain's reset is asserted asynchronously and released by a two-stage
+reset synchronizer, which test_mode bypasses. The cross-domain resets are
+listed in Section 9.
+
+Units
+=====
+
+Regions
+-------
+
+Data flows from west to east through four clock regions. Every top-level
+instance belongs to one region, and the floorplan and the gated-register count
+find regions by instance name.
+
+==========  ==============  ================================================================
+Region      Instance        Function
+==========  ==============  ================================================================
+sample      u_intake        sample port registers, subcarrier sign, eight time-shared
+                            22-bit complex integrators, rounding, buffer writes
+sample      u_buffer        reply banks B0 to B3, parity, read capture registers
+correlator  u_reference     bit store, EPC hash, FM0 and Miller rebuild
+correlator  u_correlator    buffer reads, +/-1 accumulation per element and half
+correlator  u_calibration   calibration table, its capture register and parity
+correlator  u_phase         iterative CORDIC, vectoring mode
+beam        u_beam          calibration products, Doppler product, scan on ``LANES``
+                            complex MAC lanes, power, peak, interpolation, steering table
+tracker     u_range         channel step, phase difference, range division
+tracker     u_tracker       track banks T0 to T3, record update, alpha-beta, report format
+tracker     u_report        report FIFO (write side on clk_smp, read side on clk_host)
+ungated     u_control       window and buffer states, pairing, sequencer, settings,
+                            status, gate enables, smp_ready, dec_ready
+ungated     u_clocks        clock muxes, regional gates, reset synchronizers
+clk_ring    u_ring          ring node, frame decode, toggle handshake to clk_smp
+==========  ==============  ================================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only through
+wrappers (``sram_2k``, ``sram_1k``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
+``reset_sync``).
+
+Sequencing
+----------
+
+u_control pairs decoder replies with stored windows and runs one reply at a time
+through the back end. A reply's job starts (``corr_start``) once its dec_last
+has been accepted, the window has closed or holds the reply, and the previous
+job has left the tracker. Each unit answers its start pulse with a one-cycle
+done pulse. u_control latches the job context (record index, identity, channel,
+H and the reply's settings) at ``corr_start`` and holds it until the tracker is
+done.
+
+Gate enables
+------------
+
+Region enables are computed in u_control from its own registers and two input
+ports. Every region is enabled from the start of its phase until the cycle after
+the done pulse that ends it, so pulse registers inside a region always see the
+edge that clears them, and SRAM capture registers see the edge after the last
+read.
+
+==========  ========================================================================
+Region      Enabled while
+==========  ========================================================================
+sample      smp_window, a stored window open or flushing, the correlator reading
+correlator  dec_valid, a paired reply from its first beat to beam done, a
+            calibration table access
+beam        corr_start to beam done, a steering table access
+tracker     corr_start to tracker done, the track clear
+==========  ========================================================================
+
+smp_window reaches the sample gate through one OR gate in the same cycle,
+because the first sample of a window must be captured on the first edge.
+
+Unit interfaces
+---------------
+
+All signals below are in clk_smp unless noted. A pulse is high for exactly one
+cycle. ``rst_n`` is the synchronized rst_smp_n. Each unit uses its region's
+clock.
+
+Window and intake:
+
+====================  =====  ===============  =====================  ============================================
+Signal                Width  From             To                     Meaning
+====================  =====  ===============  =====================  ============================================
+win_start             1      u_control        u_intake               intake's port registers hold the first
+                                                                     sample of a stored window (combinational)
+cfg_shift             3      u_control        u_intake               shift s of the stored window
+cfg_period            10     u_control        u_intake               subcarrier period P of the stored window
+hs_stored             9      u_intake         u_control              half-symbols written for the stored window
+win_flushed           1      u_intake         u_control              pulse: the last half-symbol is written
+hs_overflow           1      u_intake         u_control              pulse: one half-symbol not stored
+intake_busy           1      u_intake         u_control              window open or flush in progress
+wr_en                 1      u_intake         u_buffer               write one sum
+wr_element            3      u_intake         u_buffer               element
+wr_hs                 8      u_intake         u_buffer               half-symbol index
+wr_data               30     u_intake         u_buffer               I in 29:15, Q in 14:0
+plant                 4      u_control        u_buffer, u_beam,      CONTROL parity inversion bits (live)
+                                              u_calibration,
+                                              u_tracker
+====================  =====  ===============  =====================  ============================================
+
+Decoder, reference and correlator:
+
+====================  =====  ===============  =====================  ============================================
+Signal                Width  From             To                     Meaning
+====================  =====  ===============  =====================  ============================================
+bit_valid             1      u_control        u_reference            one accepted bit of a paired data reply
+bit_value             1      u_control        u_reference            the bit
+bit_first             1      u_control        u_reference            first bit of the reply (restart hash, count)
+nbits                 10     u_reference      u_control              data bits of the reply, saturating at 1023
+hash                  24     u_reference      u_control              CRC-24 of the reply
+corr_start            1      u_control        u_correlator,          pulse: start the job
+                                              u_reference
+job_h                 8      u_control        u_correlator, others   H, 1 to 128
+job_line_code         1      u_control        u_reference            0 FM0, 1 Miller
+level                 1      u_reference      u_correlator           current rebuilt level (1 = +1, 0 = -1)
+level_next            1      u_correlator     u_reference            pulse: advance to the next half-symbol
+rd_en                 1      u_correlator     u_buffer               read port 1 of all four banks
+rd_addr               9      u_correlator     u_buffer               address 2h + (e & 1)
+rd_valid              1      u_buffer         u_correlator           captured words valid (two cycles after rd_en)
+rd_data               4x30   u_buffer         u_correlator           captured I and Q of banks 0 to 3
+buf_parity_err        1      u_buffer         u_control,             pulse: a captured word failed parity
+                                              u_correlator
+y_valid               1      u_correlator     u_beam                 one correlation output
+y_half                1      u_correlator     u_beam                 0 first half, 1 second half
+y_element             3      u_correlator     u_beam                 element
+y_i, y_q              16+16  u_correlator     u_beam                 Yk[e]
+corr_done             1      u_correlator     u_control              pulse: all 16 outputs sent, buffer read
+corr_reading          1      u_correlator     u_control              buffer reads or captures in progress
+====================  =====  ===============  =====================  ============================================
+
+The 16 outputs leave in the order first half elements 0 to 7, then second half
+elements 0 to 7, at most one a cycle.
+
+Back end:
+
+====================  =====  ===============  =====================  ============================================
+Signal                Width  From             To                     Meaning
+====================  =====  ===============  =====================  ============================================
+job_channel           6      u_control        u_beam, u_tracker      channel c
+job_index             8      u_control        u_tracker              record index
+job_identity          16     u_control        u_tracker              identity
+job_alpha, job_beta   8+8    u_control        u_tracker              gains of the reply
+cal_rd_en             1      u_beam           u_calibration          read port 1
+cal_rd_addr           9      u_beam           u_calibration          8c + e
+cal_rd_valid          1      u_calibration    u_beam                 captured word valid (two cycles later)
+cal_rd_data           30     u_calibration    u_beam                 K.I in 29:15, K.Q in 14:0
+cal_parity_err        1      u_calibration    u_control, u_beam      pulse: a captured word failed parity
+ph_start              1      u_beam           u_phase                pulse: start a CORDIC
+ph_x, ph_y            24+24  u_beam           u_phase                input, held until ph_done
+ph_done               1      u_phase          u_beam                 pulse: ph_z valid
+ph_z                  16     u_phase          u_beam                 phase, held until the next start
+beam_done             1      u_beam           u_tracker, u_control   pulse: results valid
+theta_m               16     u_beam           u_tracker              measured angle, held
+phi_b, phi_d          16+16  u_beam           u_tracker              beam and Doppler phase, held
+beam_flags            2      u_beam           u_tracker              calibration and steering parity seen
+steer_parity_err      1      u_beam           u_control              pulse: a steering word failed parity
+range_start           1      u_tracker        u_range                pulse: measure
+range_dphi            16     u_tracker        u_range                dphi of the interface specification
+range_dc              6      u_tracker        u_range                abs(dc), 1 to 63
+range_done            1      u_range          u_tracker              pulse: range_cm valid
+range_cm              15     u_range          u_tracker              R, held
+fifo_write            1      u_tracker        u_report               pulse: write one report pair
+fifo_word0, word1     64+64  u_tracker        u_report               report words
+fifo_full             1      u_report         u_tracker              no room for a pair
+report_dropped        1      u_report         u_control              pulse: dropped in host reset
+report_written        1      u_report         u_control              pulse: written
+track_done            1      u_tracker        u_control              pulse: report written or dropped
+track_parity_err      1      u_tracker        u_control              pulse: a record word failed parity
+clear_start           1      u_control        u_tracker              pulse: clear all 256 records
+clear_done            1      u_tracker        u_control              pulse: clear finished
+====================  =====  ===============  =====================  ============================================
+
+Register and table access:
+
+====================  =====  ===============  =====================  ============================================
+Signal                Width  From             To                     Meaning
+====================  =====  ===============  =====================  ============================================
+reg_req               1      u_ring           u_control              pulse: one ring request in clk_smp
+reg_write             1      u_ring           u_control              write (else read)
+reg_addr              16     u_ring           u_control              address
+reg_wdata             32     u_ring           u_control              data
+reg_ack               1      u_control        u_ring                 pulse: request done
+reg_rdata             32     u_control        u_ring                 read data
+reg_refused           1      u_control        u_ring                 table access refused
+tbl_req               1      u_control        u_calibration, u_beam  pulse: table access
+tbl_steer             1      u_control        u_calibration, u_beam  1 steering, 0 calibration
+tbl_write             1      u_control        u_calibration, u_beam  write (else read)
+tbl_addr              9      u_control        u_calibration, u_beam  table address
+tbl_wdata             31     u_control        u_calibration, u_beam  data bits 30:0
+tbl_ack               1      u_calibration,   u_control              pulse: access done (ORed)
+                             u_beam
+tbl_rdata             32     u_calibration,   u_control              stored word (ORed, zero when not acking)
+                             u_beam
+====================  =====  ===============  =====================  ============================================
+
+Memories
+========
+
+Every SRAM word holds 31 data bits and an even-parity bit in bit 31, generated
+on write and checked on every read by a two-rail checker (two XOR trees over
+disjoint halves of the word, after the reference on self-checking checkers,
+section on parity-code checkers).
+
+=================  ======  ===================================  =================  ==================
+Table              Macros  Macro                                Port 0             Port 1
+=================  ======  ===================================  =================  ==================
+reply buffer       4       sky130_sram_2kbyte_1rw1r_32x512_8    intake write       correlator read
+calibration        1       sky130_sram_2kbyte_1rw1r_32x512_8    ring write, read   calibration read
+steering           1       sky130_sram_2kbyte_1rw1r_32x512_8    ring write, read   scan read
+track              4       sky130_sram_1kbyte_1rw1r_32x256_8    tracker write      tracker read
+=================  ======  ===================================  =================  ==================
+
+The SRAMs register their inputs on the rising edge and give read data after the
+falling edge. Each read port's data is therefore taken by a capture register in
+the unit that owns the SRAM, on the same clock branch, with no logic between
+dout and that register. The capture register's output is valid two cycles after
+the read request. The steering table's two read ports deliver two weights a
+cycle, one for each lane; with one lane only port 1 is read.
+
+Reply timeline
+==============
+
+The steps of a reply and their cycle counts after t0 (the cycle in which
+dec_last is accepted) are given below for ``LANES`` = 2 and a stored reply of
+256 half-symbols, the longest.
+
+=========================  ================================================  =========
+Step                       Work                                              Ends by
+=========================  ================================================  =========
+correlation                one half-symbol (8 elements) every 2 cycles       t0 + 520
+calibration                16 complex products on the lanes                  t0 + 540
+Doppler product            8 complex products, summed                        t0 + 552
+scan                       512 complex MACs, power, running peak             t0 + 820
+interpolation and phase    division, two CORDIC operations                   t0 + 865
+range and tracking         record read, range division, alpha-beta, write    t0 + 910
+report                     two words into the FIFO, crossing to clk_host     t0 + 925
+=========================  ================================================  =========
+
+The bound is 1,200 cycles at two lanes. With one lane the calibration, Doppler
+and scan steps take 268 cycles more, about t0 + 1,195 against 1,500 cycles.
+Two lanes is the most that the steering table's two read ports can feed.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Starting utilization is the synthesized cell area plus the macro area over the
+core area. The ten macros take 6 x 683.1 x 416.54 + 4 x 479.78 x 397.5 =
+2.470 mm2. With 0.448 mm2 of cells (38,000 at 11.8 um2) a starting utilization
+of 46 % gives a core of 6.34 mm2, which is 3,085 x 2,057 um at 1.5:1. The
+outline is recomputed from the first synthesis.
+
+Columns
+-------
+
+The first placement is in columns from west to east, following the data flow,
+with 60 um between columns.
+
+=============  =======  ==========================================  ====================================
+Column         Width    Macros                                      Logic
+=============  =======  ==========================================  ====================================
+west channel   120 um   none                                        clock root, regional gates,
+                                                                    sample and decoder port registers
+sample         684 um   B0 to B3 stacked 60 um apart, 180 um        intake, write drivers, capture
+                        channel at mid-height                       registers
+correlator     684 um   calibration table near the north edge      correlator, reference, CORDIC
+beam           684 um   steering table at mid-height                lane 0 below, lane 1 above
+tracker        480 um   T0 to T3 stacked 60 um apart, 180 um        range, tracker, FIFO storage
+                        channel at mid-height
+east channel   253 um   none                                        FIFO read side, clk_host tree,
+                                                                    report port registers
+=============  =======  ==========================================  ====================================
+
+Macros stand at least 60 um apart, and each keeps at least 30 um of rows to the
+core edge, so that those rows get taps. Port 0 pins lie mostly on the bottom and
+left edges and port 1 pins on the top and right edges in orientation N. Each SRAM
+is turned so that its read port faces the register that captures it. The beam
+column is the most congested, so the two lanes sit on opposite sides of the
+steering table and placement density there is held lower.
+
+Pins
+----
+
+Pins are placed by interface edge: sample and decoder on the west edge around
+clk_smp at mid-height, report and clk_host on the east edge, ring and clk_ring on
+the north edge, test and clk_scan on the south edge.
+
+Clock structure
+===============
+
+clk_smp enters at mid-height of the west edge. After the input buffer and the
+test clock mux it feeds four regional gates (sky130_fd_sc_hd__sdlclkp_4, test
+enable on scan_en) and one ungated branch, all within 100 um of the root. Each
+gated clock runs east on a trunk with double width and spacing on met4 and met5,
+buffered at placed points, to its region, where the tree builder makes the leaf
+tree from the trunk taps. The ungated branch serves u_control, the reset
+synchronizers and the clk_smp side of the crossings.
+
+The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
+= 3.90 ns covers the port register's clock arrival, its clock-to-output and the
+output buffer and wire (1.0 ns at ss, derated), and 0.1 ns of margin. The port
+registers of the sample and decoder ports are therefore clocked between 0.5 ns
+before the mean arrival and 2.8 ns, at their pins. Every other register and SRAM
+clock pin is clocked within 3.0 ns. The tree is budgeted stage by stage at ss
+for the farthest region as follows.
+
+=========================================================  ========
+Stage                                                      Budget
+=========================================================  ========
+input buffer                                               0.25 ns
+test clock mux driving the gates directly                  0.30 ns
+regional gate                                              0.35 ns
+trunk to the tracker column, 2.6 mm on met4 and met5       0.80 ns
+leaf tree, a placed spine and at most two buffer levels    0.80 ns
+total                                                      2.50 ns
+=========================================================  ========
+
+The mean target is 2.5 ns at ss, with 0.4 ns of skew against the 0.6 ns limit.
+Nearer regions get delay on their trunks to match. clk_host and clk_ring have
+small trees near their edges, with skew within 0.5 ns. Every input's minimum
+delay is 0 ns at the pin, so input paths need hold delay about equal to the
+insertion delay.
+
+Power
+=====
+
+Rails run on met1, straps on met4 (vertical) and met5 (horizontal). Over the
+SRAMs only met5 straps cross, tied to the macros' met4 supply pins (vccd1 and
+vssd1). The block's supply pins are its met5 straps. Static IR drop is held
+within 3 % on each rail, with 6 mW for each SRAM.
+
+Test
+====
+
+Every register is a scan register and every chain stays in one clock domain:
+14 chains on clk_smp, one on clk_host and one on clk_ring, each of at most 600
+registers, stitched by placement. Chains begin and end at the south edge. Scan
+outputs are gated by test_mode, so they are constant in func mode. SRAM chip
+selects are forced off while scan_en is high.
+
+Crossings
+=========
+
+The crossings and their schemes are listed below.
+
+=============  ==========  ===================================================================
+From           To          Scheme
+=============  ==========  ===================================================================
+clk_smp        clk_ring    result data and status held stable, qualified by the acknowledge
+                           toggle through a two-stage synchronizer
+clk_smp        clk_host    report FIFO, Gray pointers through two-stage synchronizers, words
+                           qualified by the synchronized pointer
+clk_ring       clk_smp     request toggle through a two-stage synchronizer, address and data
+                           held stable (qualified)
+rst_smp_n      clk_smp     reset synchronizer
+rst_smp_n      clk_ring    reset synchronizer, clears the handshake toggles
+rst_smp_n      clk_host    two-stage synchronizer, flushes the FIFO read side
+rst_host_n     clk_host    reset synchronizer
+rst_host_n     clk_smp     reset synchronizer, clears the FIFO write side
+rst_ring_n     clk_ring    reset synchronizer
+=============  ==========  ===================================================================
+
+rst_smp_n reaches the FIFO read side through a plain synchronizer, so that the
+flush is synchronous to clk_host. The write pointer is not cleared by rst_smp_n;
+the read side flushes by taking the synchronized write pointer as its read
+pointer. No pointer changes asynchronously under the read side, so a report
+already loaded in the output stage is completed, and no load can capture a
+half-cleared entry.
+
+Sign-off
+========
+
+The level is ``aosta_tle``, configured for sign-off with the locked limits. The
+modes are func and shift. The workload run prints ``FIGURE samples_per_cycle``
+and ``FIGURE report_latency_cycles``.

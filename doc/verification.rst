@@ -1,0 +1,107 @@
+.. ============================================================================
+.. verification.rst    Aosta-TLE test plan and case file format
+.. ============================================================================
+
+===============================
+Aosta-TLE verification plan
+===============================
+
+.. sectnum::
+
+Approach
+========
+
+The reference model (model/) implements the interface specification in Python
+with the block's integer arithmetic. It generates the test cases in
+tests/cases/, which give the stimulus of each run in compact form and the
+report words and register values that the block must produce. The
+self-checking testbench (tb/) builds the sample stream from each case with the
+generator below, drives the ports, and compares every report word and register
+read with the case. Runs that need no model figures, such as reset and
+handshake runs, check the rules of the interface specification directly.
+
+Stimulus generator
+==================
+
+A reply's samples follow from its case line. The rebuilt level sequence r[h]
+(interface specification, reference rebuild) covers the reply's Lr
+half-symbols, and every later half-symbol of the window has level 0. The noise
+comes from a 32-bit xorshift generator:
+
+.. code-block:: text
+
+   next(s):  s ^= (s << 13) mod 2^32;  s ^= s >> 17;  s ^= (s << 5) mod 2^32
+
+For each half-symbol h of the window (0 to Wl - 1), each round n (0 to N - 1)
+and each element e (0 to 7), in that order, one sample is driven:
+
+.. code-block:: text
+
+   lev   = r[h] if h < Lr else 0
+   sc    = +1 if P == 0 or floor(n / P) is even, else -1
+   s     = next(s);  nI = ((s >> 16) mod 2^k) - 2^(k-1)     (0 if k == 0)
+   s     = next(s);  nQ = ((s >> 16) mod 2^k) - 2^(k-1)     (0 if k == 0)
+   I     = clamp(AI[e] * lev * sc + nI, -2048, 2047)
+   Q     = clamp(AQ[e] * lev * sc + nQ, -2048, 2047)
+   smp_element = e,  smp_half = (e == 0 and n == 0 and h > 0),  smp_window = 1
+
+The window is Wl * N * 8 cycles long, with smp_tag held at the case's tag.
+
+Case files
+==========
+
+A case file is plain text with one command a line. A line starting with # is a
+comment. Numbers are decimal, except the fields marked hex.
+
+=======  ==========================================================================
+Command  Fields and action
+=======  ==========================================================================
+W        addr(hex) data(hex): ring write frame, then fetch until the result is
+         valid
+R        addr(hex) data(hex): ring read frame, then fetch until the result is
+         valid, and check the data
+F        addr(hex) data(hex) refused: as R, and check the refused response bit
+         (1 or 0) of the fetch
+T        one reply, fields below
+E        word0(hex) word1(hex): the next report from the block must equal these
+C        n: wait n clk_smp cycles
+D        wait until every expected report has arrived and the engine is idle
+         or waiting for a window
+=======  ==========================================================================
+
+The T line has these fields in order:
+
+===========  ======================================================================
+Field        Meaning
+===========  ======================================================================
+tag          smp_tag of the window (0 to 15)
+dtag         dec_tag of the decoder's reply
+channel      dec_channel
+code         line code used by the generator (0 FM0, 1 Miller)
+P            subcarrier period in rounds used by the generator
+N            half-symbol length in rounds
+Wl           window length in half-symbols
+nbits        number of data bits
+bits         data bits as hex, most significant bit first, padded with zeros to
+             a whole number of digits; - when nbits is 0
+delay        decoder timing: dec_last is offered this many cycles after the
+             reply end (window start + Lr * N * 8)
+err          1: the decoder sends one dec_error beat in place of the bits
+gap          cycles to wait after smp_ready is seen high before opening the window
+force        1: open the window after gap cycles without waiting for smp_ready
+noise        k, noise bits (0 to 8)
+seed         generator start state (nonzero)
+AI0 AQ0 ..   the eight elements' amplitudes, I then Q, signed
+AI7 AQ7
+===========  ======================================================================
+
+The decoder offers the nbits bits as consecutive beats that end with the
+dec_last beat at the stated time, holding each beat until it is accepted. Its
+replies are offered in the order of their T lines, so a late reply can still be
+in progress when the next window opens.
+
+Runs
+====
+
+Each run is one plusargs entry of the bench. Every run ends with BENCH PASS or
+BENCH FAIL and has a watchdog.

@@ -1,0 +1,39 @@
+// ============================================================================
+// sram_1k.sv    256 x 32 dual-port SRAM, port 0 read/write, port 1 read
+// ============================================================================
+
+module sram_1k (
+    input  logic        clk,
+    input  logic        scan_en,
+    input  logic        port0_enable,
+    input  logic        port0_write,
+    input  logic [7:0]  port0_addr,
+    input  logic [31:0] port0_wdata,
+    output logic [31:0] port0_rdata,
+    input  logic        port1_enable,
+    input  logic [7:0]  port1_addr,
+    output logic [31:0] port1_rdata
+);
+
+    logic chip_select0_n;
+    logic chip_select1_n;
+
+    // Chip selects are held off during scan shift
+    assign chip_select0_n = ~port0_enable | scan_en;
+    assign chip_select1_n = ~port1_enable | scan_en;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (chip_select0_n),
+        .web0   (~port0_write),
+        .wmask0 (4'hf),
+        .addr0  (port0_addr),
+        .din0   (port0_wdata),
+        .dout0  (port0_rdata),
+        .clk1   (clk),
+        .csb1   (chip_select1_n),
+        .addr1  (port1_addr),
+        .dout1  (port1_rdata)
+    );
+
+endmodule

@@ -194,8 +194,8 @@ by a reset. A stale reply is recognised unless it is 16 windows late.
 An error reply that is paired releases the buffer (once the window has closed)
 and increments COUNT_ERROR. It produces no report.
 
-For a paired data reply, every dec_bit is hashed and the first 256 bits are
-stored for the reference rebuild. The cycle in which its dec_last beat is
+For a paired data reply, every dec_bit is hashed and the first 128 bits are
+stored for the reference rebuild, which is enough for 256 half-symbols. The cycle in which its dec_last beat is
 accepted is t0 of that reply. The number of data bits is nbits.
 
 dec_ready

@@ -126,7 +126,8 @@ Unit interfaces
 
 All signals below are in clk_smp unless noted. A pulse is high for exactly one
 cycle. ``rst_n`` is the synchronized rst_smp_n. Each unit uses its region's
-clock.
+clock, and every unit that owns SRAMs also takes ``scan_en`` for their wrappers.
+A unit is idle between jobs and holds no state that needs a clock edge.
 
 Window and intake:
 
@@ -192,6 +193,7 @@ job_channel           6      u_control        u_beam, u_tracker      channel c
 job_index             8      u_control        u_tracker              record index
 job_identity          16     u_control        u_tracker              identity
 job_alpha, job_beta   8+8    u_control        u_tracker              gains of the reply
+job_buf_parity        1      u_control        u_tracker              a buffer parity error was seen in this job
 cal_rd_en             1      u_beam           u_calibration          read port 1
 cal_rd_addr           9      u_beam           u_calibration          8c + e
 cal_rd_valid          1      u_calibration    u_beam                 captured word valid (two cycles later)

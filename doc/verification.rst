@@ -56,17 +56,21 @@ comment. Numbers are decimal, except the fields marked hex.
 =======  ==========================================================================
 Command  Fields and action
 =======  ==========================================================================
-W        addr(hex) data(hex): ring write frame, then fetch until the result is
-         valid
-R        addr(hex) data(hex): ring read frame, then fetch until the result is
-         valid, and check the data
-F        addr(hex) data(hex) refused: as R, and check the refused response bit
-         (1 or 0) of the fetch
-T        one reply, fields below
+W        addr(hex) data(hex): one ring write frame, sent right after the previous
+         frame; the frame's byte 1 as it leaves the node must show taken
+R        addr(hex) data(hex): a read frame, then fetch frames until the result
+         is valid, and check the data
+F        addr(hex) data(hex) refused: as R, and check the fetch's response bit 4
+         (1 or 0)
+T        one reply, fields below; the command ends when the window has closed,
+         while the decoder's reply goes on in parallel
 E        word0(hex) word1(hex): the next report from the block must equal these
 C        n: wait n clk_smp cycles
-D        wait until every expected report has arrived and the engine is idle
-         or waiting for a window
+D        wait until every expected report has arrived and the decoder has sent
+         every reply
+Z        domain length when: assert the reset of domain (smp, host, ring or all)
+         for length ns; when is "now", or a number k to assert it k clk_smp
+         cycles after the next window opens, in parallel with that T command
 =======  ==========================================================================
 
 The T line has these fields in order:
@@ -105,3 +109,34 @@ Runs
 
 Each run is one plusargs entry of the bench. Every run ends with BENCH PASS or
 BENCH FAIL and has a watchdog.
+
+The bench has the runs below. Each run reads the case file of its name from
+tests/cases/.
+
+===================  ============================================================
+Run                  Content
+===================  ============================================================
+workload             sustained replies at the fastest legal rate, windows longer
+                     than their replies; prints samples_per_cycle,
+                     report_latency_cycles and scan_cycles; activity for power
+miller               Miller replies with a real subcarrier, shortest and longest
+                     half-symbols at full scale, integrator saturation
+tracking             tags over channel hops, a repeated channel, first replies,
+                     an index collision between two identities
+errors               error replies, empty slots, overrun, time-out with the late
+                     reply discarded, stale tags, a 128-bit reply, a window
+                     shorter than its reply
+parity               a planted parity error in each table, last words of every
+                     table read
+ring                 a whole table load in back-to-back minimum-length write
+                     frames, table access while busy, a setting changed
+                     mid-reply, disable during a scan, counters
+reset_smp            rst_smp_n in mid-reply and between replies, an access in
+                     the first cycle after it ends
+reset_host           rst_host_n and rst_smp_n with a report half sent
+reset_ring           rst_ring_n during an issued request
+reset_sweep          each reset alone and all together at the minimum length,
+                     from a random start state, in each cycle of a ring
+                     handshake and of a report FIFO transfer
+backpressure         rpt_ready held low, FIFO full, windows overrun meanwhile
+===================  ============================================================

@@ -1,0 +1,318 @@
+# ============================================================================
+# test_model.py    Self-checks of the reference model and case generator
+# ============================================================================
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import aosta_model as m  # noqa: E402
+import gen_cases  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# ----------------------------------------------------------------------------
+# Stimulus and integration
+# ----------------------------------------------------------------------------
+
+def test_xorshift_first_steps():
+    # 1 -> 1 ^ 1<<13 = 8193 -> unchanged by >>17 -> 8193 ^ 8193<<5
+    assert m.xorshift(1) == 270369
+    assert m.noise_value(0x00FF0000, 4) == 15 - 8
+    assert m.noise_value(0x12345678, 0) == 0
+
+
+def test_round_sum():
+    assert m.round_sum(5, 1) == 3
+    assert m.round_sum(-3, 1) == -1
+    assert m.round_sum(-5, 1) == -2
+    assert m.round_sum(100000, 0) == 16383
+    assert m.round_sum(-100000, 2) == -16384
+
+
+def test_integration_with_subcarrier():
+    # Miller 4 subcarrier, no noise: each half-symbol sums to N * A * level
+    reply = m.Reply(tag=0, dtag=0, channel=0, code=1, period=2, rounds=8, window=24,
+                    bits=[1, 0], delay=0, error=0, gap=0, force=0, noise=0, seed=1,
+                    amplitudes=[(100 + e, -50 * e) for e in range(8)])
+    sums, overflow = m.integrate(reply, period=2, shift=1)
+    levels = m.miller_levels([1, 0])
+    assert overflow == 0
+    assert len(sums) == 24
+    for h in range(24):
+        level = levels[h] if h < len(levels) else 0
+        for e in range(8):
+            assert sums[h][e] == (m.round_sum(8 * (100 + e) * level, 1),
+                                  m.round_sum(8 * -50 * e * level, 1))
+
+
+def test_integration_wrong_period_cancels():
+    # A subcarrier that the intake does not remove sums to zero
+    reply = m.Reply(tag=0, dtag=0, channel=0, code=1, period=2, rounds=8, window=4,
+                    bits=[], delay=0, error=0, gap=0, force=0, noise=0, seed=1,
+                    amplitudes=[(300, 300)] * 8)
+    sums, _ = m.integrate(reply, period=0, shift=0)
+    assert all(value == (0, 0) for row in sums for value in row)
+
+
+def test_overflow_count():
+    reply = m.Reply(tag=0, dtag=0, channel=0, code=0, period=0, rounds=1, window=260,
+                    bits=[], delay=0, error=0, gap=0, force=0, noise=0, seed=1,
+                    amplitudes=[(0, 0)] * 8)
+    sums, overflow = m.integrate(reply, 0, 0)
+    assert len(sums) == 256
+    assert overflow == 4
+
+
+def test_bits_hex():
+    reply = m.Reply(tag=0, dtag=0, channel=0, code=0, period=0, rounds=1, window=1,
+                    bits=[1, 0, 1, 1, 0, 0, 0, 1], delay=0, error=0, gap=0, force=0,
+                    noise=0, seed=1, amplitudes=[(0, 0)] * 8)
+    assert reply.bits_hex() == "b1"
+    reply.bits = []
+    assert reply.bits_hex() == "-"
+
+
+# ----------------------------------------------------------------------------
+# Reference rebuild and hash
+# ----------------------------------------------------------------------------
+
+def test_fm0_sequence():
+    assert m.fm0_levels([]) == m.FM0_PREAMBLE + [1, 1]
+    assert m.fm0_levels([0, 1]) == m.FM0_PREAMBLE + [1, -1, 1, 1, -1, -1]
+    assert len(m.fm0_levels([1] * 16)) == m.reply_length(0, 16) == 46
+
+
+def test_miller_sequence():
+    preamble = [1] * 8 + [1, 1, 1, -1, -1, -1, -1, 1, 1, -1, -1, 1]
+    assert m.miller_levels([])[:20] == preamble
+    assert m.miller_levels([0]) == preamble + [1, 1, 1, -1]
+    assert len(m.miller_levels([0] * 16)) == m.reply_length(1, 16) == 54
+
+
+def test_crc24_check_value():
+    # CRC-24 with this polynomial and start value gives 0x21CF02 over "123456789"
+    bits = []
+    for byte in b"123456789":
+        bits += [(byte >> (7 - i)) & 1 for i in range(8)]
+    assert m.crc24(bits) == 0x21CF02
+    assert m.crc24([]) == 0xB704CE
+
+
+# ----------------------------------------------------------------------------
+# Correlation, calibration and scan
+# ----------------------------------------------------------------------------
+
+def test_correlation_halves():
+    levels = [1, -1, 1, 1, -1]
+    sums = [[(100 * (h + 1), -64)] * 8 for h in range(5)]
+    y1, y2 = m.correlate(sums, levels, 2)
+    # C1 = 100 - 200 = -100, C2 = 300 + 400 = 700; half-symbol 4 unused
+    assert y1[0] == (-2, 0)
+    assert y2[3] == (11, -2)
+    assert m.correlation_length(0, 128, 272) == (256, 128)
+    assert m.correlation_length(0, 32, 50) == (50, 25)
+    assert m.correlation_length(0, 4, 1) == (1, 0)
+
+
+def test_mulq():
+    assert m.mulq((1000, 0), (8192, 0)) == (500, 0)
+    assert m.mulq((1000, 2000), (0, 16383)) == (-2000, 1000)
+    assert m.mulq((32767, -32768), (16383, -16384)) == (-3, -32768)
+    assert m.mulq((-3, 0), (8192, 0)) == (-1, 0)
+
+
+def test_scan_clamp_and_peak():
+    weights = [[(8192, 0)] * 8 for _ in range(64)]
+    x = [(32767, 0)] * 8
+    beams, powers = m.scan(x, weights)
+    assert beams[0] == (131068, 0)
+    assert m.peak([5, 9, 9, 1]) == 1
+
+
+def test_interpolation():
+    assert m.interpolate([0, 50, 100, 50, 0], 2) == 0
+    assert m.interpolate([0, 50, 100, 75, 0], 2) == 42
+    assert m.interpolate([0, 75, 100, 50, 0], 2) == -42
+    assert m.interpolate([7, 7, 7], 1) == 0
+    assert m.interpolate([9, 1, 1], 0) == 0
+    assert m.interpolate([1, 100, 100], 1) == 128
+
+
+# ----------------------------------------------------------------------------
+# CORDIC
+# ----------------------------------------------------------------------------
+
+def test_cordic_table():
+    table = [round(math.atan(2.0 ** -i) * 32768 / math.pi) for i in range(16)]
+    assert table == m.CORDIC_TABLE
+
+
+def test_cordic_hand_trace():
+    # y stays at -1 because -1 >>> i is -1: z = 8192 - 4836 - ... - 1 - 1
+    assert m.cordic(1, 0) == 65536 - 1798
+
+
+def test_cordic_known_angles():
+    r = 1 << 20
+    for x, y, expected in [(r, 0, 0), (0, r, 16384), (-r, 0, 32768), (0, -r, 49152),
+                           (r, r, 8192), (-r, r, 24576), (r, -r, 57344)]:
+        error = (m.cordic(x, y) - expected + 32768) % 65536 - 32768
+        assert abs(error) <= 2, (x, y, m.cordic(x, y))
+
+
+def test_cordic_accuracy():
+    for step in range(0, 360, 7):
+        angle = math.radians(step + 0.3)
+        x = round(3000000 * math.cos(angle))
+        y = round(3000000 * math.sin(angle))
+        expected = angle * 32768 / math.pi
+        error = (m.cordic(x, y) - expected + 32768) % 65536 - 32768
+        assert abs(error) <= 3
+
+
+# ----------------------------------------------------------------------------
+# Range and tracking
+# ----------------------------------------------------------------------------
+
+def test_range_formula():
+    assert m.range_cm(16384, 1) == 7500
+    assert m.range_cm(65535, 1) == 29999
+    assert m.range_cm(3000, 4) == 343
+    assert m.range_cm(0, 7) == 0
+
+
+def test_alpha_beta():
+    # p = 1010, e = 16*70 - 1010 = 110, x' = 1010 + 55, v' = 10 + 13
+    assert m.alpha_beta(1000, 10, 70, 128, 32, 4095) == (1065, 23)
+    assert m.alpha_beta(5, -100, 0, 255, 0, 4095) == (0, -100)
+    assert m.alpha_beta(0, 32767, 0, 0, 255, 100) == (100, 32767 - 32640)
+
+
+def test_record_layout():
+    record = dict(valid=1, identity=0xBEEF, phase=0x1234, channel=63, range_valid=1,
+                  range=0xABCDE, range_rate=-2, angle=0x3FFFF, angle_rate=-32768, count=255)
+    value = m.pack_record(record)
+    assert value & 1 == 1
+    assert (value >> 1) & 0xFFFF == 0xBEEF
+    assert (value >> 40) & 0xFFFFF == 0xABCDE
+    assert (value >> 60) & 0xFFFF == 0xFFFE
+    assert value >> 118 == 0
+    words = m.record_words(value)
+    assert not any(m.parity_error(w) for w in words)
+    assert m.unpack_record(m.words_record(words)) == record
+    assert all(m.parity_error(w) for w in m.record_words(value, invert=True))
+
+
+def test_track_update_range():
+    identity = 0x1111
+    first = m.track_update(m.record_words(0), identity, 10, 20000, 5000, 128, 32)
+    assert first.new_track and not first.collision
+    words = m.record_words(m.pack_record(first.record))
+
+    same = m.track_update(words, identity, 10, 21000, 5000, 128, 32)
+    assert not same.measured and same.record["range_valid"] == 0
+    assert same.record["phase"] == 21000 and same.record["count"] == 2
+
+    # Channel down by 3: dphi = phi_B - phase
+    down = m.track_update(words, identity, 7, 20000 + 3000, 5000, 128, 32)
+    assert down.measured and down.record["range_valid"] == 1
+    assert down.record["range"] == 16 * m.range_cm(3000, 3)
+
+    other = m.track_update(words, 0x2222, 10, 1, 2, 128, 32)
+    assert other.new_track and other.collision
+    bad = m.track_update(m.record_words(m.pack_record(first.record), True), identity,
+                         10, 1, 2, 128, 32)
+    assert bad.new_track and bad.parity and not bad.collision
+
+
+def test_report_layout():
+    record = dict(range=0x12345, angle=0x2ABCD)
+    word0, word1 = m.report_words(0xA5, 0xBEEF, 0x3F, 0x1234, 0x5678, record, 0x4321, 128, 0x81)
+    assert word0 >> 56 == 0xA5 and (word0 >> 40) & 0xFFFF == 0xBEEF
+    assert (word0 >> 34) & 0x3F == 0x3F and (word0 >> 32) & 3 == 0
+    assert word0 & 0xFFFFFFFF == 0x12345678
+    assert word1 == (0x1234 << 48) | (0x2ABC << 32) | (0x4321 << 16) | (128 << 8) | 0x81
+
+
+# ----------------------------------------------------------------------------
+# Engine rules
+# ----------------------------------------------------------------------------
+
+def test_registers_and_refusal():
+    engine = m.Engine()
+    assert engine.read(m.ADDR_STATUS) == (m.STATUS_IDLE | m.STATUS_READY, False)
+    engine.write(m.ADDR_INTAKE, 0xFFFFFFFF)
+    assert engine.read(m.ADDR_INTAKE)[0] == 0x3FFF
+    assert not engine.write(m.ADDR_CALIBRATION + 5, 0xFFFFFFFF)
+    assert engine.read(m.ADDR_CALIBRATION + 5) == (0xFFFFFFFF, False)
+    engine.write(m.ADDR_CONTROL, m.CONTROL_ENABLE)
+    assert engine.write(m.ADDR_CALIBRATION + 5, 0)
+    assert engine.read(m.ADDR_STEERING) == (0, True)
+    assert engine.read(m.ADDR_STATUS)[0] == m.STATUS_REFUSED | m.STATUS_READY
+    engine.write(m.ADDR_STATUS, 0xFF)
+    assert engine.read(m.ADDR_STATUS)[0] == m.STATUS_READY
+
+
+def test_plant_sets_status_on_read():
+    engine = m.Engine()
+    engine.write(m.ADDR_CONTROL, m.PLANT_STEERING)
+    engine.write(m.ADDR_STEERING + 511, 0x1234)
+    engine.write(m.ADDR_CONTROL, 0)
+    word, _ = engine.read(m.ADDR_STEERING + 511)
+    assert word == 0x80001234 ^ (m.parity(0x1234) << 31)
+    assert engine.read(m.ADDR_STATUS)[0] & m.STATUS_STEER_PARITY
+
+
+def test_counters():
+    engine = m.Engine()
+    engine.counters["reports"] = 0xFFFF
+    engine.count("reports")
+    assert engine.counters["reports"] == 0
+    engine.counters["error"] = 0xFFFF
+    engine.count("error")
+    assert engine.counters["error"] == 0xFFFF
+    engine.write(m.ADDR_COUNT_ERROR, 0x1234)
+    assert engine.read(m.ADDR_COUNT_ERROR)[0] == 0
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def test_generator_is_deterministic():
+    first = [case.text() for case in gen_cases.build_all()]
+    second = [case.text() for case in gen_cases.build_all()]
+    assert first == second
+
+
+def test_committed_cases_are_current():
+    if not os.path.isdir(CASES_DIR):
+        return
+    for case in gen_cases.build_all():
+        path = os.path.join(CASES_DIR, case.name + ".txt")
+        with open(path) as handle:
+            assert handle.read() == case.text(), path
+
+
+def test_case_budget():
+    for case in gen_cases.build_all():
+        assert case.cycles < 150000, (case.name, case.cycles)
+        assert case.lines[0].startswith("# Generated by model/gen_cases.py")
+
+
+if __name__ == "__main__":
+    failed = 0
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for name, test in tests:
+        try:
+            test()
+            print("PASS", name)
+        except Exception as error:
+            failed += 1
+            print("FAIL", name, repr(error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    sys.exit(1 if failed else 0)

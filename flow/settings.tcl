@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl    Layout settings from floorplan to detailed placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set utilization          46
+set aspect_width         1.5
+set core_space           10.0
+set site                 unithd
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_spacing        60.0
+set stack_channel        180.0
+set macro_edge_rows      30.0
+set west_channel         120.0
+set macro_halo           8.0
+
+# The beam column carries the MAC lanes and is the most congested, so its
+# cells are padded by this many sites on each side.
+set beam_padding         1
+
+# Each MAC lane's registers are held to a band this deep beside the
+# steering table, lane 0 below it and lane 1 above.
+set lane_depth           240.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_pitch            5.44
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set power_net            VDD
+set ground_net           VSS
+set rail_width           0.48
+set strap_width          1.6
+set strap_pitch          54.4
+set tap_cell             sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance         14
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains          {clk_smp 14 clk_host 1 clk_ring 1}
+set scan_chain_max       600
+set scan_enable_fanout   100
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set routing_layers       met1-met5
+set clock_layers         met3-met5
+set place_density        0.60
+set utilization_limit    60

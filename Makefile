@@ -16,6 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/layout.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -130,8 +130,9 @@ The buffer returns to free when the first of these happens:
 
 * the correlator has read the paired reply and the window has closed,
 * an error reply (dec_error) is paired with the window and the window has closed,
-* TIMEOUT cycles have passed since the window closed without a paired reply
-  (COUNT_TIMEOUT is incremented).
+* TIMEOUT cycles have passed since the window's last half-symbol was written
+  without a paired reply (COUNT_TIMEOUT is incremented). A first decoder beat
+  in the cycle of the time-out is too late.
 
 Integration
 -----------
@@ -518,14 +519,19 @@ The node sets response bits in byte 1 of a frame addressed to it:
 Bit  Meaning
 ===  ===========================================================================
 7    taken: a write or read was issued, or a fetch was served
-6    refused: a request is still pending, or clk_smp is in reset
+6    refused: a request is already waiting in the node, or clk_smp is in reset
 5    fetch: the last request has completed and the result is valid
 4    fetch: the engine refused the last request (a table access while busy)
 ===  ===========================================================================
 
-A write or read is issued when the eighth byte arrives, if it was not refused
-at byte 1. A frame that restarts before its eighth byte is abandoned. The node
-holds at most one request.
+A write or read is taken when the eighth byte arrives, if it was not refused at
+byte 1. It is issued to clk_smp at once if the handshake is free, or else kept
+waiting in the node and issued when the previous request completes. Frames can
+therefore follow each other without gaps. A frame that restarts before its eighth
+byte is abandoned. A frame that starts in the first two clk_ring cycles after
+rst_ring_n is released is lost to the reset synchronizer. A fetch is never
+refused; with no valid result it returns zero in bytes 4 to 7 and bits 5 and 4
+clear.
 
 Handshake
 ---------
@@ -569,7 +575,8 @@ Address  Register            Type  Reset      Content
 =======  ==================  ====  =========  =========================================
 
 Counters saturate at 0xFFFF, except COUNT_REPORTS, which wraps. A write of any
-value clears a counter (type rc). STATUS bits are cleared by writing 1 (w1c),
+value clears a counter (type rc), and it wins over an event in the same cycle.
+A new event wins over a write-1-to-clear of its STATUS bit. STATUS bits are cleared by writing 1 (w1c),
 except idle and ready, which are read-only.
 
 ===  ================  ==========================================================

@@ -82,6 +82,11 @@ set_output_delay -clock clk_ring -min 0.0  [get_ports -filter "direction == outp
 # synchronizer, and the first stage of the FIFO flush in clk_host. A port is
 # bounded by the shortest period of the domains that it clears, and no
 # synchronizer edge has a hold relation to the pin.
+# Each port is given an arrival at its own clock's edge, because the flush
+# synchronizer samples rst_smp_n as data and needs a timed start point.
+set_input_delay -clock clk_smp  0.0 [get_ports rst_smp_n]
+set_input_delay -clock clk_host 0.0 [get_ports rst_host_n]
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 set_max_delay 12.207 -ignore_clock_latency -from [get_ports {rst_smp_n rst_host_n}]
 set_max_delay 50.0   -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_smp_n rst_host_n rst_ring_n}]

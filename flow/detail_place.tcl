@@ -24,3 +24,4 @@ check_supplies
 
 write_db $out/5_place.odb
 write_def $out/5_place.def
+write_verilog $out/5_place.v

@@ -44,3 +44,4 @@ check_constraints
 
 write_db $out/4_global.odb
 write_def $out/4_global.def
+write_verilog $out/4_global.v

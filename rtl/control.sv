@@ -708,7 +708,9 @@ module control (
     // ========================================================================
 
     // Each enable is one register, set with the start of its phase and held
-    // for the cycle after the done pulse that ends it
+    // for the cycle after the done pulse that ends it. The gates stay open
+    // while the engine is in reset, so that every register behind them sees
+    // clock edges while its reset is asserted.
     logic sample_hold;
     logic reference_next;
     logic gate_correlator_q;
@@ -719,10 +721,10 @@ module control (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample_hold <= 1'b0;
-            gate_correlator_q <= 1'b0;
-            gate_beam_q <= 1'b0;
-            gate_tracker_q <= 1'b0;
+            sample_hold <= 1'b1;
+            gate_correlator_q <= 1'b1;
+            gate_beam_q <= 1'b1;
+            gate_tracker_q <= 1'b1;
         end else begin
             sample_hold <= open_next | correlating_next | win_flushed | corr_done;
             gate_correlator_q <= accept | reference_next | front_next | cal_access_next | beam_done | (tbl_ack & cal_access);

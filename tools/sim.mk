@@ -12,19 +12,21 @@ POPPY_VERSION  = $(shell $(POPPY) --version 2>/dev/null)
 .PHONY: sim4 $(addprefix sim4-,$(BENCH_RUNS))
 
 # $(call poppy_run,RUN): compiled once into the cache, then every run starts
-# from unknown register values.
+# from unknown register values. The simulator's own messages go to stderr and
+# are kept apart, so that the bench's closing line stays last.
 poppy_run = start=$$(date +%s.%N); \
 	$(POPPY) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
 	    --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
-	    --cache $(BENCH_DIR)/poppy +test=$(1) +period_ns=$(BENCH_PERIOD) 2>&1 \
-	    | $(bench_quiet) > $(BENCH_DIR)/$(1).4state.log; \
+	    --cache $(BENCH_DIR)/poppy +test=$(1) +period_ns=$(BENCH_PERIOD) \
+	    2> $(BENCH_DIR)/$(1).4state.err | $(bench_quiet) > $(BENCH_DIR)/$(1).4state.log; \
 	status=$${PIPESTATUS[0]}; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if [ $$status -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/$(1).4state.log); then \
 	    printf '%-14s pass  %5.1f s\n' $(1) $$seconds; \
 	else \
 	    printf '%-14s FAIL  %5.1f s  (%s)\n' $(1) $$seconds $(BENCH_DIR)/$(1).4state.log; \
-	    grep -m 3 -e 'BENCH FAIL' -e 'error' $(BENCH_DIR)/$(1).4state.log | sed 's/^/    /'; false; \
+	    grep -h -m 3 -e 'BENCH FAIL' -e 'error' $(BENCH_DIR)/$(1).4state.log $(BENCH_DIR)/$(1).4state.err \
+	        | sed 's/^/    /'; false; \
 	fi
 
 sim4: $(BENCH_DIR)/files.f

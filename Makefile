@@ -20,3 +20,47 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/aosta_tle.toml
+CI_CHECKS      ?= lock,design,bench,mutants
+CI_LAYOUT       = $(BUILD)/aosta_tle/layout
+
+CI_STEPS := ci-function ci-model ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+ci-model:
+	$(MAKE) --no-print-directory model-test
+
+ci-flow:
+	$(MAKE) --no-print-directory place placed_report THREADS=$(THREADS)
+
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv EQUIV_JOB=scan EQUIV_NETLIST=$(CI_LAYOUT)/5_place.v
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT)/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory check_placed CHECK_DEF=$(CI_LAYOUT)/5_place.def
+
+# The placed-design check must reject a copy with one fault of each kind
+ci-floorplan-fault: ci-flow
+	! $(PYTHON) flow/check_placed.py --broken $(CI_LAYOUT)/5_place.def flow/settings.tcl $(CELL_LEF) $(MACRO_LEFS)

@@ -303,8 +303,12 @@ Outline
 Starting utilization is the synthesized cell area plus the macro area over the
 core area. The ten macros take 6 x 683.1 x 416.54 + 4 x 479.78 x 397.5 =
 2.470 mm2. With 0.448 mm2 of cells (38,000 at 11.8 um2) a starting utilization
-of 46 % gives a core of 6.34 mm2, which is 3,085 x 2,057 um at 1.5:1. The
-outline is recomputed from the first synthesis.
+of 46 % gives a core of 6.34 mm2, which is 3,085 x 2,057 um at 1.5:1.
+
+The outline was recomputed from the first synthesis, which gave 0.291 mm2 of
+cells. At 46 % the core is (0.291 + 2.470) / 0.46 = 6.00 mm2, which is
+3,000.6 x 1,999.2 um after snapping to the rows and sites, a ratio of 1.501.
+The die adds 10 um on every side.
 
 Columns
 -------
@@ -328,7 +332,10 @@ east channel   253 um   none                                        FIFO read si
 =============  =======  ==========================================  ====================================
 
 Macros stand at least 60 um apart, and each keeps at least 30 um of rows to the
-core edge, so that those rows get taps. Port 0 pins lie mostly on the bottom and
+core edge, so that those rows get taps. In the 1,999 um high core, four banks of
+416.54 um with 60 um between them and 30 um of rows at each edge leave 136 um
+for the channel at mid-height in place of the planned 180 um. The east channel
+takes the width left over, 170 um. Port 0 pins lie mostly on the bottom and
 left edges and port 1 pins on the top and right edges in orientation N. Each SRAM
 is turned so that its read port faces the register that captures it. The beam
 column is the most congested, so the two lanes sit on opposite sides of the

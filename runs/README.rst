@@ -1,0 +1,26 @@
+.. ============================================================================
+.. README.rst    Aosta-TLE run table
+.. ============================================================================
+
+==============
+Aosta-TLE runs
+==============
+
+Each run that decided something is listed below, failed ones too, with the
+stage that it reached. Slack is at ss_100C_1v60 in func mode on clk_smp. Area
+is the core area. A dash means that the stage did not produce the figure.
+
+====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
+Run   Record                       Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area mm2   Outcome
+====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
+r01   r01_first_synthesis.rst      synthesis        +0.02     0         --        --        --     --         24,818 cells, plan 37,200
+r02   r02_trial_placement.rst      global place     --        --        --        --        --     6.00       stopped: unconstrained
+                                                                                                                endpoint
+r03   r02_trial_placement.rst      detailed place   +0.401    0         --        --        --     6.00       met, 48.2 % placed
+r04   r03_random_start.rst         RTL simulation   --        --        --        --        --     --         reset_sweep failed from
+                                                                                                                random starts; fixed
+r05   r04_first_mutants.rst        RTL mutants      --        --        --        --        --     --         25 of 30 caught
+====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
+
+Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is
+first timed after the clock tree.

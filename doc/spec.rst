@@ -428,7 +428,10 @@ flush is synchronous to clk_host. The write pointer is not cleared by rst_smp_n;
 the read side flushes by taking the synchronized write pointer as its read
 pointer. No pointer changes asynchronously under the read side, so a report
 already loaded in the output stage is completed, and no load can capture a
-half-cleared entry.
+half-cleared entry. The flush can move the read pointer by more than one Gray
+step, which the write side may see wrongly for a cycle. Nothing is written to
+the FIFO until the track clear after rst_smp_n has finished, 256 cycles later,
+so that reading is never used.
 
 Sign-off
 ========

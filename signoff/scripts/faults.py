@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# ============================================================================
+# faults.py    Deliberately broken inputs for the own checks
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+import netlist
+from scan_shift import trace_chain
+
+PLAIN = re.compile(r"[A-Za-z_][\w$]*(\[\d+\])?$")
+
+
+def verilog_name(net):
+    return net if PLAIN.match(net) or net.startswith("1'b") else f"\\{net} "
+
+
+def rewrite_instances(source, target, changes):
+    """Copy a netlist, replacing pin connections: {instance: {pin: net}}."""
+    text = open(source).read()
+    statements = text.split(";")
+    head = re.compile(r"^\s*\S+\s+\\?(\S+)\s*\(")
+    done = set()
+    for index, statement in enumerate(statements):
+        match = head.match(statement)
+        if match is None or match.group(1) not in changes:
+            continue
+        for pin, net in changes[match.group(1)].items():
+            statement, count = re.subn(rf"\.{pin}\s*\((?:[^()]|\([^()]*\))*\)", f".{pin}({net})", statement)
+            if count != 1:
+                raise ValueError(f"{match.group(1)}: pin {pin} not found once")
+        statements[index] = statement
+        done.add(match.group(1))
+    if done != set(changes):
+        raise ValueError(f"instances not found: {sorted(set(changes) - done)[:4]}")
+    with open(target, "w") as handle:
+        handle.write(";".join(statements))
+
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+def far_gate(arguments):
+    """The sample region's gate moved 500 um towards the middle of the die."""
+    text = open(arguments.source).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    entry = re.compile(r"(-\s+u_clocks\.u_gate_sample\.u_cell\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)"
+                       r"(-?\d+)(\s+-?\d+\s*\))")
+    match = entry.search(text)
+    if match is None:
+        raise ValueError("no placed sample gate")
+    x = int(match.group(2))
+    moved = x + 500 * units if x < (die[0] + die[2]) / 2 else x - 500 * units
+    with open(arguments.target, "w") as handle:
+        handle.write(text[:match.start(2)] + str(moved) + text[match.end(2):])
+
+
+def ungated(arguments):
+    """Every register of the largest region clocked from the ungated branch."""
+    cells = netlist.read_liberty(arguments.liberty)
+    design = netlist.Netlist(arguments.source, cells)
+    root = design.net_of.get(("u_clocks.u_mux_smp.u_cell", "X"))
+    if root is None:
+        raise ValueError("no clk_smp mux output")
+    regions = {}
+    for name, instance in design.instances.items():
+        cell = cells.get(instance.master)
+        if cell is not None and cell.flop:
+            owner, _ = design.source(design.net_of.get((name, cell.clock_pins[0])))
+            if owner and owner.startswith("u_clocks.u_gate_"):
+                regions.setdefault(owner, []).append((name, cell.clock_pins[0]))
+    largest = max(regions.values(), key=len)
+    changes = {name: {pin: verilog_name(root)} for name, pin in largest}
+    rewrite_instances(arguments.source, arguments.target, changes)
+
+
+def short_core(arguments):
+    """The top fifth of the rows taken out, as if the core were lower."""
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    rows = [int(line.split()[4]) for line in lines if line.startswith("ROW ")]
+    limit = min(rows) + 0.8 * (max(rows) - min(rows))
+    with open(arguments.target, "w") as handle:
+        for line in lines:
+            if not (line.startswith("ROW ") and int(line.split()[4]) > limit):
+                handle.write(line)
+
+
+def cut_chain(arguments):
+    """The scan input of the middle register of chain 5 tied low."""
+    cells = netlist.read_liberty(arguments.liberty)
+    design = netlist.Netlist(arguments.source, cells)
+    chain, problem = trace_chain(design, 5)
+    if problem:
+        raise ValueError(f"chain 5: {problem}")
+    rewrite_instances(arguments.source, arguments.target, {chain[len(chain) // 2]: {"SCD": "1'b0"}})
+
+
+def undriven_output(arguments):
+    """smp_ready left without a driver."""
+    cells = netlist.read_liberty(arguments.liberty)
+    design = netlist.Netlist(arguments.source, cells)
+    owner, pin = design.driver.get("smp_ready", (None, None))
+    if owner in (None, "PORT", "ASSIGN"):
+        raise ValueError(f"smp_ready is driven by {owner}")
+    rewrite_instances(arguments.source, arguments.target, {owner: {pin: ""}})
+
+
+def clock_path_limit(arguments):
+    """A clock-path slew limit added to the constraints."""
+    text = open(arguments.source).read()
+    with open(arguments.target, "w") as handle:
+        handle.write(text + "\nset_max_transition 0.5 -clock_path [all_clocks]\n")
+
+
+FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
+          "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a deliberately broken copy of a check's input.")
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--liberty", nargs="*", default=[])
+    arguments = parser.parse_args()
+    try:
+        FAULTS[arguments.fault](arguments)
+    except (OSError, ValueError) as error:
+        print(f"{arguments.fault}: {error}")
+        sys.exit(1)
+    print(f"{arguments.fault}: {arguments.target}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,164 @@
+# ============================================================================
+# signoff.mk    Sign-off checks of the project's own
+# ============================================================================
+
+.PHONY: own-checks own-checks-placed own-checks-faults own-checks-faults-placed
+
+include tools/own_checks.mk
+
+OWN_SCRIPTS    := signoff/scripts
+OWN_DIR        ?= $(BUILD)/own_checks
+OWN_FAULT_DIR  ?= $(OWN_DIR)/faults
+OWN_THREADS     = $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+OWN_MAKE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The final layout, and the netlist and parasitics that the sign-off run
+# writes from it. A corner's SPEF may be given as "estimate" to time a
+# placed design.
+SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)
+FINAL_DEF      ?= $(BUILD)/$(TOP)/final/$(TOP).def
+FINAL_NETLIST  ?= $(SIGNOFF_OUT)/layout/final.v
+SLOW_CORNER    := ss_100C_1v60
+FAST_CORNER    := ff_n40C_1v95
+SLOW_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(SLOW_CORNER).spef
+FAST_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
+FLOORPLAN_DEF  ?= $(FINAL_DEF)
+CHAIN_REPORT   ?= $(BUILD)/$(TOP)/layout/scan_chains.rpt
+OWN_SDC        ?= $(FUNC_SDC) $(SHIFT_SDC)
+
+OWN_LEFS        = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+OWN_SLOW_LIBS   = $(CELL_LIB_SLOW) $(MACRO_LIBS)
+OWN_FAST_LIBS   = $(CELL_LIB_FAST) $(MACRO_LIBS)
+OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
+                  $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                  $(foreach macro,$(MACROS),$(KIT_DIR)/sky130_sram_macros/verilog/$(macro).v)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The design is one flat level, so there is no timing across a hierarchy to
+# check beyond the sign-off run's own.
+OWN_CHECKS := own-clock-tree own-gated-fraction own-outline own-scan-shift \
+              own-four-state-rtl own-four-state-netlist own-clock-slew
+
+.PHONY: $(OWN_CHECKS)
+
+# $(call clock_tree,DEF,OUT)
+clock_tree = $(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --def $(1) --lefs $(OWN_LEFS) --sdc $(FUNC_SDC) \
+	--slow-libs $(OWN_SLOW_LIBS) --fast-libs $(OWN_FAST_LIBS) --slow-spef $(SLOW_SPEF) --fast-spef $(FAST_SPEF) \
+	--slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) --out $(2)
+
+# $(call gated_fraction,NETLIST)
+gated_fraction = $(PYTHON) $(OWN_SCRIPTS)/gated_fraction.py $(1) --liberty $(OWN_SLOW_LIBS) --top $(TOP)
+
+# $(call outline,DEF)
+outline = $(PYTHON) $(OWN_SCRIPTS)/outline.py $(1) $(SYNTH_NETLIST) --lefs $(CELL_LEF) $(MACRO_LEFS) --top $(TOP)
+
+# $(call scan_shift,NETLIST,OUT)
+scan_shift = $(PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(1) --liberty $(OWN_SLOW_LIBS) --models $(OWN_MODELS) \
+	--report $(CHAIN_REPORT) --top $(TOP) --threads $(OWN_THREADS) --out $(2)
+
+# $(call four_state,DESIGN_FILES,OUT,LABEL)
+four_state = $(PYTHON) $(OWN_SCRIPTS)/four_state.py files --models $(OWN_MODELS) --design $(1) --out $(2) && \
+	{ $(call four_state_sim,$(2)); } && \
+	$(PYTHON) $(OWN_SCRIPTS)/four_state.py judge --out $(2) --label $(3)
+
+# $(call clock_slew,SDC_FILES)
+clock_slew = $(PYTHON) $(OWN_SCRIPTS)/clock_slew.py $(1)
+
+own-clock-tree: $(MACRO_LIBS)
+	@$(call clock_tree,$(FINAL_DEF),$(OWN_DIR)/clock_tree)
+
+own-gated-fraction: $(MACRO_LIBS)
+	@$(call gated_fraction,$(FINAL_NETLIST))
+
+own-outline:
+	@$(call outline,$(FLOORPLAN_DEF))
+
+own-scan-shift: $(MACRO_LIBS)
+	@$(call scan_shift,$(FINAL_NETLIST),$(OWN_DIR)/scan_shift)
+
+own-four-state-rtl:
+	@$(call four_state,$(RTL_FILES),$(OWN_DIR)/four_state_rtl,RTL)
+
+own-four-state-netlist:
+	@$(call four_state,$(FINAL_NETLIST),$(OWN_DIR)/four_state_netlist,netlist)
+
+own-clock-slew:
+	@$(call clock_slew,$(OWN_SDC))
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; start=$$(date +%s); \
+	    if $(OWN_MAKE) $$check; then passed=$$((passed + 1)); result=pass; \
+	    else failed=$$((failed + 1)); result=FAIL; fi; \
+	    echo "$$result $$check $$(( $$(date +%s) - start )) s"; echo; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The same checks on the placed design, timed with estimated parasitics
+PLACED_INPUTS = FINAL_DEF=$(LAYOUT_DIR)/5_place.def FINAL_NETLIST=$(LAYOUT_DIR)/5_place.v \
+	SLOW_SPEF=estimate FAST_SPEF=estimate
+
+own-checks-placed:
+	@$(OWN_MAKE) own-checks $(PLACED_INPUTS)
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each check runs once on a broken copy of its input and must fail there,
+# with the line that names the fault: $(call own_fault,NAME,PATTERN,COMMAND)
+own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
+	if $(3) > $$log 2>&1; then echo "FAIL $(1): the check passed on its broken input ($$log)"; false; \
+	elif grep -q -E '$(2)' $$log; then echo "pass $(1): $$(grep -m 1 -E '$(2)' $$log)"; \
+	else echo "FAIL $(1): the check failed without naming the fault ($$log)"; false; fi
+
+OWN_FAULTS := own-fault-clock-tree own-fault-gated-fraction own-fault-outline own-fault-scan-shift \
+              own-fault-four-state own-fault-clock-slew
+
+.PHONY: $(OWN_FAULTS)
+
+own-fault-clock-tree: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py far-gate $(FINAL_DEF) $(OWN_FAULT_DIR)/far_gate.def
+	@$(call own_fault,clock_tree,^FAIL  gate locations .*u_gate_sample,$(call clock_tree,$(OWN_FAULT_DIR)/far_gate.def,$(OWN_FAULT_DIR)/clock_tree))
+
+own-fault-gated-fraction: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py ungated $(FINAL_NETLIST) $(OWN_FAULT_DIR)/ungated.v --liberty $(OWN_SLOW_LIBS)
+	@$(call own_fault,gated_fraction,^FAIL  gated fraction,$(call gated_fraction,$(OWN_FAULT_DIR)/ungated.v))
+
+own-fault-outline:
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py short-core $(FLOORPLAN_DEF) $(OWN_FAULT_DIR)/short_core.def
+	@$(call own_fault,outline,^FAIL  outline ratio,$(call outline,$(OWN_FAULT_DIR)/short_core.def))
+
+own-fault-scan-shift: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py cut-chain $(FINAL_NETLIST) $(OWN_FAULT_DIR)/cut_chain.v --liberty $(OWN_SLOW_LIBS)
+	@$(call own_fault,scan_shift,^ +5 .* FAIL,$(call scan_shift,$(OWN_FAULT_DIR)/cut_chain.v,$(OWN_FAULT_DIR)/scan_shift))
+
+own-fault-four-state: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py undriven-output $(FINAL_NETLIST) $(OWN_FAULT_DIR)/undriven.v --liberty $(OWN_SLOW_LIBS)
+	@$(call own_fault,four_state,^smp_ready .*FAIL,$(call four_state,$(OWN_FAULT_DIR)/undriven.v,$(OWN_FAULT_DIR)/four_state,netlist))
+
+own-fault-clock-slew:
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py clock-path-limit $(FUNC_SDC) $(OWN_FAULT_DIR)/func.sdc
+	@$(call own_fault,clock_slew,^FAIL  clock slew,$(call clock_slew,$(OWN_FAULT_DIR)/func.sdc $(SHIFT_SDC)))
+
+own-checks-faults:
+	@passed=0; failed=0; \
+	for fault in $(OWN_FAULTS); do \
+	    if $(OWN_MAKE) $$fault; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+own-checks-faults-placed:
+	@$(OWN_MAKE) own-checks-faults $(PLACED_INPUTS)

@@ -17,6 +17,9 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/layout.mk
+-include flow/cts.mk
+-include flow/route.mk
+-include signoff/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -64,3 +67,15 @@ ci-floorplan: ci-flow
 # The placed-design check must reject a copy with one fault of each kind
 ci-floorplan-fault: ci-flow
 	! $(PYTHON) flow/check_placed.py --broken $(CI_LAYOUT)/5_place.def flow/settings.tcl $(CELL_LEF) $(MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -87,4 +87,66 @@ tapcell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+# The clk_smp mux and the four regional gates are fixed beside the clk_smp
+# pin before placement, which would otherwise pull each gate toward the
+# middle of its region. Each cell takes the first free sites of its row,
+# counted in rows from the pin's row and in microns from the core edge.
+set root_cells {
+    u_clocks.u_mux_smp.u_cell           0  4.0
+    u_clocks.u_gate_sample.u_cell       2 14.0
+    u_clocks.u_gate_correlator.u_cell   1 14.0
+    u_clocks.u_gate_beam.u_cell        -1 14.0
+    u_clocks.u_gate_tracker.u_cell     -2 14.0
+}
+
+set clock_pin [lindex [[$block findBTerm clk_smp] getBPins] 0]
+set pin_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
+set site_dbu [$row_site getWidth]
+set row_dbu [$row_site getHeight]
+set pin_row [expr {($pin_y - [$core yMin]) / $row_dbu}]
+
+# Taps and fixed cells near the west edge
+set reach [expr {[$core xMin] + round(200.0 * $dbu)}]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getBBox] xMin] < $reach} {
+        lappend taken [$inst getBBox]
+    }
+}
+
+foreach {name row_offset edge_offset} $root_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock root cell $name is not in the netlist"
+    }
+    set width [[$inst getMaster] getWidth]
+    set y [expr {[$core yMin] + ($pin_row + $row_offset) * $row_dbu}]
+    set x [expr {[$core xMin] + int(ceil($edge_offset * $dbu / $site_dbu)) * $site_dbu}]
+
+    # Slide east to the first free sites
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach box $taken {
+            if {[$box yMin] < $y + $row_dbu && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set x [expr {[$core xMin] + int(ceil(double([$box xMax] - [$core xMin]) / $site_dbu)) * $site_dbu}]
+                set moved 1
+            }
+        }
+    }
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [$inst getBBox]
+}
+
 write_db $out/1_floorplan.odb

@@ -59,3 +59,38 @@ set routing_layers       met1-met5
 set clock_layers         met3-met5
 set place_density        0.60
 set utilization_limit    60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_port_buffer    sky130_fd_sc_hd__clkbuf_4
+set trunk_head_cell      sky130_fd_sc_hd__clkinv_8
+set trunk_cell           sky130_fd_sc_hd__clkinv_16
+set trunk_branch_cell    sky130_fd_sc_hd__clkinv_4
+set ungated_head_cell    sky130_fd_sc_hd__clkinv_4
+set trunk_stage          600.0
+set trunk_keepout        10.0
+set tap_span             450.0
+set tap_least            20
+set leaf_cluster         24
+set leaf_skew            0.10
+set balance_window       0.30
+set balance_tolerance    0.05
+set port_lead            0.40
+set setup_margin         0.05
+set hold_margin          0.10
+
+# Late delay at ss of each padding cell in front of a tap inverter
+set pad_delays           {sky130_fd_sc_hd__clkbuf_16 0.30 sky130_fd_sc_hd__clkbuf_8 0.34 sky130_fd_sc_hd__clkbuf_4 0.42 sky130_fd_sc_hd__clkbuf_2 0.47 sky130_fd_sc_hd__clkbuf_1 0.77}
+set tap_trim_cells       {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set diode_cell           sky130_fd_sc_hd__diode_2
+set antenna_margin       30
+set antenna_layers       met1-met4
+set antenna_rounds       4
+set sram_gate_area       0.06
+set decap_cells          {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,171 @@
+# ============================================================================
+# cts.tcl    Clock trunks, leaf trees and repair at ss and ff
+# ============================================================================
+
+source $env(FLOW_DIR)/settings.tcl
+source $env(FLOW_DIR)/cts_trunk.tcl
+set out $env(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The SRAMs have a typical view only, which both corners read
+set_thread_count $env(LAYOUT_THREADS)
+define_corners ss ff
+foreach lib $env(LIB_FILES) {
+    read_liberty -corner ss $lib
+}
+foreach lib $env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+}
+
+read_db $out/5_place.odb
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met4 met5}
+if {[info exists env(LAYOUT_VIEWS_HOOK)]} {
+    source $env(LAYOUT_VIEWS_HOOK)
+}
+read_sdc $env(SDC_FILE)
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set trunk_cells {}
+set trunk_keepouts [macro_keepouts $trunk_keepout]
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+# buffer_ports leaves clock inputs alone, so each clock port gets its buffer
+# here, inside the core at its pin.
+foreach port {clk_smp clk_host clk_ring} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+    insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# ----------------------------------------------------------------------------
+# Trunks and taps of clk_smp
+# ----------------------------------------------------------------------------
+# Registers on the sample and decoder ports get taps of their own, so that
+# they can be clocked ahead of the rest. So do the SRAM clock pins, which
+# lie at the far corners of the banks and would deepen any leaf tree.
+set port_sinks [port_register_sinks {smp_* dec_*}]
+set tap_nets {}
+set port_nets {}
+
+foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell}] {
+    set inst [$block findInst $driver]
+    set sinks [branch_sinks [driven_net $inst]]
+    set registers {}
+    set sram_pins {}
+    set port_pins {}
+    foreach iterm $sinks {
+        if {$iterm in $port_sinks} {
+            lappend port_pins $iterm
+        } elseif {[is_macro_pin $iterm]} {
+            lappend sram_pins $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set taps [tap_clusters $registers $tap_span $tap_least]
+    if {[llength $sram_pins] > 0} {
+        lappend taps {*}[tap_clusters $sram_pins $tap_span 1]
+    }
+    set inner_count [llength $taps]
+    if {[llength $port_pins] > 0} {
+        lappend taps {*}[tap_clusters $port_pins $tap_span 1]
+    }
+
+    set head_cell [expr {$branch eq "ungated" ? $ungated_head_cell : $trunk_head_cell}]
+    set box [$inst getBBox]
+    set nets [build_trunk $branch [driven_net $inst] $head_cell [microns [$box xMax]] [microns [$box yMin]] $taps]
+    lappend tap_nets {*}$nets
+    foreach net [lrange $nets $inner_count end] {
+        lappend port_nets [$net getName]
+    }
+    puts [format "%-10s %5d sinks, %2d taps, %2d port taps" $branch [llength $sinks] [llength $taps] \
+        [expr {[llength $taps] - $inner_count}]]
+}
+global_connect
+
+# The trunk wires go on the upper layers at twice the width and spacing
+create_ndr -name clock_trunk -width {li1:met3 *1 met4:met5 *2} -spacing {li1:met3 *1 met4:met5 *2}
+foreach inst $trunk_cells {
+    set net [driven_net $inst]
+    if {$net ni $tap_nets} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        set_net_routing -layers met4-met5 [get_nets [$net getName]]
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+set leaf_roots {}
+foreach net $tap_nets {
+    lappend leaf_roots [$net getName]
+}
+foreach driver {u_clocks.u_mux_host.u_cell u_clocks.u_mux_ring.u_cell} {
+    lappend leaf_roots [[branch_net $driver] getName]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $leaf_roots -no_gate_clones -apply_ndr none \
+    -sink_clustering_size $leaf_cluster -max_skew $leaf_skew
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+report_taps $tap_nets $port_nets
+balance_taps $tap_nets $port_nets
+report_taps $tap_nets $port_nets
+detailed_placement
+estimate_parasitics -placement
+
+puts [format "%-10s %6s %8s %8s %8s" branch sinks "min" "mean" "max"]
+foreach {branch driver} $clock_branches {
+    lassign [statistics [late_arrivals [branch_sinks [branch_net $driver]]]] count low mean high
+    puts [format "%-10s %6d %8.3f %8.3f %8.3f" $branch $count $low $mean $high]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Port budgets follow the tree, so the constraints are read again now that
+# it is built. The tree's own cells are kept out of the repair.
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+foreach {branch driver} $clock_branches {
+    set_dont_touch [get_cells [clock_tree_cells [branch_net $driver]]]
+}
+set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
+
+# The setup margin covers what hold repair and legalization take back
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_design_area
+
+source $env(FLOW_DIR)/checks.tcl
+check_supplies
+
+write_db $out/6_cts.odb
+write_def $out/6_cts.def
+write_verilog $out/6_cts.v

@@ -20,6 +20,8 @@ r03   r02_trial_placement.rst      detailed place   +0.401    0         --      
 r04   r03_random_start.rst         RTL simulation   --        --        --        --        --     --         reset_sweep failed from
                                                                                                                 random starts; fixed
 r05   r04_first_mutants.rst        RTL mutants      --        --        --        --        --     --         25 of 30 caught
+r05   r05_first_clock_tree.rst     clock tree       -0.557    -0.557    +0.101    --        --     6.00       insertion 3.44 ns > 3.0;
+                                                                                                                smp_ready output misses
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -13,14 +13,14 @@ is the core area. A dash means that the stage did not produce the figure.
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 Run   Record                       Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area mm2   Outcome
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
-r01   r01_first_synthesis.rst      synthesis        +0.02     0         --        --        --     --         24,818 cells, plan 37,200
-r02   r02_trial_placement.rst      global place     --        --        --        --        --     6.00       stopped: unconstrained
+r01   first_synthesis.rst          synthesis        +0.02     0         --        --        --     --         24,818 cells, plan 37,200
+r02   trial_placement.rst          global place     --        --        --        --        --     6.00       stopped: unconstrained
                                                                                                                 endpoint
-r03   r02_trial_placement.rst      detailed place   +0.401    0         --        --        --     6.00       met, 48.2 % placed
-r04   r03_random_start.rst         RTL simulation   --        --        --        --        --     --         reset_sweep failed from
+r03   trial_placement.rst          detailed place   +0.401    0         --        --        --     6.00       met, 48.2 % placed
+r04   random_start.rst             RTL simulation   --        --        --        --        --     --         reset_sweep failed from
                                                                                                                 random starts; fixed
-r05   r04_first_mutants.rst        RTL mutants      --        --        --        --        --     --         25 of 30 caught
-r05   r05_first_clock_tree.rst     clock tree       -0.557    -0.557    +0.101    --        --     6.00       insertion 3.44 ns > 3.0;
+r05   first_mutants.rst            RTL mutants      --        --        --        --        --     --         25 of 30 caught
+r06   first_clock_tree.rst         clock tree       -0.557    -0.557    +0.101    --        --     6.00       insertion 3.44 ns > 3.0;
                                                                                                                 smp_ready output misses
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r05_first_clock_tree.rst    First clock trunks and timing repair
+.. first_clock_tree.rst    First clock trunks and timing repair
 .. ============================================================================
 
 ===========================
-r05 First clock tree
+First clock tree
 ===========================
 
 The clk_smp mux and the four regional gates were fixed within 25 um of the

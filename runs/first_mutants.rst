@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r04_first_mutants.rst    First mutant run on the passing testbench
+.. first_mutants.rst    First mutant run on the passing testbench
 .. ============================================================================
 
 ===========================
-r04 First mutants
+First mutants
 ===========================
 
 The first mutant run on the passing testbench caught 25 of 30 mutants in the

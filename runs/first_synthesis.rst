@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r01_first_synthesis.rst    First synthesis of the full design
+.. first_synthesis.rst    First synthesis of the full design
 .. ============================================================================
 
 ===========================
-r01 First synthesis
+First synthesis
 ===========================
 
 The whole RTL was synthesized at ss_100C_1v60 with LANES = 2, the largest value

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r02_trial_placement.rst    Trial placement at ss with scan
+.. trial_placement.rst    Trial placement at ss with scan
 .. ============================================================================
 
 ===========================
-r02 Trial placement
+Trial placement
 ===========================
 
 The first run of the flow through global placement stopped on its own check.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r03_random_start.rst    Testbench from random register contents
+.. random_start.rst    Testbench from random register contents
 .. ============================================================================
 
 ===========================
-r03 Random start state
+Random start state
 ===========================
 
 The reset_sweep run starts from random register contents. Against the first

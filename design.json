@@ -47,7 +47,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -90,7 +90,8 @@
       "+test=reset_host",
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

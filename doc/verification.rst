@@ -67,11 +67,24 @@ T        one reply, fields below; the command ends when the window has closed,
 E        word0(hex) word1(hex): the next report from the block must equal these
 C        n: wait n clk_smp cycles
 D        wait until every expected report has arrived and the decoder has sent
-         every reply
+         every reply; ends any hold of rpt_ready
 Z        domain length when: assert the reset of domain (smp, host, ring or all)
          for length ns; when is "now", or a number k to assert it k clk_smp
          cycles after the next window opens, in parallel with that T command
+H        n: hold rpt_ready low until the next D (n = 0) or for n ns, in parallel
+         with the commands that follow
+L        addr(hex) data(hex) k: assert rst_ring_n for 300 ns and release it 3 ns
+         after a rising edge of clk_ring, then send a write frame whose first
+         byte is sampled on the k-th rising edge after the release (k >= 2);
+         byte 1 as it leaves the node must show taken if k >= 3, and must not
+         if k <= 2
+S        n: run the scan test below with n shift cycles (at least 800)
 =======  ==========================================================================
+
+A report that the block must never deliver has no E line. The model leaves out
+the E lines of the reports that a clk_smp reset empties from the report FIFO
+behind a held port, and places the E line of the report held in the output
+stage after the Z line, so that it must arrive.
 
 The T line has these fields in order:
 
@@ -104,6 +117,29 @@ dec_last beat at the stated time, holding each beat until it is accepted. Its
 replies are offered in the order of their T lines, so a late reply can still be
 in progress when the next window opens.
 
+Scan test
+=========
+
+The S command checks the test ports. clk_scan runs with a 40 ns period only
+during this test. Each test input changes 1 ns after a rising edge of clk_scan,
+and each output is read 2 ns before the next rising edge. All resets stay high
+until the last step.
+
+#. With test_mode low, scan_in carries random bits for 32 cycles and scan_out
+   must stay zero.
+#. test_mode is raised with scan_en low. Every domain then runs on clk_scan
+   and its reset port drives its registers directly, so the ring node must
+   forward each byte one clk_scan cycle later. Two frames for another node
+   (12 and 8 bytes) and the idle cycles around them are checked.
+#. scan_en is raised, and each scan_in bit carries its own xorshift sequence
+   for n cycles. Each scan_out bit must repeat its scan_in sequence at one
+   delay of 0 to 600 cycles, found over the last 200 cycles. The delay is 0
+   in the RTL, whose chains are empty, and the chain length in a netlist.
+#. test_mode and scan_en are lowered, and scan_out must again stay zero for
+   32 cycles while scan_in changes.
+#. clk_scan stops and every domain is reset for 250 ns, because the registers
+   hold shifted data. The port checks resume after this reset.
+
 Runs
 ====
 
@@ -117,15 +153,17 @@ tests/cases/.
 Run                  Content
 ===================  ============================================================
 workload             sustained replies at the fastest legal rate, windows longer
-                     than their replies; prints samples_per_cycle,
-                     report_latency_cycles and scan_cycles; activity for power
+                     than their replies, two 128-bit replies that fill all 256
+                     half-symbols; prints samples_per_cycle and
+                     report_latency_cycles; activity for power
 miller               Miller replies with a real subcarrier, shortest and longest
                      half-symbols at full scale, integrator saturation
 tracking             tags over channel hops, a repeated channel, first replies,
                      an index collision between two identities
 errors               error replies, empty slots, overrun, time-out with the late
                      reply discarded, stale tags, a 128-bit reply, a window
-                     shorter than its reply
+                     shorter than its reply, a one-bit reply after one on another
+                     channel
 parity               a planted parity error in each table, last words of every
                      table read
 ring                 a whole table load in back-to-back minimum-length write
@@ -134,9 +172,13 @@ ring                 a whole table load in back-to-back minimum-length write
 reset_smp            rst_smp_n in mid-reply and between replies, an access in
                      the first cycle after it ends
 reset_host           rst_host_n and rst_smp_n with a report half sent
-reset_ring           rst_ring_n during an issued request
+reset_ring           rst_ring_n during an issued request, frames that start on
+                     the second and third clk_ring edge after the release
 reset_sweep          each reset alone and all together at the minimum length,
                      from a random start state, in each cycle of a ring
                      handshake and of a report FIFO transfer
-backpressure         rpt_ready held low, FIFO full, windows overrun meanwhile
+backpressure         rpt_ready held low, FIFO full, windows overrun meanwhile;
+                     rst_smp_n with one report in the output stage and two in
+                     the FIFO, the port released after and during the reset
+scan                 the scan test, then replies after the reset that ends it
 ===================  ============================================================

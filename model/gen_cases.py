@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -29,6 +30,11 @@ REPORT_CYCLES = 1000
 RESET_NS = 250
 CLEAR_WAIT = 400
 SETTLE = 100
+
+RING_NS = 50.0
+RING_RESET_NS = 6 * RING_NS
+SCAN_NS = 40.0
+SCAN_EXTRA = 112
 
 STATUS_CLEAR = 0x7E
 
@@ -57,6 +63,8 @@ class Case:
         self.last = None
         self.pending = 0.0
         self.busy = 0
+        self.held = None
+        self.release_ns = 0
         self.c(CLEAR_WAIT)
 
     def comment(self, text):
@@ -98,12 +106,60 @@ class Case:
         self.cycles += self.pending + REPORT_CYCLES
         self.pending = 0.0
         self.busy = 0
+        self.held = None
+
+    def quiet(self):
+        """Waits until the last reply's report has been written."""
+        if self.busy > 0:
+            self.c(int(math.ceil(self.busy)))
+
+    def hold(self, ns=0):
+        if ns == 0:
+            if not self.engine.delivered:
+                raise ModelError("a held report port needs every earlier report taken")
+            self.held = []
+        elif self.held is None:
+            raise ModelError("a timed release needs a held report port")
+        self.release_ns = ns
+        self.lines.append("H %d" % ns)
 
     def z(self, domain, length=RESET_NS):
+        kept = None
+        if self.held is not None:
+            if domain != "smp":
+                raise ModelError("only a clk_smp reset is modelled behind a held port")
+            if self.release_ns and not 100 <= self.release_ns <= length - 50:
+                raise ModelError("the held port must be released well inside the reset")
+            # The first held report waits in the clk_host output stage and is
+            # completed; the reports queued behind it are emptied with the FIFO.
+            if self.held:
+                kept = self.lines[self.held[0]]
+            for index in reversed(self.held):
+                del self.lines[index]
+            self.held = None if self.release_ns else []
         self.engine.reset(domain, length, "now")
         self.lines.append("Z %s %d now" % (domain, length))
         self.cycles += length / CLK_SMP_NS
         self.c(CLEAR_WAIT if domain in ("smp", "all") else SETTLE)
+        if kept is not None:
+            if self.held is not None:
+                self.held.append(len(self.lines))
+            self.lines.append(kept)
+
+    def ring_release(self, addr, data, edge):
+        """Ring reset, then a write whose first byte arrives on the given edge."""
+        if edge >= 3:
+            self.engine.write(addr, data)
+        self.lines.append("L %04x %08x %d" % (addr, data, edge))
+        self.cycles += (RING_RESET_NS + (edge + 12) * RING_NS) / CLK_SMP_NS
+
+    def scan(self, cycles):
+        if not self.engine.delivered:
+            raise ModelError("the scan test needs every report taken first")
+        self.engine.reset("all", RESET_NS, "now")
+        self.lines.append("S %d" % cycles)
+        self.cycles += ((cycles + SCAN_EXTRA) * SCAN_NS + RESET_NS) / CLK_SMP_NS
+        self.c(CLEAR_WAIT)
 
     def t(self, reply, reset=None):
         self.cycles += self.wait_before(reply) + reply.gap + reply.window_cycles
@@ -118,6 +174,8 @@ class Case:
             self.lines.append("Z %s %d %d" % (domain, length, when))
         self.lines.append(reply.line())
         for result in results:
+            if self.held is not None:
+                self.held.append(len(self.lines))
             self.lines.append("E %016x %016x" % result.words)
         self.last = reply
         self.last_timeout = window_timeout
@@ -204,10 +262,13 @@ def run_workload():
     channels = [4, 11, 19, 27, 33, 40]
     case.setup(channels, intake(1), tracker(0x60, 0x18))
     used = set()
-    tags = [case.tag(64, used), case.tag(48, used), case.tag(32, used), case.tag(32, used)]
-    rounds = [4, 8, 8, 4]
-    order = [0, 1, 2, 3, 0, 4, 1, 2, 3, 0, 4, 1, 2, 3, 4, 0]
+    tags = [case.tag(64, used), case.tag(48, used), case.tag(32, used), case.tag(32, used),
+            None, case.tag(128, used)]
+    rounds = [4, 8, 8, 4, None, 4]
+    order = [0, 1, 5, 2, 3, 0, 4, 1, 2, 3, 5, 0, 4, 1, 2, 3, 4, 0]
 
+    # Tag 5 sends 128 bits, so its replies fill all 256 half-symbols of the
+    # buffer and set the longest correlation.
     case.comment("sustained replies")
     for step, which in enumerate(order):
         channel = channels[step % len(channels)]
@@ -347,6 +408,11 @@ def run_errors():
 
     case.comment("good reply")
     case.t(case.reply(other, 20, rounds=4))
+
+    # A single beat is both first and last, so the reply's channel must come
+    # from that beat and not from the reply before it.
+    case.comment("one-bit reply on another channel")
+    case.t(case.reply(case.new_tag([1], level=900.0), 8, rounds=4))
     case.d()
 
     case.comment("counters and status")
@@ -621,6 +687,12 @@ def run_reset_ring():
     case.t(case.reply(tag, 12, rounds=4))
     case.d()
     case.r(ADDR_COUNT_REPORTS)
+
+    case.comment("frames on the second and third clk_ring edge after the release")
+    case.ring_release(ADDR_TRACKER, tracker(0x44, 0x11), 2)
+    case.r(ADDR_TRACKER)
+    case.ring_release(ADDR_TRACKER, tracker(0x55, 0x22), 3)
+    case.r(ADDR_TRACKER)
     return case
 
 
@@ -670,12 +742,12 @@ def run_backpressure():
     used = set()
     tags = [case.tag(32, used) for _ in range(3)]
 
-    # The report port is held until the first D. Four reports fill the FIFO,
-    # the fifth waits in the engine and the sixth window stays in the buffer,
-    # so a seventh waiting window would never open. The forced windows after
-    # it get error replies, which keep the report stream the same whether
-    # they overrun or not.
+    # Four reports fill the FIFO, the fifth waits in the engine and the sixth
+    # window stays in the buffer, so a seventh waiting window would never
+    # open. The forced windows after it get error replies, which keep the
+    # report stream the same whether they overrun or not.
     case.comment("replies into a held report port")
+    case.hold()
     for step in range(6):
         which = step % len(tags)
         case.t(case.reply(tags[which], channels[which], rounds=4))
@@ -697,11 +769,65 @@ def run_backpressure():
     case.w(ADDR_COUNT_DISCARDED, 0)
     case.w(ADDR_STATUS, STATUS_OVERRUN)
     case.r(ADDR_STATUS)
+
+    # The first report of each group stands in the clk_host output stage
+    # and the other two wait in the FIFO when clk_smp is reset.
+    case.comment("clk_smp reset behind a held port, released after the reset")
+    case.hold()
+    for step in range(3):
+        case.t(case.reply(tags[step], channels[step], rounds=4))
+    case.quiet()
+    case.z("smp")
+    case.configure(intake(1))
+    case.w(ADDR_CONTROL, CONTROL_ENABLE)
+    case.t(case.reply(tags[0], channels[1], rounds=4))
+    case.d()
+
+    case.comment("clk_smp reset behind a held port, released during the reset")
+    case.hold()
+    for step in range(3):
+        case.t(case.reply(tags[(step + 1) % 3], channels[step], rounds=4))
+    case.quiet()
+    case.hold(150)
+    case.z("smp")
+    case.configure(intake(1))
+    case.w(ADDR_CONTROL, CONTROL_ENABLE)
+    case.t(case.reply(tags[2], channels[0], rounds=4))
+    case.d()
+    case.r(ADDR_COUNT_REPORTS)
+    return case
+
+
+def run_scan():
+    case = Case("scan", 1212)
+    channels = [16, 41]
+    settings = dict(intake_value=intake(1), tracker_value=tracker(0x60, 0x18))
+    case.setup(channels, **settings)
+    used = set()
+    tag = case.tag(32, used)
+
+    case.t(case.reply(tag, 16, rounds=4))
+    case.d()
+
+    case.comment("scan shift, then every domain reset")
+    case.scan(900)
+    for addr in (ADDR_ID, ADDR_CONTROL, ADDR_INTAKE, ADDR_TRACKER, ADDR_STATUS,
+                 ADDR_COUNT_REPORTS):
+        case.r(addr)
+
+    case.comment("engine after the scan test")
+    case.configure(**settings)
+    case.w(ADDR_CONTROL, CONTROL_ENABLE)
+    case.t(case.reply(tag, 41, rounds=4))
+    case.t(case.reply(tag, 16, rounds=4))
+    case.d()
+    case.r(ADDR_COUNT_REPORTS)
     return case
 
 
 RUNS = [run_workload, run_miller, run_tracking, run_errors, run_parity, run_ring,
-        run_reset_smp, run_reset_host, run_reset_ring, run_reset_sweep, run_backpressure]
+        run_reset_smp, run_reset_host, run_reset_ring, run_reset_sweep, run_backpressure,
+        run_scan]
 
 
 def build_all():

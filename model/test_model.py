@@ -283,6 +283,51 @@ def test_counters():
 # Case files
 # ----------------------------------------------------------------------------
 
+def test_flush_behind_held_port():
+    case = gen_cases.Case("flush", 1)
+    case.setup([3], gen_cases.intake(1))
+    used = set()
+    case.hold()
+    for _ in range(3):
+        case.t(case.reply(case.tag(32, used), 3, rounds=4))
+    first = [line for line in case.lines if line.startswith("E ")][0]
+    case.quiet()
+    case.hold(150)
+    case.z("smp")
+    expected = [index for index, line in enumerate(case.lines) if line.startswith("E ")]
+    assert [case.lines[index] for index in expected] == [first]
+    assert expected[0] > case.lines.index("Z smp 250 now")
+    assert case.held is None
+
+
+def test_ring_release_edges():
+    case = gen_cases.Case("release", 1)
+    case.ring_release(m.ADDR_TRACKER, 0x1144, 2)
+    assert case.engine.read(m.ADDR_TRACKER)[0] == m.DEFAULTS[m.ADDR_TRACKER]
+    case.ring_release(m.ADDR_TRACKER, 0x2255, 3)
+    assert case.engine.read(m.ADDR_TRACKER)[0] == 0x2255
+    assert case.lines[-1] == "L 0004 00002255 3"
+
+
+def test_scan_resets_every_domain():
+    case = gen_cases.Case("scan", 1)
+    case.w(m.ADDR_INTAKE, 0x9)
+    case.scan(900)
+    assert case.engine.read(m.ADDR_INTAKE)[0] == m.DEFAULTS[m.ADDR_INTAKE]
+    assert "S 900" in case.lines
+
+
+def test_workload_fills_the_buffer():
+    stored = []
+    for line in gen_cases.run_workload().lines:
+        if line.startswith("T "):
+            fields = line.split()
+            code, window, nbits, gap, force = (int(fields[i]) for i in (4, 7, 8, 12, 13))
+            assert gap == 0 and force == 0
+            stored.append(min(m.reply_length(code, nbits), window, m.BUFFER_HALF_SYMBOLS))
+    assert max(stored) == m.BUFFER_HALF_SYMBOLS
+
+
 def test_generator_is_deterministic():
     first = [case.text() for case in gen_cases.build_all()]
     second = [case.text() for case in gen_cases.build_all()]

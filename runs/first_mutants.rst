@@ -31,3 +31,11 @@ No.  Survivor                                                     Answer
 ===  ===========================================================  =========================
 
 Coverage from the same testbench was 90 % or more of lines and of branches.
+
+After the new tests (a FIFO flush with reports queued at rst_smp_n, frames on
+the second and third clk_ring edges after rst_ring_n, a scan run in test mode,
+and a short reply after a long one on another channel), the mutant run caught
+29 of 30 in the draw over all modules and 16 of 20 in control logic. Survivor 3
+is visible only at the clock gate's test pin. Survivor 107, a load of the
+output stage during a flush, needs the exact clk_host cycle in which the flush
+starts, which the interface does not fix.

@@ -37,6 +37,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set trunk_cells {}
 set trunk_keepouts [macro_keepouts $trunk_keepout]
+set macro_boxes [macro_keepouts 0.0]
 
 # ----------------------------------------------------------------------------
 # Clock port buffers
@@ -47,10 +48,21 @@ foreach port {clk_smp clk_host clk_ring} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
-    insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] \
+    set buffer($port) [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] \
         -location [list [microns $x] [microns $y]] \
-        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
 }
+
+# The clk_smp mux drives the four gates and the ungated branch, so it is
+# sized up here. Its port buffer stands at its east end in the same row,
+# which the floorplan leaves free, so that the clock runs straight from
+# the pin.
+set mux [$block findInst u_clocks.u_mux_smp.u_cell]
+$mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+set port_buffer [$block findInst [get_full_name $buffer(clk_smp)]]
+$port_buffer setOrient [$mux getOrient]
+$port_buffer setLocation [[$mux getBBox] xMax] [[$mux getBBox] yMin]
+$port_buffer setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
 # Trunks and taps of clk_smp
@@ -77,7 +89,7 @@ foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell
             lappend registers $iterm
         }
     }
-    set taps [tap_clusters $registers $tap_span $tap_least]
+    set taps [tap_clusters $registers $tap_span $tap_least $tap_most]
     if {[llength $sram_pins] > 0} {
         lappend taps {*}[tap_clusters $sram_pins $tap_span 1]
     }
@@ -121,7 +133,7 @@ foreach driver {u_clocks.u_mux_host.u_cell u_clocks.u_mux_ring.u_cell} {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_roots -no_gate_clones -apply_ndr none \
-    -sink_clustering_size $leaf_cluster -max_skew $leaf_skew
+    -sink_clustering_size $leaf_cluster -sink_clustering_buffer $leaf_cell -max_skew $leaf_skew
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -156,7 +168,7 @@ set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gat
 # The setup margin covers what hold repair and legalization take back
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

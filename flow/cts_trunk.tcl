@@ -115,9 +115,11 @@ proc statistics {values} {
 # ----------------------------------------------------------------------------
 # Sinks are binned on a square grid of the given span. A bin with fewer
 # than the given count joins the nearest bin that has enough, so that few
-# leaf trees are built for stray registers. Each tap stands at the centre
-# of its sinks and returns as {x y sinks}.
-proc tap_clusters {sinks span least} {
+# leaf trees are built for stray registers, unless that bin lies more than
+# a span away and would spread its leaf tree wide. A bin of more than the
+# most is split, so that no leaf tree needs a third buffer level. Each tap
+# stands at the centre of its sinks and returns as {x y sinks}.
+proc tap_clusters {sinks span least {most 0}} {
     set bins [dict create]
     foreach iterm $sinks {
         lassign [sink_location $iterm] x y
@@ -138,6 +140,7 @@ proc tap_clusters {sinks span least} {
         set small {}
     }
 
+    set strays {}
     foreach members $small {
         lassign [centre $members] x y
         set best 0
@@ -150,11 +153,15 @@ proc tap_clusters {sinks span least} {
                 set best $index
             }
         }
-        lset large $best [concat [lindex $large $best] $members]
+        if {$nearest <= $span} {
+            lset large $best [concat [lindex $large $best] $members]
+        } else {
+            lappend strays $members
+        }
     }
 
     set taps {}
-    foreach members $large {
+    foreach members [split_clusters [concat $large $strays] $most] {
         lassign [centre $members] x y
         set pins {}
         foreach member $members {
@@ -163,6 +170,27 @@ proc tap_clusters {sinks span least} {
         lappend taps [list $x $y $pins]
     }
     return [lsort -real -index 0 $taps]
+}
+
+# Clusters of more than the given count are halved at the median across
+# their longer side, until none is larger
+proc split_clusters {clusters most} {
+    set done {}
+    while {[llength $clusters] > 0} {
+        set clusters [lassign $clusters members]
+        if {$most == 0 || [llength $members] <= $most} {
+            lappend done $members
+            continue
+        }
+        set xs [lmap member $members {lindex $member 0}]
+        set ys [lmap member $members {lindex $member 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $members]
+        set half [expr {[llength $sorted] / 2}]
+        lappend clusters [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    return $done
 }
 
 proc centre {members} {
@@ -202,6 +230,66 @@ proc clear_point {x y} {
     return [list $x $y]
 }
 
+# Places of the trunk nodes, head first. A keep-out on the trunk's row
+# gets a node at each of its edges, so that ribs can leave upright beside
+# the macro, and the stage across it has none. Elsewhere the nodes are
+# spread evenly, at most a stage apart, up to the east end. A stretch that
+# holds most of the branch's sinks well inside it takes half stages: its
+# taps would otherwise hang far from any node, and the leaf tree of such a
+# tap starts at the node and needs another level to reach its sinks.
+proc trunk_places {head_x y taps} {
+    global trunk_stage
+    set east $head_x
+    set total 0
+    foreach tap $taps {
+        set east [expr {max($east, [lindex $tap 0])}]
+        incr total [llength [lindex $tap 2]]
+    }
+    set marks {}
+    set inside {}
+    foreach box $::trunk_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$y > $y0 && $y < $y1 && $x0 > $head_x && $x0 < $east} {
+            lappend marks $x0 [expr {min($x1, $east)}]
+            lappend inside $x0
+        }
+    }
+    lappend marks $east
+    set places [list $head_x]
+    foreach mark [lsort -real -unique $marks] {
+        set from [lindex $places end]
+        if {$mark - $from < 1.0} {
+            continue
+        }
+        if {$from ni $inside} {
+            set held 0
+            foreach tap $taps {
+                if {[lindex $tap 0] > $from + $trunk_stage / 4 && [lindex $tap 0] < $mark - $trunk_stage / 4} {
+                    incr held [llength [lindex $tap 2]]
+                }
+            }
+            set stage [expr {2 * $held > $total ? $trunk_stage / 2 : $trunk_stage}]
+            set count [expr {int(ceil(($mark - $from) / $stage))}]
+            for {set step 1} {$step < $count} {incr step} {
+                lappend places [expr {$from + ($mark - $from) * $step / $count}]
+            }
+        }
+        lappend places $mark
+    }
+    return $places
+}
+
+# Whether an upright wire at x between two heights crosses no macro
+proc upright_clear {x y0 y1} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # One trunk cell placed at x y, driven from net. Returns its output net.
 proc trunk_cell {net master x y name} {
     set block [ord::get_db_block]
@@ -233,65 +321,122 @@ proc move_sinks {sinks net} {
 # ----------------------------------------------------------------------------
 # Trunk and ribs of one branch
 # ----------------------------------------------------------------------------
-# The trunk runs east along the row of its first cell, an inverter every
-# stage length. Each tap is fed by a rib that leaves a trunk inverter
-# through a small inverter of its own, so that the trunk drives no long
-# side wires, and which drives the tap itself where the tap is near. The
-# rib takes the trunk inverter that reaches its tap through
-# the fewest inverters, the polarity included: the trunk inverters
-# alternate, so a tap takes a neighbour of the nearest one rather than an
-# extra inverter. A rib runs north or south first and then east or west,
-# so that it crosses a macro only on the horizontal layer, and has an
-# inverter every stage length. Returns the tap nets.
+# The trunk runs east along the row of its first cell, with inverters at
+# the places that trunk_places gives. Each tap is fed by a rib that leaves
+# a trunk inverter through a small branch cell of its own, so that the
+# trunk drives no long side wires, and which drives the tap itself where
+# the tap is near. The rib takes the trunk inverter that reaches its tap
+# through the fewest cells. The branch cell is an inverter or a buffer,
+# whichever gives the tap the polarity of the clock, so that polarity
+# never costs an extra stage. A rib runs north or south first and then
+# east or west, or the other way round, whichever keeps its upright part
+# clear of the macros, so that it crosses a macro only on the horizontal
+# layer and no cell of it lands in a keep-out. A rib gets an inverter for
+# every whole rib stage of its length, each in the middle of its share,
+# so that no cell of the rib drives more than a rib stage of wire.
+# Returns the tap nets.
 proc build_trunk {branch net head_cell head_x head_y taps} {
-    global trunk_cell trunk_branch_cell trunk_stage
-    set head [trunk_cell $net $head_cell $head_x $head_y ${branch}_trunk_0]
+    global trunk_cell trunk_branch_cell trunk_branch_buffer rib_stage node_fanout
 
-    set east $head_x
-    foreach tap $taps {
-        set east [expr {max($east, [lindex $tap 0])}]
-    }
-    set nodes [list [list $head_x $head]]
-    set stage 0
-    set x $head_x
-    while {$x + $trunk_stage / 2 < $east} {
-        incr stage
-        set x [expr {min($x + $trunk_stage, $east)}]
-        set node [trunk_cell [lindex [lindex $nodes end] 1] $trunk_cell $x $head_y ${branch}_trunk_$stage]
-        lappend nodes [list $x $node]
-    }
+    set places [trunk_places $head_x $head_y $taps]
 
-    set tap_nets {}
-    set index 0
+    # A buffer at the head leaves the trunk's polarity one inverter behind
+    set behind [expr {[string match *clkinv* $head_cell] ? 0 : 1}]
+
+    # Node and route of each tap
+    set routes {}
+    set last 0
     foreach tap $taps {
         lassign $tap tap_x tap_y sinks
+        set rise [expr {abs($tap_y - $head_y)}]
         set best ""
-        for {set node 0} {$node < [llength $nodes]} {incr node} {
-            set node_x [lindex [lindex $nodes $node] 0]
-            set length [expr {abs($tap_y - $head_y) + abs($tap_x - $node_x)}]
-            set count [expr {$length < $trunk_stage / 3 ? 0 : max(1, int(ceil($length / $trunk_stage)))}]
-            if {($node + $count) % 2 == 1} {
-                incr count
-            }
-            set cost [expr {$node + $count + $length / $trunk_stage / 10.0}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $node $count]
+        foreach order {north east} {
+            for {set node 0} {$node < [llength $places]} {incr node} {
+                set node_x [lindex $places $node]
+                set upright [expr {$order eq "north" ? $node_x : $tap_x}]
+                if {![upright_clear $upright $head_y $tap_y]} {
+                    continue
+                }
+                set length [expr {$rise + abs($tap_x - $node_x)}]
+                set count [expr {int($length / $rib_stage)}]
+                set cell [expr {($node + $count + $behind) % 2 == 0 ? $trunk_branch_cell : $trunk_branch_buffer}]
+                set cost [expr {$node + $count + $length / $rib_stage / 10.0}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $node $count $order $cell]
+                }
             }
         }
-        lassign $best cost node count
-        lassign [lindex $nodes $node] node_x feed
-        set feed [trunk_cell $feed $trunk_branch_cell $node_x $head_y ${branch}_tap_${index}_0]
+        if {$best eq ""} {
+            error "no rib to the tap at [format {%.0f %.0f} $tap_x $tap_y] of $branch stays clear of the macros"
+        }
+        lappend routes [lrange $best 1 end]
+        set last [expr {max($last, [lindex $best 1])}]
+    }
+
+    # Trunk up to the last node that a tap uses
+    set feeds [list [trunk_cell $net $head_cell $head_x $head_y ${branch}_trunk_0]]
+    for {set node 1} {$node <= $last} {incr node} {
+        lappend feeds [trunk_cell [lindex $feeds end] $trunk_cell [lindex $places $node] $head_y ${branch}_trunk_$node]
+    }
+
+    # A node past the head with more branches than the fanout gets
+    # companions beside it, driven by the node before, which take the
+    # branches in turn. A node that drives the trunk on takes none itself.
+    set drivers {}
+    for {set node 0} {$node <= $last} {incr node} {
+        set branches 0
+        foreach route $routes {
+            if {[lindex $route 0] == $node} {
+                incr branches
+            }
+        }
+        set nets [list [lindex $feeds $node]]
+        if {$node > 0 && $branches > $node_fanout} {
+            set cells [expr {int(ceil(double($branches) / $node_fanout))}]
+            if {$node < $last} {
+                set nets {}
+            } else {
+                incr cells -1
+            }
+            for {set copy 1} {$copy <= $cells} {incr copy} {
+                lappend nets [trunk_cell [lindex $feeds [expr {$node - 1}]] $trunk_cell [lindex $places $node] \
+                    $head_y ${branch}_trunk_${node}_$copy]
+            }
+        }
+        lappend drivers $nets
+    }
+
+    # Branch cell and rib of each tap
+    set tap_nets {}
+    set index 0
+    set taken [dict create]
+    foreach tap $taps route $routes {
+        lassign $tap tap_x tap_y sinks
+        lassign $route node count order cell
+        set node_x [lindex $places $node]
+        set nets [lindex $drivers $node]
+        dict incr taken $node
+        set feed [lindex $nets [expr {[dict get $taken $node] % [llength $nets]}]]
+        set feed [trunk_cell $feed $cell $node_x $head_y ${branch}_tap_${index}_0]
 
         set rise [expr {abs($tap_y - $head_y)}]
         set run [expr {abs($tap_x - $node_x)}]
+        set toward_x [expr {$tap_x > $node_x ? 1 : -1}]
+        set toward_y [expr {$tap_y > $head_y ? 1 : -1}]
         for {set step 1} {$step <= $count} {incr step} {
-            set along [expr {($rise + $run) * $step / $count}]
-            if {$along <= $rise} {
+            set along [expr {($rise + $run) * ($step - 0.5) / $count}]
+            if {$order eq "north" && $along <= $rise} {
                 set x $node_x
-                set y [expr {$head_y + ($tap_y > $head_y ? $along : -$along)}]
-            } else {
-                set x [expr {$node_x + ($tap_x > $node_x ? 1 : -1) * ($along - $rise)}]
+                set y [expr {$head_y + $toward_y * $along}]
+            } elseif {$order eq "north"} {
+                set x [expr {$node_x + $toward_x * ($along - $rise)}]
                 set y $tap_y
+            } elseif {$along <= $run} {
+                set x [expr {$node_x + $toward_x * $along}]
+                set y $head_y
+            } else {
+                set x $tap_x
+                set y [expr {$head_y + $toward_y * ($along - $run)}]
             }
             set feed [trunk_cell $feed $trunk_cell $x $y ${branch}_tap_${index}_$step]
         }
@@ -382,13 +527,16 @@ proc pad_tap {net cell} {
     lappend ::trunk_cells [[ord::get_db_block] findInst [get_full_name $pad]]
 }
 
-# Taps early by more than the window get the padding cell whose delay
-# brings them nearest to the middle of the window, round by round, so that
-# each round corrects the last. Port taps aim at the lead before the mean
-# of all sinks instead. What is left under a padding cell is trimmed by
-# the size of the tap inverter, each size tried on every such tap at once.
+# Taps early by more than the window get padding cells that bring them up
+# to the middle of the window, round by round, so that each round corrects
+# the last. Port taps aim at the lead before the mean of all sinks
+# instead. What is left under a padding cell is trimmed by the size of the
+# tap inverter, each size tried on every such tap at once. A tap driven by
+# a branch buffer keeps its cell, since an inverter there would turn the
+# clock over, and so does a tap of an SRAM clock pin, whose load a smaller
+# inverter drives too slowly.
 proc balance_taps {tap_nets port_nets} {
-    global balance_tolerance pad_delays tap_trim_cells
+    global balance_tolerance balance_window pad_delays tap_trim_cells
     for {set round 1} {$round <= 8} {incr round} {
         set means [tap_means $tap_nets]
         set padded 0
@@ -397,23 +545,29 @@ proc balance_taps {tap_nets port_nets} {
             if {$mean >= $aim - $balance_tolerance} {
                 continue
             }
-            # The slowest cell as often as it fits, then the nearest one
+            # The slowest cell as often as it fits, then the one nearest
+            # the aim that leaves the tap inside the window. A cell's delay
+            # varies by a tenth of a nanosecond with its load, so no cell
+            # may take the tap past the window on the table's figure.
             lassign [lrange $pad_delays end-1 end] slowest longest
+            set added 0
             while {$aim - $mean > $longest + [lindex $pad_delays 1]} {
                 pad_tap [[ord::get_db_block] findNet $name] $slowest
                 set mean [expr {$mean + $longest}]
+                set added 1
             }
             set best [list "" [expr {abs($mean - $aim)}]]
             foreach {cell delay} $pad_delays {
                 set miss [expr {abs($mean + $delay - $aim)}]
-                if {$miss < [lindex $best 1]} {
+                if {$miss < [lindex $best 1] && $mean + $delay <= $aim + $balance_tolerance} {
                     set best [list $cell $miss]
                 }
             }
             if {[lindex $best 0] ne ""} {
                 pad_tap [[ord::get_db_block] findNet $name] [lindex $best 0]
+                set added 1
             }
-            incr padded
+            incr padded $added
         }
         puts [format "Balance round %d: %d taps padded" $round $padded]
         if {$padded == 0} {
@@ -426,8 +580,15 @@ proc balance_taps {tap_nets port_nets} {
     set trimmed [dict create]
     dict for {name aim} $aims {
         set mean [lindex [dict get $means $name] 0]
-        if {$mean < $aim - $balance_tolerance} {
-            set driver [net_driver [[ord::get_db_block] findNet $name]]
+        set net [[ord::get_db_block] findNet $name]
+        set driver [net_driver $net]
+        set heavy 0
+        foreach iterm [branch_sinks $net] {
+            if {[is_macro_pin $iterm]} {
+                set heavy 1
+            }
+        }
+        if {$mean < $aim - $balance_tolerance && [string match *clkinv* [[$driver getMaster] getName]] && !$heavy} {
             dict set trimmed $name [list [$driver getMaster] [expr {abs($mean - $aim)}]]
         }
     }

@@ -60,37 +60,71 @@ set clock_layers         met3-met5
 set place_density        0.60
 set utilization_limit    60
 
+# Sample and decoder port registers are held to the west channel, in a box
+# this wide from the core edge and this far beyond the pins' span. The
+# report FIFO's clk_smp storage is held to a box of this size west of the
+# track banks, and its clk_host side to the east channel, clear of the
+# halos and the core edge by the gap.
+set port_box_width       60.0
+set port_box_margin      20.0
+set fifo_box_size        {240.0 240.0}
+set host_box_gap         10.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_port_buffer    sky130_fd_sc_hd__clkbuf_4
-set trunk_head_cell      sky130_fd_sc_hd__clkinv_8
+set clock_port_buffer    sky130_fd_sc_hd__clkbuf_8
+set clock_mux_cell       sky130_fd_sc_hd__mux2_8
+set trunk_head_cell      sky130_fd_sc_hd__clkinv_16
 set trunk_cell           sky130_fd_sc_hd__clkinv_16
-set trunk_branch_cell    sky130_fd_sc_hd__clkinv_4
-set ungated_head_cell    sky130_fd_sc_hd__clkinv_4
-set trunk_stage          600.0
+set trunk_branch_cell    sky130_fd_sc_hd__clkinv_8
+set trunk_branch_buffer  sky130_fd_sc_hd__clkbuf_16
+set ungated_head_cell    sky130_fd_sc_hd__clkbuf_16
+
+# By the placement estimate a clkinv_16 stage costs least per millimetre
+# with 1.0 to 1.6 mm of trunk wire, so the trunk takes long stages. A rib
+# starts from a small branch cell and takes half as much.
+set trunk_stage          1600.0
+set rib_stage            800.0
+
+set node_fanout          8
 set trunk_keepout        10.0
 set tap_span             450.0
 set tap_least            20
+set tap_most             200
 set leaf_cluster         24
+set leaf_cell            sky130_fd_sc_hd__clkinv_8
 set leaf_skew            0.10
 set balance_window       0.30
 set balance_tolerance    0.05
-set port_lead            0.40
-set setup_margin         0.05
+set port_lead            0.30
+set setup_margin         0.15
 set hold_margin          0.10
 
-# Late delay at ss of each padding cell in front of a tap inverter
-set pad_delays           {sky130_fd_sc_hd__clkbuf_16 0.30 sky130_fd_sc_hd__clkbuf_8 0.34 sky130_fd_sc_hd__clkbuf_4 0.42 sky130_fd_sc_hd__clkbuf_2 0.47 sky130_fd_sc_hd__clkbuf_1 0.77}
-set tap_trim_cells       {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+# Late delay at ss of each padding cell in front of a tap's cell, slowest
+# last. The clock delay cells stand for several buffers, so that a tap near
+# the root is padded by two or three cells rather than a long chain.
+set pad_delays           {sky130_fd_sc_hd__clkbuf_16 0.25 sky130_fd_sc_hd__clkbuf_8 0.26 sky130_fd_sc_hd__clkbuf_4 0.30 sky130_fd_sc_hd__clkdlybuf4s18_2 0.42 sky130_fd_sc_hd__clkdlybuf4s25_2 0.61 sky130_fd_sc_hd__clkdlybuf4s50_2 1.05}
+set tap_trim_cells       {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
-set antenna_layers       met1-met4
-set antenna_rounds       4
+set antenna_buffer       sky130_fd_sc_hd__buf_8
+set antenna_rounds       8
+
+# The kit's SRAM views give their inputs no gate area, so this one is
+# assumed by the flow and stated in the sign-off copies of the views.
 set sram_gate_area       0.06
+set sram_net_layers      met1-met4
+
 set decap_cells          {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# The nitride poly cut of these cells stops short of their edge, so npc.2
+# fails against most neighbours. Each keeps a free site, or a fill cell
+# without that layer, on both sides.
+set npc_cells            {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set npc_guard_cell       sky130_fd_sc_hd__fill_1

@@ -20,6 +20,8 @@ r03   trial_placement.rst          detailed place   +0.401    0         --      
 r04   random_start.rst             RTL simulation   --        --        --        --        --     --         reset_sweep failed from
                                                                                                                 random starts; fixed
 r05   first_mutants.rst            RTL mutants      --        --        --        --        --     --         25 of 30 caught
+r08   first_clock_tree.rst         clock tree       +0.199    0         +0.101    --        --     6.00       clock targets met at
+                                                                                                                estimates, 28 ps spare
 r07   first_mutants.rst            RTL mutants      --        --        --        --        --     --         29 of 30, 16 of 20
 r06   first_clock_tree.rst         clock tree       -0.557    -0.557    +0.101    --        --     6.00       insertion 3.44 ns > 3.0;
                                                                                                                 smp_ready output misses

@@ -28,9 +28,11 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/aosta_tle/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/aosta_tle/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -41,3 +43,63 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement; functional mode holds test_mode and scan_en low"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views limit the slew at their address and mask pins to 0.04 ns, which no cell drives; the constraints hold these pins to the library default of 1.5 ns instead"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n"]
+to     = ["u_clocks.u_reset_smp.stage1", "u_clocks.u_reset_smp.stage2", "u_clocks.u_reset_smp_ring.stage1", "u_clocks.u_reset_smp_ring.stage2"]
+modes  = ["func"]
+reason = "rst_smp_n clears clk_smp and the handshake toggles in clk_ring through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_host_n"]
+to     = ["u_clocks.u_reset_host.stage1", "u_clocks.u_reset_host.stage2", "u_clocks.u_reset_host_smp.stage1", "u_clocks.u_reset_host_smp.stage2"]
+modes  = ["func"]
+reason = "rst_host_n clears clk_host and the report FIFO write side in clk_smp through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_clocks.u_reset_ring.stage1", "u_clocks.u_reset_ring.stage2"]
+modes  = ["func"]
+reason = "rst_ring_n clears the ring node through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_smp_n"]
+to     = ["u_clocks.u_sync_flush.stage1"]
+modes  = ["func"]
+reason = "the report FIFO read side sees clk_smp in reset through a plain two-stage synchronizer, so that its flush is synchronous to clk_host"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_report.read_gray", "u_report.write_gray", "u_ring.ack_toggle", "u_ring.request_toggle"]
+reason = "Gray-coded FIFO pointers and the ring handshake toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_report.first_word", "u_report.second_word"]
+reason = "FIFO words are written before the write pointer that covers them advances, and are read only once the synchronized pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_addr", "u_ring.held_data", "u_ring.held_write"]
+reason = "the request address, data and command are held stable from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.result_data", "u_ring.result_refused"]
+reason = "the result is held stable in clk_smp from the acknowledge toggle until the next request"

@@ -60,6 +60,10 @@ set_max_delay 16.0 -to [get_ports -filter "direction == output" {smp_* dec_* rpt
 # functional data and enable pins is not checked. clk_scan reaches the three
 # domains through trees that are not balanced against each other, and paths
 # between domains would otherwise take hold repair for data never loaded.
+# The cut rests on two checks of the project: every scan register's scan
+# enable is driven from scan_en through buffers alone (placed-design check),
+# and the scan shift simulation of the final netlist returns each chain's
+# pattern unchanged, which a functional input reaching a register would spoil.
 set_false_path -hold -to [get_pins -of_objects [all_registers -cells] -filter "name == D || name == DE"]
 
 # ----------------------------------------------------------------------------

@@ -20,11 +20,13 @@ r03   trial_placement.rst          detailed place   +0.401    0         --      
 r04   random_start.rst             RTL simulation   --        --        --        --        --     --         reset_sweep failed from
                                                                                                                 random starts; fixed
 r05   first_mutants.rst            RTL mutants      --        --        --        --        --     --         25 of 30 caught
-r08   first_clock_tree.rst         clock tree       +0.199    0         +0.101    --        --     6.00       clock targets met at
-                                                                                                                estimates, 28 ps spare
-r07   first_mutants.rst            RTL mutants      --        --        --        --        --     --         29 of 30, 16 of 20
 r06   first_clock_tree.rst         clock tree       -0.557    -0.557    +0.101    --        --     6.00       insertion 3.44 ns > 3.0;
                                                                                                                 smp_ready output misses
+r07   first_mutants.rst            RTL mutants      --        --        --        --        --     --         29 of 30, 16 of 20
+r08   first_clock_tree.rst         clock tree       +0.199    0         +0.101    --        --     6.00       clock targets met at
+                                                                                                                estimates, 28 ps spare
+r09   first_signoff.rst            full sign-off    -0.153    -0.409    -4.53     5 edges   0      6.00       FAIL: slack, electrical,
+                                                                                                                crossings, record
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -29,7 +29,7 @@ clean:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/aosta_tle.toml
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
 CI_STEPS := ci-function ci-model ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault

@@ -36,10 +36,10 @@ R5    A four-phase ring write takes about 500 ns     high      Toggle handshake 
       against a 400 ns frame; resets corrupt it                and data, writes refused while busy or in reset
 R6    Macro columns as wide as the macros, so        high      60 um between columns, no SRAM on the core edge,   placed-design check in CI
       neighbouring SRAMs touch                                 30 um of rows kept to the edge
-R7    clk_smp insertion to the east column           high      Stage budget of 2.5 ns, fast mux driving the       insertion table (not yet run)
+R7    clk_smp insertion to the east column           high      Stage budget of 2.5 ns, fast mux driving the       own clock-tree check (fails, r09)
       exceeds 3.0 ns at ss                                     gates, placed spine, FIFO storage moved west
-R8    12.207 - 7.93 - 0.37 leaves 3.9 ns, so the     high      Sample and decoder port registers clocked          output timing at ss (not yet
-      3.0 + 0.9 ns split does not close                        between mean - 0.5 ns and 2.8 ns, at their pins    run)
+R8    12.207 - 7.93 - 0.37 leaves 3.9 ns, so the     high      Sample and decoder port registers clocked          sign-off output slack at ss
+      3.0 + 0.9 ns split does not close                        between mean - 0.5 ns and 2.8 ns, at their pins    (met, r09)
 R9    Disable during a scan let a table write        medium    Disable is a request; tables accessible only       ring
       meet a scan read                                         while idle; settings copied at each window
 R10   A one-sided reset split a two-word report      medium    Reports move as whole pairs; each reset reaches    reset_host, reset_sweep

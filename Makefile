@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/cts.mk
 -include flow/route.mk
+-include flow/eco.mk
 -include signoff/signoff.mk
 
 clean:
@@ -71,6 +72,11 @@ ci-floorplan-fault: ci-flow
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The repair stage on the routed database rewrites the final views, so the
+# GDS is streamed after it
+$(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
+gds: eco
 
 .PHONY: signoff
 

@@ -10,7 +10,7 @@ FORCE:
 include tools/cts.mk
 
 CTS_LIBS      = $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(MACRO_LIBS)
-CTS_INPUTS    = $(LAYOUT_DIR)/5_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/cts_trunk.tcl \
+CTS_INPUTS    = $(LAYOUT_DIR)/5_place.odb $(LAYOUT_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/cts_trunk.tcl \
 	$(LAYOUT_SDC) $(CTS_LIBS)
 CTS_REPORT    = $(LAYOUT_DIR)/cts_timing.rpt
 

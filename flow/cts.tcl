@@ -25,6 +25,7 @@ set_wire_rc -clock -layers {met4 met5}
 if {[info exists env(LAYOUT_VIEWS_HOOK)]} {
     source $env(LAYOUT_VIEWS_HOOK)
 }
+set_mode func
 read_sdc $env(SDC_FILE)
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -168,12 +169,32 @@ set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gat
 # The setup margin covers what hold repair and legalization take back
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Hold in shift mode
+# ----------------------------------------------------------------------------
+# The scan inputs have no minimum delay, so each first register of a chain
+# sees the whole shift clock insertion as hold. The shift constraints join
+# as a second mode at both corners, and hold repair pads those inputs.
+read_sdc -mode shift [file join [file dirname $env(SDC_FILE)] shift.sdc]
+define_scene shift_ss -mode shift -liberty $env(LIB_FILES)
+define_scene shift_ff -mode shift -liberty $env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_mode func
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 report_design_area
+
+# The gates and muxes are kept from this stage's repairs alone. Their enable
+# and select pins are signal loads, which antenna repair may still buffer.
+unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
 
 source $env(FLOW_DIR)/checks.tcl
 check_supplies

@@ -16,6 +16,25 @@ set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right 
 
 estimate_parasitics -placement
 detailed_placement
+
+# SRAM capture registers are fixed at their read ports from here on,
+# because improve_placement would draw them towards their loads.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+                [$load getInst] setPlacementStatus FIRM
+            }
+        }
+    }
+}
 improve_placement
 check_placement -verbose
 

@@ -80,11 +80,92 @@ set east [expr {[$core xMax] / $dbu}]
 hold_to_box report_output [list [expr {$bank_east + $host_box_gap}] [expr {$low - $port_box_margin}] \
     [expr {$east - $host_box_gap}] [expr {$high + $port_box_margin}]] [all_registers -cells -clock clk_host]
 
+# SRAM capture registers, found as the registers whose D pin an SRAM read
+# data pin drives, sit beside their read port. The read data nets are kept
+# out of every repair, because no cell may stand between a pin and its
+# capture register.
+set capture_sites {}
+foreach macro [get_cells -filter "ref_name =~ sky130_sram_*" *] {
+    set inst [$block findInst [get_full_name $macro]]
+    set box [$inst getBBox]
+    foreach port {dout0 dout1} {
+        set captures {}
+        set low inf
+        set high -inf
+        set edge 0
+        foreach iterm [$inst getITerms] {
+            if {![string match "$port\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[[$load getMTerm] getName] eq "D" && [[$register getMaster] isSequential]} {
+                    lappend captures [get_cells [string map {[ \\[ ] \\]} [$register getName]]]
+                    lappend capture_sites [list $register $iterm]
+                }
+            }
+            set_dont_touch [get_nets [$net getName]]
+            set pin [$iterm getBBox]
+            set low [expr {min($low, [$pin xMin] / double($dbu))}]
+            set high [expr {max($high, [$pin xMax] / double($dbu))}]
+            set edge [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+        if {[llength $captures] == 0} {
+            continue
+        }
+
+        # Lane registers among them leave their lane group
+        foreach cell $captures {
+            set group [[$block findInst [get_full_name $cell]] getGroup]
+            if {$group ne "NULL"} {
+                $group removeInst [$block findInst [get_full_name $cell]]
+            }
+        }
+
+        if {$edge - [$box yMin] < [$box yMax] - $edge} {
+            set top [expr {[$box yMin] / double($dbu) - $macro_halo}]
+            set bottom [expr {$top - $read_port_depth}]
+        } else {
+            set bottom [expr {[$box yMax] / double($dbu) + $macro_halo}]
+            set top [expr {$bottom + $read_port_depth}]
+        }
+        set name [string trim [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$port" _] _]
+        hold_to_box $name [list [expr {$low - $read_port_margin}] $bottom [expr {$high + $read_port_margin}] $top] \
+            $captures
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 global_placement -timing_driven -density $place_density
+
+# The placer spreads the capture registers along their box in any order,
+# so each one is moved under its own read data pin, in the row nearest the
+# macro that lies wholly in its box.
+set row [lindex [$block getRows] 0]
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+foreach site $capture_sites {
+    lassign $site register iterm
+    set master [$register getMaster]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+    set macro [[$iterm getInst] getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+        set top [expr {[$macro yMin] - $halo}]
+        set y [expr {$row_y + int(floor(double($top - [$master getHeight] - $row_y) / $row_height)) * $row_height}]
+    } else {
+        set bottom [expr {[$macro yMax] + $halo}]
+        set y [expr {$row_y + int(ceil(double($bottom - $row_y) / $row_height)) * $row_height}]
+    }
+    $register setLocation $x $y
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -97,13 +178,17 @@ source $env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 
-# Ports held by case analysis get no buffer from buffer_ports. Behind its
-# own buffer scan_en is an inner net, which repair_design builds a tree for.
+# Ports held by case analysis get no buffer from buffer_ports, and the
+# repair leaves the constant nets behind them alone. Each gets its own
+# buffer, and the case is lifted during the repair, so that scan_en and
+# test_mode get buffer trees like any other net.
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $port] \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_design_area
 
 source $env(FLOW_DIR)/checks.tcl

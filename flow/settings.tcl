@@ -70,6 +70,16 @@ set port_box_margin      20.0
 set fifo_box_size        {240.0 240.0}
 set host_box_gap         10.0
 
+# Each SRAM's capture registers are held to a box this deep outside the
+# macro halo, along the span of its read data pins and this far beyond.
+set read_port_depth      24.0
+set read_port_margin     12.0
+
+# Routed wires came out up to a quarter above the placement estimate of
+# the long buffered nets, so repairs keep this share of each limit in hand.
+set cap_margin           25
+set slew_margin          20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -98,7 +108,7 @@ set leaf_skew            0.10
 set balance_window       0.30
 set balance_tolerance    0.05
 set port_lead            0.30
-set setup_margin         0.15
+set setup_margin         0.25
 set hold_margin          0.10
 
 # Late delay at ss of each padding cell in front of a tap's cell, slowest

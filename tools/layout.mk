@@ -24,6 +24,11 @@ PNR_CHECKS_pdn          := power_grid
 PNR_CHECKS_scan_swap    := power_grid
 PNR_CHECKS_global_place := clocked timed
 PNR_CHECKS_detail_place := placement power_grid clocked timed
+PNR_CHECKS_eco          := placement power_grid routed route_violations antennas
+
+# The repair stage reads the SRAM views at both corners and times two modes
+# (STA-1140, STA-1556).
+PNR_ALLOW_eco           := STA-1140,STA-1556,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Sessions

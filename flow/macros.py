@@ -306,17 +306,20 @@ def tcl(plan):
     for region in facing_channels(plan):
         lines.append("create_blockage -region {%.3f %.3f %.3f %.3f} -soft" % region)
 
-    # A lane's cells must lie in its box, which other cells may share
+    # A lane's cells must lie in its box, which other cells may share. The
+    # box starts beyond the band that holds the table's capture registers,
+    # because a cell inside two regions breaks the legality check.
     beam = next(column for column in plan.columns if column.arrangement == "middle")
     table = beam.macros[0]
     depth = settings["lane_depth"]
+    band = settings["read_port_depth"]
     lines += ["", "# Lane regions", "set block [ord::get_db_block]",
               "set dbu [[ord::get_db_tech] getDbUnitsPerMicron]"]
     for name, prefix, side in LANE_REGIONS:
         if side == "below":
-            box = (table.x, table.y - halo - depth, table.right, table.y - halo)
+            box = (table.x, table.y - halo - band - depth, table.right, table.y - halo - band)
         else:
-            box = (table.x, table.top + halo, table.right, table.top + halo + depth)
+            box = (table.x, table.top + halo + band, table.right, table.top + halo + band + depth)
         pattern = re.sub(r"[][./]", "?", prefix) + "*"
         lines += [
             f"set region [odb::dbRegion_create $block {name}]",

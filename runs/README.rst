@@ -27,6 +27,8 @@ r08   first_clock_tree.rst         clock tree       +0.199    0         +0.101  
                                                                                                                 estimates, 28 ps spare
 r09   first_signoff.rst            full sign-off    -0.153    -0.409    -4.53     5 edges   0      6.00       FAIL: slack, electrical,
                                                                                                                 crossings, record
+r10   second_signoff.rst           full sign-off    +0.089    0         +0.118    --        18 npc  6.00       FAIL: drc npc.2; open:
+                                                                                                                electrical at ss
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

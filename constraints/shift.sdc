@@ -34,8 +34,10 @@ set_case_analysis 0 [get_ports -filter "direction == input" {smp_* dec_* rpt_* r
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Library default, set here so that the SRAM address and mask pins, whose
-# own 0.04 ns limit no cell can meet, are held to it.
+# Library default. The SRAM address and mask pins, whose own 0.04 ns limit
+# no cell can meet, are held to it at sign-off. The timer takes no limit on
+# a pin from the constraints, so the flow's copies of the SRAM views hold
+# every SRAM input to their default_max_transition of 0.5 ns instead.
 set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------

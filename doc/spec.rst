@@ -294,6 +294,34 @@ The bound is 1,200 cycles at two lanes. With one lane the calibration, Doppler
 and scan steps take 268 cycles more, about t0 + 1,195 against 1,500 cycles.
 Two lanes is the most that the steering table's two read ports can feed.
 
+Planned size
+------------
+
+The planned size is the count of the first synthesis at two lanes, 24,818
+cells, rounded to 25,000. It replaces the earlier estimate of 38,000 cells,
+and the sign-off cell ceiling is twice the planned size (50,000 cells). Two
+lanes is the most that the steering table feeds, so nothing was added to reach
+the estimate. The table gives the count of each unit.
+
+==============  ======
+Unit            Cells
+==============  ======
+u_beam          12,174
+u_tracker        2,892
+u_correlator     2,871
+u_control        1,503
+u_intake         1,292
+u_report         1,143
+u_phase          1,013
+u_reference        680
+u_range            323
+u_ring             320
+u_buffer           308
+u_calibration      206
+u_clocks, glue      93
+total           24,818
+==============  ======
+
 Floorplan
 =========
 
@@ -302,10 +330,9 @@ Outline
 
 Starting utilization is the synthesized cell area plus the macro area over the
 core area. The ten macros take 6 x 683.1 x 416.54 + 4 x 479.78 x 397.5 =
-2.470 mm2. With 0.448 mm2 of cells (38,000 at 11.8 um2) a starting utilization
-of 46 % gives a core of 6.34 mm2, which is 3,085 x 2,057 um at 1.5:1.
+2.470 mm2.
 
-The outline was recomputed from the first synthesis, which gave 0.291 mm2 of
+The outline was derived from the first synthesis, which gave 0.291 mm2 of
 cells. At 46 % the core is (0.291 + 2.470) / 0.46 = 6.00 mm2, which is
 3,000.6 x 1,999.2 um after snapping to the rows and sites, a ratio of 1.501.
 The die adds 10 um on every side.

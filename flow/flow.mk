@@ -44,14 +44,15 @@ MACROS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 MACRO_LEFS  = $(foreach macro,$(MACROS),$(KIT_DIR)/sky130_sram_macros/lef/$(macro).lef)
 
 # The SRAM views limit the slew at their address and mask pins to 0.04 ns,
-# which no cell can drive, so every stage reads copies without that limit
-# and the constraints hold those pins to the library default instead.
+# where their tables end and which no cell can drive, and leave the other
+# inputs to the design limit. Every stage reads copies that hold each input
+# but the clocks to the views' own default_max_transition of 0.5 ns.
 MACRO_LIB_DIR = $(LEVEL_DIR)/lib
 MACRO_LIBS    = $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
 
-$(MACRO_LIB_DIR)/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib
+$(MACRO_LIB_DIR)/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib flow/sram_view.py
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	$(PYTHON) flow/sram_view.py $< $@
 
 # Cells that no stage places: probe points and low-power cells of other
 # supply schemes

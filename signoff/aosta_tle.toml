@@ -50,7 +50,7 @@ reason = "scan registers are swapped in after the floorplan and stitched after g
 
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM views limit the slew at their address and mask pins to 0.04 ns, which no cell drives; the constraints hold these pins to the library default of 1.5 ns instead"
+reason = "the SRAM views limit the slew at their address and mask pins to 0.04 ns, where their tables end and which no cell drives; sign-off holds them to the design limit of 1.5 ns, while the flow holds every SRAM input to the views' default_max_transition of 0.5 ns and the project's own check measures them against it"
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/cts.mk
 -include flow/route.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 -include signoff/signoff.mk
 
 clean:

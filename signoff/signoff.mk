@@ -22,12 +22,18 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)
 FINAL_DEF      ?= $(BUILD)/$(TOP)/final/$(TOP).def
 FINAL_NETLIST  ?= $(SIGNOFF_OUT)/layout/final.v
 SLOW_CORNER    := ss_100C_1v60
+TYPICAL_CORNER := tt_025C_1v80
 FAST_CORNER    := ff_n40C_1v95
 SLOW_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(SLOW_CORNER).spef
+TYPICAL_SPEF   ?= $(SIGNOFF_OUT)/parasitics/$(TYPICAL_CORNER).spef
 FAST_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
 FLOORPLAN_DEF  ?= $(FINAL_DEF)
 CHAIN_REPORT   ?= $(BUILD)/$(TOP)/layout/scan_chains.rpt
 OWN_SDC        ?= $(FUNC_SDC) $(SHIFT_SDC)
+
+# The trunk plan table names the sign-off run that it was measured on
+RUN            ?= unrecorded
+TRUNK_TABLE    ?= doc/trunk_plan_table.rst
 
 OWN_LEFS        = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 OWN_SLOW_LIBS   = $(CELL_LIB_SLOW) $(MACRO_LIBS)
@@ -41,15 +47,25 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # ----------------------------------------------------------------------------
 # The design is one flat level, so there is no timing across a hierarchy to
 # check beyond the sign-off run's own.
-OWN_CHECKS := own-clock-tree own-gated-fraction own-outline own-scan-shift \
+OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-scan-shift \
               own-four-state-rtl own-four-state-netlist own-clock-slew
 
 .PHONY: $(OWN_CHECKS)
 
-# $(call clock_tree,DEF,OUT)
+# $(call clock_tree,DEF,OUT[,SLOW_SPEF])
 clock_tree = $(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --def $(1) --lefs $(OWN_LEFS) --sdc $(FUNC_SDC) \
-	--slow-libs $(OWN_SLOW_LIBS) --fast-libs $(OWN_FAST_LIBS) --slow-spef $(SLOW_SPEF) --fast-spef $(FAST_SPEF) \
-	--slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) --out $(2)
+	--slow-libs $(OWN_SLOW_LIBS) --fast-libs $(OWN_FAST_LIBS) --slow-spef $(or $(3),$(SLOW_SPEF)) \
+	--fast-spef $(FAST_SPEF) --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
+	--jobs $(OWN_THREADS) --out $(2)
+
+# $(call trunk_plan,FIGURES)
+trunk_plan = $(PYTHON) $(OWN_SCRIPTS)/trunk_plan.py $(1) --run $(RUN) --out $(TRUNK_TABLE)
+
+# $(call sram_slew,VIEWS,OUT)
+sram_slew = $(PYTHON) $(OWN_SCRIPTS)/sram_slew.py --def $(FINAL_DEF) --lefs $(OWN_LEFS) --sdc $(FUNC_SDC) \
+	--views $(1) --corners $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER) \
+	--cell-libs $(CELL_LIB_SLOW) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST) \
+	--spefs $(SLOW_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF) --jobs $(OWN_THREADS) --out $(2)
 
 # $(call gated_fraction,NETLIST)
 gated_fraction = $(PYTHON) $(OWN_SCRIPTS)/gated_fraction.py $(1) --liberty $(OWN_SLOW_LIBS) --top $(TOP)
@@ -69,8 +85,17 @@ four_state = $(PYTHON) $(OWN_SCRIPTS)/four_state.py files --models $(OWN_MODELS)
 # $(call clock_slew,SDC_FILES)
 clock_slew = $(PYTHON) $(OWN_SCRIPTS)/clock_slew.py $(1)
 
+# The table is written whether or not the targets are met, and not at all
+# from estimated parasitics
 own-clock-tree: $(MACRO_LIBS)
-	@$(call clock_tree,$(FINAL_DEF),$(OWN_DIR)/clock_tree)
+	@status=0; \
+	$(call clock_tree,$(FINAL_DEF),$(OWN_DIR)/clock_tree) || status=1; \
+	if [ -n "$(TRUNK_TABLE)" ]; then $(call trunk_plan,$(OWN_DIR)/clock_tree/clock_tree.json) || status=1; \
+	else echo "note  trunk plan table not written, as the parasitics are estimated"; fi; \
+	exit $$status
+
+own-sram-slew: $(MACRO_LIBS)
+	@$(call sram_slew,$(MACRO_LIBS),$(OWN_DIR)/sram_slew)
 
 own-gated-fraction: $(MACRO_LIBS)
 	@$(call gated_fraction,$(FINAL_NETLIST))
@@ -102,7 +127,7 @@ own-checks:
 
 # The same checks on the placed design, timed with estimated parasitics
 PLACED_INPUTS = FINAL_DEF=$(LAYOUT_DIR)/5_place.def FINAL_NETLIST=$(LAYOUT_DIR)/5_place.v \
-	SLOW_SPEF=estimate FAST_SPEF=estimate
+	SLOW_SPEF=estimate TYPICAL_SPEF=estimate FAST_SPEF=estimate TRUNK_TABLE=
 
 own-checks-placed:
 	@$(OWN_MAKE) own-checks $(PLACED_INPUTS)
@@ -112,13 +137,15 @@ own-checks-placed:
 # ----------------------------------------------------------------------------
 # Each check runs once on a broken copy of its input and must fail there,
 # with the line that names the fault: $(call own_fault,NAME,PATTERN,COMMAND)
+# The pattern is in double quotes, so that it can hold a name that the
+# fault's generator chose.
 own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 	if $(3) > $$log 2>&1; then echo "FAIL $(1): the check passed on its broken input ($$log)"; false; \
-	elif grep -q -E '$(2)' $$log; then echo "pass $(1): $$(grep -m 1 -E '$(2)' $$log)"; \
+	elif grep -q -E "$(2)" $$log; then echo "pass $(1): $$(grep -m 1 -E "$(2)" $$log)"; \
 	else echo "FAIL $(1): the check failed without naming the fault ($$log)"; false; fi
 
-OWN_FAULTS := own-fault-clock-tree own-fault-gated-fraction own-fault-outline own-fault-scan-shift \
-              own-fault-four-state own-fault-clock-slew
+OWN_FAULTS := own-fault-clock-tree own-fault-clock-parasitics own-fault-sram-slew own-fault-gated-fraction \
+              own-fault-outline own-fault-scan-shift own-fault-four-state own-fault-clock-slew
 
 .PHONY: $(OWN_FAULTS)
 
@@ -126,6 +153,28 @@ own-fault-clock-tree: $(MACRO_LIBS)
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(PYTHON) $(OWN_SCRIPTS)/faults.py far-gate $(FINAL_DEF) $(OWN_FAULT_DIR)/far_gate.def
 	@$(call own_fault,clock_tree,^FAIL  gate locations .*u_gate_sample,$(call clock_tree,$(OWN_FAULT_DIR)/far_gate.def,$(OWN_FAULT_DIR)/clock_tree))
+
+# A leaf clock net taken out of the slow corner's parasitics
+CLOCK_NET_SPEF   = $(OWN_FAULT_DIR)/missing_clock_net.spef
+CLOCK_NET_CHECK  = $(call clock_tree,$(FINAL_DEF),$(OWN_FAULT_DIR)/clock_parasitics,$(CLOCK_NET_SPEF))
+
+own-fault-clock-parasitics: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py missing-clock-net $(SLOW_SPEF) $(CLOCK_NET_SPEF) \
+	    --netlist $(FINAL_NETLIST) --liberty $(OWN_SLOW_LIBS) | tee $(OWN_FAULT_DIR)/missing_clock_net.txt
+	@net=$$(sed -n 's/^removed //p' $(OWN_FAULT_DIR)/missing_clock_net.txt); \
+	$(call own_fault,clock_parasitics,^FAIL  $(SLOW_CORNER) clock network parasitics .*$$net,$(CLOCK_NET_CHECK))
+
+# The first SRAM view copied with one input limited to 0.001 ns
+SLEW_FAULT_VIEW  = $(OWN_FAULT_DIR)/views/$(notdir $(firstword $(MACRO_LIBS)))
+SLEW_FAULT_CHECK = $(call sram_slew,$(SLEW_FAULT_VIEW) $(wordlist 2,$(words $(MACRO_LIBS)),$(MACRO_LIBS)),$(OWN_FAULT_DIR)/sram_slew)
+
+own-fault-sram-slew: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)/views
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py tiny-slew-limit $(firstword $(MACRO_LIBS)) \
+	    $(SLEW_FAULT_VIEW) | tee $(OWN_FAULT_DIR)/tiny_slew_limit.txt
+	@group=$$(sed -n 's/^limited //p' $(OWN_FAULT_DIR)/tiny_slew_limit.txt); \
+	$(call own_fault,sram_slew,^ +over .* $$group .* limit 0\.001 ns,$(SLEW_FAULT_CHECK))
 
 own-fault-gated-fraction: $(MACRO_LIBS)
 	@mkdir -p $(OWN_FAULT_DIR)

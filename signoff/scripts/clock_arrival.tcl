@@ -2,44 +2,8 @@
 # clock_arrival.tcl    Clock arrival at every register and SRAM clock pin
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Views, layout and parasitics
-# ----------------------------------------------------------------------------
-foreach lef $env(CLOCK_LEFS) {
-    read_lef $lef
-}
-foreach lib $env(CLOCK_LIBS) {
-    read_liberty $lib
-}
-read_def $env(CLOCK_DEF)
+source [file join [file dirname [info script]] timing_session.tcl]
 
-# The constraints are read as the sign-off run reads them
-set clock_tree_built 1
-foreach sdc $env(CLOCK_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-
-# Without extracted parasitics the placement estimate stands in, with the
-# LEF's values for the layers that the flow gives signals and clocks.
-if {$env(CLOCK_SPEF) eq "estimate"} {
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met4 met5}
-    estimate_parasitics -placement
-    set annotation "estimate"
-} else {
-    read_spef $env(CLOCK_SPEF)
-    with_output_to_variable annotation {
-        report_parasitic_annotation
-    }
-}
-
-set out [open $env(CLOCK_OUT) w]
-puts $out "corner\t$env(CLOCK_CORNER)"
-puts $out "parasitics\t$env(CLOCK_SPEF)"
-puts $out "annotation\t[string map {"\n" " "} [string trim $annotation]]"
-
-set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc microns {value} {
     return [format %.2f [expr {double($value) / $::dbu}]]
@@ -50,8 +14,61 @@ proc centre {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock source behind a net, through buffers and inverters
+# Clock network
 # ----------------------------------------------------------------------------
+# Every net from each clock port through buffers, muxes and gates to the
+# register and SRAM clock pins. The walk goes on through an output that the
+# timer counts in the clock network, and the timer's own clock nets are
+# added to it, so that a net that either finds is required.
+set clock_nets {}
+set front {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set net [pin_net [sta::find_pin [get_full_name $port]]]
+        if {$net eq ""} {
+            error "clock port [get_full_name $port] has no net"
+        }
+        lappend front $net
+    }
+}
+array set walked {}
+while {[llength $front] > 0} {
+    set front [lassign $front net]
+    set name [get_full_name $net]
+    if {[info exists walked($name)]} {
+        continue
+    }
+    set walked($name) 1
+    lappend clock_nets $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_register_clock]} {
+            continue
+        }
+        foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            set next [pin_net $output]
+            if {$next ne "" && [get_property $output clocks] ne ""} {
+                lappend front $next
+            }
+        }
+    }
+}
+set timer_only 0
+foreach db_net [sta::find_all_clk_nets] {
+    set net [sta::find_net [$db_net getName]]
+    if {![info exists walked([get_full_name $net])]} {
+        lappend clock_nets $net
+        incr timer_only
+    }
+}
+puts $out "clock_nets\t[array size walked]\t$timer_only"
+require_parasitics $clock_nets clock
+
+# ----------------------------------------------------------------------------
+# Clock source and tap behind a net, through buffers and inverters
+# ----------------------------------------------------------------------------
+# The trunk builder names the cells of a rib <branch>_tap_<index>_<step>.
+# The net that the last of them drives is the tap that a leaf tree hangs
+# from, or that an SRAM clock pin sits on.
 array set passes {}
 proc passes_through {master} {
     if {![info exists ::passes($master)]} {
@@ -62,17 +79,16 @@ proc passes_through {master} {
     return $::passes($master)
 }
 
-array set source_of {}
-proc clock_source {net} {
+array set branch_of {}
+proc clock_branch {net} {
     set seen {}
-    set result "undriven"
+    set result {undriven -}
     while {$net ne "NULL"} {
         set name [$net getName]
-        if {[info exists ::source_of($name)]} {
-            set result $::source_of($name)
+        if {[info exists ::branch_of($name)]} {
+            set result $::branch_of($name)
             break
         }
-        lappend seen $name
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -81,17 +97,18 @@ proc clock_source {net} {
             }
         }
         if {$driver eq ""} {
-            set result "undriven"
+            lappend seen [list $name ""]
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] eq "INPUT"} {
-                    set result "port:[$bterm getName]"
+                    set result [list "port:[$bterm getName]" -]
                 }
             }
             break
         }
         set inst [$driver getInst]
+        lappend seen [list $name [$inst getName]]
         if {![passes_through [[$inst getMaster] getName]]} {
-            set result [$inst getName]
+            set result [list [$inst getName] -]
             break
         }
         set net "NULL"
@@ -101,10 +118,18 @@ proc clock_source {net} {
             }
         }
     }
-    foreach name $seen {
-        set ::source_of($name) $result
+    if {$seen eq ""} {
+        return $result
     }
-    return $result
+    lassign $result source tap
+    foreach entry [lreverse $seen] {
+        lassign $entry name driver
+        if {[regexp {^[a-z]+_tap_\d+_\d+$} $driver]} {
+            set tap $name
+        }
+        set ::branch_of($name) [list $source $tap]
+    }
+    return $::branch_of([lindex $seen 0 0])
 }
 
 # ----------------------------------------------------------------------------
@@ -115,11 +140,75 @@ proc arrival {pin key} {
     return [expr {$value eq "" ? "none" : [format %.4f $value]}]
 }
 
+set sram_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
+    lassign [clock_branch [$iterm getNet]] source tap
     puts $out [join [list clock [get_full_name $pin] [[$inst getMaster] getName] [centre $inst] \
-        [clock_source [$iterm getNet]] [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise]] "\t"]
+        $source $tap [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise]] "\t"]
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+        lappend sram_clock_pins $pin
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM read ports and their capture registers
+# ----------------------------------------------------------------------------
+# A capture register takes a dout bit of the port on its data pin, directly
+# or through buffers that the repair stages added. Antenna diodes on the way
+# are passed over.
+array set data_pin {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+    set data_pin([get_full_name $pin]) 1
+}
+
+foreach clock_pin $sram_clock_pins {
+    set macro [get_cells -of_objects $clock_pin]
+    if {![regexp {^clk(\d+)$} [get_property $clock_pin lib_pin_name] -> port]} {
+        error "[get_full_name $clock_pin]: SRAM clock pin without a port number"
+    }
+    set read_bits 0
+    set captured_bits 0
+    set logic_loads 0
+    set captures {}
+    foreach dout [get_pins -of_objects $macro -filter "direction == output"] {
+        if {![string match "dout$port\\\[*" [get_property $dout lib_pin_name]]} {
+            continue
+        }
+        set front [pin_net $dout]
+        if {$front eq "" || [llength [get_pins -quiet -of_objects $front -filter "direction == input"]] == 0} {
+            continue
+        }
+        incr read_bits
+        set captured 0
+        while {[llength $front] > 0} {
+            set front [lassign $front net]
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {[info exists data_pin([get_full_name $load])]} {
+                    set captured 1
+                    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                        dict set captures [get_full_name $pin] 1
+                    }
+                } elseif {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    continue
+                } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                    set next [pin_net [get_pins -of_objects $cell -filter "direction == output"]]
+                    if {$next ne ""} {
+                        lappend front $next
+                    }
+                } else {
+                    incr logic_loads
+                }
+            }
+        }
+        incr captured_bits $captured
+    }
+    puts $out [join [list sram_port [get_full_name $clock_pin] $read_bits $captured_bits $logic_loads] "\t"]
+    foreach pin [dict keys $captures] {
+        puts $out "capture\t[get_full_name $clock_pin]\t$pin"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -165,7 +254,7 @@ foreach inst [$block getInsts] {
                 set feed [$iterm getNet]
             }
         }
-        set fed_by [expr {$feed eq "NULL" ? "undriven" : [clock_source $feed]}]
+        set fed_by [expr {$feed eq "NULL" ? "undriven" : [lindex [clock_branch $feed] 0]}]
         puts $out "trunk\t$name\t[[$inst getMaster] getName]\t[centre $inst]\t$fed_by"
     }
 }
@@ -195,5 +284,4 @@ if {$mux ne "NULL"} {
     }
 }
 
-puts $out "end"
-close $out
+finish_session

@@ -4,16 +4,17 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import statistics
-import subprocess
 import sys
-import time
-from concurrent.futures import ThreadPoolExecutor
+
+from timing_session import Corner, Result, inputs_missing, judge_parasitics, read_session, run_sessions
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrival.tcl")
 REGIONS = ("sample", "correlator", "beam", "tracker", "ungated")
+KINDS = ("clock", "clock_nets", "port_register", "sram_port", "capture", "trunk", "root")
 
 # ----------------------------------------------------------------------------
 # Limits of the specification, in ns and um
@@ -23,55 +24,6 @@ PORT_MAX        = 2.8
 PORT_BELOW_MEAN = 0.5
 SKEW_MAX        = {"clk_smp": 0.6, "clk_host": 0.5, "clk_ring": 0.5}
 GATE_DISTANCE   = 100.0
-
-
-class Result:
-    def __init__(self):
-        self.failures = 0
-
-    def report(self, passed, name, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<34} {detail}")
-        self.failures += not passed
-
-
-# ----------------------------------------------------------------------------
-# Timing sessions
-# ----------------------------------------------------------------------------
-def run_corner(arguments, corner, libs, spef):
-    out = os.path.join(arguments.out, f"clock_{corner}.tsv")
-    log = os.path.join(arguments.out, f"clock_{corner}.log")
-    if os.path.exists(out):
-        os.remove(out)
-    environment = dict(os.environ,
-                       CLOCK_LEFS=" ".join(arguments.lefs),
-                       CLOCK_LIBS=" ".join(libs),
-                       CLOCK_DEF=arguments.def_file,
-                       CLOCK_SDC=" ".join(arguments.sdc),
-                       CLOCK_SPEF=spef,
-                       CLOCK_CORNER=corner,
-                       CLOCK_OUT=out)
-    start = time.time()
-    with open(log, "w") as handle:
-        status = subprocess.call(arguments.timer + ["-exit", SCRIPT], env=environment,
-                                 stdout=handle, stderr=subprocess.STDOUT)
-    return corner, out, log, status, time.time() - start
-
-
-def read_session(path):
-    records = {"clock": [], "port_register": [], "trunk": [], "root": [], "annotation": []}
-    complete = False
-    with open(path) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "end":
-                complete = True
-            elif fields[0] in records:
-                records[fields[0]].append(fields[1:])
-            elif fields[0] not in ("corner", "parasitics"):
-                raise ValueError(f"{path}: unread line {line.strip()}")
-    if not complete:
-        raise ValueError(f"{path}: cut short")
-    return records
 
 
 def classify(source):
@@ -90,15 +42,30 @@ def stats(values):
     return min(values), statistics.fmean(values), max(values)
 
 
+def row(name, flops, srams, values):
+    if not values:
+        return f"{name:<18}{flops:>7}{srams:>11}{'-':>9}{'-':>9}{'-':>9}{'-':>9}"
+    low, mean, high = stats(values)
+    return f"{name:<18}{flops:>7}{srams:>11}{low:>9.3f}{mean:>9.3f}{high:>9.3f}{high - low:>9.3f}"
+
+
+def summary(values, flops, srams):
+    if not values:
+        return None
+    low, mean, high = stats(values)
+    return {"flops": flops, "srams": srams, "min": low, "mean": mean, "max": high, "skew": high - low}
+
+
 # ----------------------------------------------------------------------------
 # Tables and limits
 # ----------------------------------------------------------------------------
 def judge_corner(corner, records, result):
+    """Prints the corner's tables and limits, and returns its figures."""
     groups = {}
     clocks = {"clk_smp": [], "clk_host": [], "clk_ring": []}
-    arrival_of = {}
+    pins = {}
     untraced = []
-    for pin, master, _, _, source, late, _ in records["clock"]:
+    for pin, master, _, _, source, tap, late, _ in records["clock"]:
         clock, region = classify(source)
         if clock is None or region not in REGIONS + ("clk_host", "clk_ring") or late == "none":
             untraced.append(f"{pin} ({source}, {late})")
@@ -107,61 +74,118 @@ def judge_corner(corner, records, result):
         kind = "sram" if master.startswith("sky130_sram_") else "flop"
         groups.setdefault(region, {"flop": [], "sram": []})[kind].append(value)
         clocks[clock].append(value)
-        arrival_of[pin.rsplit("/", 1)[0]] = (clock, value)
+        pins[pin] = (clock, region, tap, value, kind)
+    arrival_of = {pin.rsplit("/", 1)[0]: entry for pin, entry in pins.items()}
 
-    print(f"Clock arrival at {corner}: late rising edge, derated, ns")
+    print(f"Clock arrival at {corner.name}: late rising edge, derated, ns")
     print(f"{'branch':<18}{'flops':>7}{'SRAM pins':>11}{'min':>9}{'mean':>9}{'max':>9}{'skew':>9}")
+    figures = {}
     for region in REGIONS + ("clk_host", "clk_ring"):
         group = groups.get(region, {"flop": [], "sram": []})
         values = group["flop"] + group["sram"]
-        if not values:
-            print(f"{region:<18}{0:>7}{0:>11}{'-':>9}{'-':>9}{'-':>9}{'-':>9}")
-            continue
-        low, mean, high = stats(values)
-        print(f"{region:<18}{len(group['flop']):>7}{len(group['sram']):>11}"
-              f"{low:>9.3f}{mean:>9.3f}{high:>9.3f}{high - low:>9.3f}")
+        print(row(region, len(group["flop"]), len(group["sram"]), values))
+        figures[region] = summary(values, len(group["flop"]), len(group["sram"]))
 
-    smp = stats(clocks["clk_smp"])
+    flops = sum(len(groups.get(region, {"flop": []})["flop"]) for region in REGIONS)
+    print(row("clk_smp, all", flops, len(clocks["clk_smp"]) - flops, clocks["clk_smp"]))
+    figures["clk_smp"] = summary(clocks["clk_smp"], flops, len(clocks["clk_smp"]) - flops)
+
     ports = {}
     missing_ports = set()
     for _, instance, _ in records["port_register"]:
         if instance in arrival_of and arrival_of[instance][0] == "clk_smp":
-            ports[instance] = arrival_of[instance][1]
+            ports[instance] = arrival_of[instance][3]
         else:
             missing_ports.add(instance)
     ports = list(ports.values())
-    if smp:
-        low, mean, high = smp
-        flops = sum(len(groups.get(region, {"flop": []})["flop"]) for region in REGIONS)
-        print(f"{'clk_smp, all':<18}{flops:>7}{len(clocks['clk_smp']) - flops:>11}"
-              f"{low:>9.3f}{mean:>9.3f}{high:>9.3f}{high - low:>9.3f}")
-    if ports:
-        low, port_mean, high = stats(ports)
-        print(f"{'port registers':<18}{len(ports):>7}{'-':>11}"
-              f"{low:>9.3f}{port_mean:>9.3f}{high:>9.3f}{high - low:>9.3f}")
+    print(row("port registers", len(ports), 0, ports))
+    figures["port registers"] = summary(ports, len(ports), 0)
+
+    srams = [entry[3] for entry in pins.values() if entry[0] == "clk_smp" and entry[4] == "sram"]
+    print(row("SRAM clock pins", 0, len(srams), srams))
+    figures["SRAM clock pins"] = summary(srams, 0, len(srams))
     print()
 
-    result.report(not untraced, f"{corner} clock pins traced",
+    result.report(not untraced, f"{corner.name} clock pins traced",
                   f"{len(records['clock'])} pins, {len(untraced)} without a known branch or arrival"
                   + (f": {', '.join(untraced[:4])}" if untraced else ""))
+    smp = stats(clocks["clk_smp"])
     if smp is None:
-        result.report(False, f"{corner} clk_smp insertion", "no clk_smp pins")
-        return
-    result.report(smp[2] <= INSERTION_MAX, f"{corner} clk_smp insertion",
+        result.report(False, f"{corner.name} clk_smp insertion", "no clk_smp pins")
+        return figures
+    result.report(smp[2] <= INSERTION_MAX, f"{corner.name} clk_smp insertion",
                   f"{smp[2]:.3f} ns at most (limit {INSERTION_MAX:.1f} ns)")
     for clock, limit in SKEW_MAX.items():
         values = stats(clocks[clock])
         if values is None:
-            result.report(False, f"{corner} {clock} skew", "no pins")
+            result.report(False, f"{corner.name} {clock} skew", "no pins")
             continue
-        result.report(values[2] - values[0] <= limit, f"{corner} {clock} skew",
+        result.report(values[2] - values[0] <= limit, f"{corner.name} {clock} skew",
                       f"{values[2] - values[0]:.3f} ns (limit {limit:.1f} ns)")
     window = (smp[1] - PORT_BELOW_MEAN, PORT_MAX)
+    figures["port window"] = window
     inside = ports and not missing_ports and window[0] <= min(ports) and max(ports) <= window[1]
-    result.report(bool(inside), f"{corner} port registers",
+    result.report(bool(inside), f"{corner.name} port registers",
                   (f"{min(ports):.3f} to {max(ports):.3f} ns" if ports else "none found")
                   + f", window {window[0]:.3f} to {window[1]:.1f} ns, {len(ports)} registers"
                   + (f", {len(missing_ports)} not on clk_smp" if missing_ports else ""))
+    print()
+    judge_capture(corner, records, pins, result)
+    return figures
+
+
+def judge_capture(corner, records, pins, result):
+    """SRAM clock pins against the registers that capture their read data."""
+    captures = {}
+    for sram_pin, register_pin in records["capture"]:
+        captures.setdefault(sram_pin, []).append(register_pin)
+
+    print(f"SRAM clock pins and their capture registers at {corner.name}: late rising edge, derated, ns")
+    print("read: dout bits with loads, regs: capture registers, taps: the registers' own taps, "
+          "difference: register less SRAM pin, the largest in size")
+    print(f"{'SRAM clock pin':<44}{'branch':<12}{'tap':<24}{'pin':>7}{'read':>6}{'regs':>6}"
+          f"{'taps':>6}{'min':>8}{'max':>8}{'difference':>12}")
+    problems = []
+    largest = None
+    for sram_pin, read_bits, captured_bits, logic_loads in records["sram_port"]:
+        if sram_pin not in pins:
+            problems.append(f"{sram_pin} has no arrival")
+            continue
+        _, region, tap, value, _ = pins[sram_pin]
+        registers = captures.get(sram_pin, [])
+        arrivals = []
+        taps = set()
+        for register_pin in registers:
+            if register_pin not in pins:
+                problems.append(f"{register_pin} has no arrival")
+                continue
+            _, register_region, register_tap, register_value, _ = pins[register_pin]
+            if register_region != region:
+                problems.append(f"{register_pin} on {register_region}, {sram_pin} on {region}")
+            arrivals.append(register_value)
+            taps.add(register_tap)
+        if int(read_bits) != int(captured_bits) or int(logic_loads):
+            problems.append(f"{sram_pin}: {captured_bits} of {read_bits} read bits reach a capture register "
+                            f"directly, {logic_loads} other loads")
+        if arrivals:
+            difference = max((arrival - value for arrival in arrivals), key=abs)
+            if largest is None or abs(difference) > abs(largest[0]):
+                largest = (difference, sram_pin)
+            print(f"{sram_pin:<44}{region:<12}{tap:<24}{value:>7.3f}{int(read_bits):>6}{len(registers):>6}"
+                  f"{len(taps):>6}{min(arrivals):>8.3f}{max(arrivals):>8.3f}{difference:>+12.3f}")
+        else:
+            print(f"{sram_pin:<44}{region:<12}{tap:<24}{value:>7.3f}{int(read_bits):>6}{0:>6}"
+                  f"{'-':>6}{'-':>8}{'-':>8}{'-':>12}")
+    print()
+    read_ports = sum(1 for entry in records["sram_port"] if int(entry[1]))
+    result.report(bool(records["sram_port"]) and read_ports > 0 and not problems,
+                  f"{corner.name} SRAM capture branch",
+                  f"{len(records['sram_port'])} SRAM clock pins, {read_ports} read, "
+                  f"{len(records['capture'])} capture registers, {len(problems)} off their SRAM's regional gate "
+                  f"or not found" + (f": {'; '.join(problems[:6])}" if problems else ""))
+    if largest:
+        print(f"note  {corner.name} SRAM to capture register: largest difference {largest[0]:+.3f} ns "
+              f"at {largest[1]}; no limit is applied, as none is set")
 
 
 def judge_gates(records, result):
@@ -207,51 +231,56 @@ def main():
     parser.add_argument("--slow-corner", default="ss_100C_1v60")
     parser.add_argument("--fast-corner", default="ff_n40C_1v95")
     parser.add_argument("--timer", default="openroad -no_init", help="timing tool command")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    arguments.timer = arguments.timer.split()
     os.makedirs(arguments.out, exist_ok=True)
 
+    # The figures are written only by a run that read both corners
+    figures_path = os.path.join(arguments.out, "clock_tree.json")
+    if os.path.exists(figures_path):
+        os.remove(figures_path)
+
     result = Result()
-    inputs = [arguments.def_file] + arguments.lefs + arguments.sdc + arguments.slow_libs + arguments.fast_libs
-    inputs += [spef for spef in (arguments.slow_spef, arguments.fast_spef) if spef != "estimate"]
-    missing = [path for path in inputs if not os.path.isfile(path)]
+    corners = [Corner(arguments.slow_corner, arguments.slow_libs, arguments.slow_spef),
+               Corner(arguments.fast_corner, arguments.fast_libs, arguments.fast_spef)]
+    missing = inputs_missing(arguments, corners)
     if missing:
         result.report(False, "inputs", "missing " + ", ".join(missing))
         sys.exit(1)
-    for corner, spef in ((arguments.slow_corner, arguments.slow_spef), (arguments.fast_corner, arguments.fast_spef)):
-        print(f"{corner}: parasitics {'estimated from the placement' if spef == 'estimate' else 'from ' + spef}")
+    for corner in corners:
+        print(f"{corner.name}: parasitics "
+              f"{'estimated from the placement' if corner.spef == 'estimate' else 'from ' + corner.spef}")
     print(f"layout {arguments.def_file}")
     print()
 
-    # One corner in each session, both at once
-    jobs = ((arguments.slow_corner, arguments.slow_libs, arguments.slow_spef),
-            (arguments.fast_corner, arguments.fast_libs, arguments.fast_spef))
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        sessions = list(pool.map(lambda job: run_corner(arguments, *job), jobs))
-
+    figures = {"layout": arguments.def_file, "corners": {},
+               "limits": {"insertion": INSERTION_MAX, "skew": SKEW_MAX,
+                          "port below mean": PORT_BELOW_MEAN, "port latest": PORT_MAX}}
     gates_done = False
-    for corner, out, log, status, seconds in sessions:
+    for corner, out, log, status, seconds in run_sessions(SCRIPT, corners, arguments, "clock"):
         try:
             if status != 0:
                 raise ValueError(f"session ended with {status}, see {log}")
-            records = read_session(out)
+            records = read_session(out, KINDS)
         except (OSError, ValueError) as error:
-            result.report(False, f"{corner} timing session", str(error))
+            result.report(False, f"{corner.name} timing session", str(error))
             continue
-        print(f"{corner}: session {seconds:.0f} s")
-        annotation = records["annotation"][0][0] if records["annotation"] else "none"
-        if annotation != "estimate":
-            unannotated = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated", annotation)]
-            result.report(bool(unannotated) and not any(unannotated), f"{corner} parasitics",
-                          f"{annotation or 'no annotation report'}" if any(unannotated) or not unannotated
-                          else "every driver annotated")
+        walked, timer_only = records["clock_nets"][0] if records["clock_nets"] else ("no", "no")
+        print(f"{corner.name}: session {seconds:.0f} s, {walked} clock nets from the clock ports, "
+              f"{timer_only} more in the timer's clock network")
+        judge_parasitics(corner, records, result, {"clock": "clock network parasitics"})
+        print()
         if not gates_done:
             judge_gates(records, result)
             gates_done = True
-        judge_corner(corner, records, result)
+        corner_figures = judge_corner(corner, records, result)
+        figures["corners"][corner.name] = {"parasitics": corner.spef, "groups": corner_figures}
         print()
 
+    if len(figures["corners"]) == len(corners):
+        with open(figures_path, "w") as handle:
+            json.dump(figures, handle, indent=1)
     print(f"{'FAIL' if result.failures else 'PASS'}  clock tree  {result.failures} of the limits missed")
     sys.exit(1 if result.failures else 0)
 

@@ -117,8 +117,68 @@ def clock_path_limit(arguments):
         handle.write(text + "\nset_max_transition 0.5 -clock_path [all_clocks]\n")
 
 
+def missing_clock_net(arguments):
+    """The parasitics of one leaf clock net taken out: the net on the clock
+    pin of the first register by name whose clock comes from a buffer."""
+    cells = netlist.read_liberty(arguments.liberty)
+    design = netlist.Netlist(arguments.netlist, cells)
+    chosen = None
+    for name in sorted(design.instances):
+        cell = design.cell(name)
+        if cell is None or not cell.flop:
+            continue
+        net = design.net_of.get((name, cell.clock_pins[0]))
+        owner, _ = design.driver.get(net, (None, None))
+        if owner not in (None, "PORT", "ASSIGN") and design.cell(owner) and design.cell(owner).is_buffer():
+            chosen = net
+            break
+    if chosen is None:
+        raise ValueError("no register clocked from a buffer")
+
+    # SPEF names escape every character that is not a letter, digit or _
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    index = None
+    for line in lines:
+        match = re.match(r"^(\*\d+)\s+(\S+)\s*$", line)
+        if match and re.sub(r"\\(.)", r"\1", match.group(2)) == chosen:
+            index = match.group(1)
+            break
+    keys = {index} if index else set()
+    keys.add(re.sub(r"([^\w])", r"\\\1", chosen))
+    kept = []
+    removed = 0
+    inside = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["*D_NET"] and len(words) > 1 and words[1] in keys:
+            inside = True
+            removed += 1
+        if not inside:
+            kept.append(line)
+        elif words[:1] == ["*END"]:
+            inside = False
+    if removed != 1:
+        raise ValueError(f"{chosen}: {removed} *D_NET sections found")
+    with open(arguments.target, "w") as handle:
+        handle.writelines(kept)
+    print(f"removed {chosen}")
+
+
+def tiny_slew_limit(arguments):
+    """The first data input of an SRAM view limited to 0.001 ns."""
+    text = open(arguments.source).read()
+    match = re.search(r"(\b(?:bus|pin)\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?max_transition\s*:\s*)([0-9.]+)", text)
+    if match is None:
+        raise ValueError("no input with a max_transition")
+    with open(arguments.target, "w") as handle:
+        handle.write(text[:match.start(3)] + "0.001" + text[match.end(3):])
+    print(f"limited {match.group(2)}")
+
+
 FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
-          "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit}
+          "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
+          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit}
 
 
 def main():
@@ -127,6 +187,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--netlist", help="netlist that a layout fault queries")
     arguments = parser.parse_args()
     try:
         FAULTS[arguments.fault](arguments)

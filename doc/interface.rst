@@ -484,6 +484,25 @@ report and does not start the next correlation, so the reply buffer stays full
 and later windows overrun. While clk_host is in reset (seen through a
 synchronizer in clk_smp), finished reports are dropped and counted.
 
+rst_smp_n empties the FIFO from the clk_host side through a two-stage
+synchronizer. Edge 1 is the first rising edge of clk_host that samples
+rst_smp_n low. A fall within the setup time of an edge may be taken by that
+edge or by the next one. The output stage loads the oldest waiting report on
+an edge where it is free (empty, or its second word taken on that edge), with
+the outcome below in each phase of the flush.
+
+=======================================  =========================================================
+clk_host edge                            Load of the output stage
+=======================================  =========================================================
+1 and 2 after the fall                   as in normal operation, and the report is delivered whole
+3 after the fall                         none, and every report still in the FIFO is dropped
+4 after the fall to 2 after the rise     none
+later                                    as in normal operation
+=======================================  =========================================================
+
+A report already in the output stage is completed in every phase, as rpt_ready
+takes its words.
+
 Register ring
 =============
 
@@ -626,6 +645,8 @@ decoder beat during rst_smp_n             not accepted (dec_ready low)
 rst_smp_n during a paired reply           reply lost; its late beats are discarded
 rst_host_n with a report half sent        the report is dropped whole
 rst_smp_n with a report half sent         the report is completed
+rst_smp_n and a load of the output stage  the load is done on clk_host edges 1 and 2
+                                          after the fall only (Report FIFO)
 rst_ring_n with a request issued          the request completes once
 rst_smp_n with a request issued           the request is lost
 two writes to the same setting            the later frame wins

@@ -79,12 +79,20 @@ L        addr(hex) data(hex) k: assert rst_ring_n for 300 ns and release it 3 ns
          byte 1 as it leaves the node must show taken if k >= 3, and must not
          if k <= 2
 S        n: run the scan test below with n shift cycles (at least 800)
+P        length k: release the report port that an H command holds, keeping
+         rpt_ready high from a rising edge of clk_host on, and assert rst_smp_n
+         for length ns from 3 ns after the k-th rising edge after that one; only
+         in a run whose report port is otherwise always ready
 =======  ==========================================================================
 
 A report that the block must never deliver has no E line. The model leaves out
 the E lines of the reports that a clk_smp reset empties from the report FIFO
 behind a held port, and places the E line of the report held in the output
-stage after the Z line, so that it must arrive.
+stage after the Z line, so that it must arrive. After a P line it gives the E
+lines of the reports that the output stage loads before the third clk_host
+edge of the flush (interface specification, Report FIFO), and no others. With
+rpt_ready high from edge 0 the output stage is freed on every even edge, so
+1 + floor((k + 2) / 2) of the held reports arrive.
 
 The T line has these fields in order:
 
@@ -140,6 +148,39 @@ until the last step.
 #. clk_scan stops and every domain is reset for 250 ns, because the registers
    hold shifted data. The port checks resume after this reset.
 
+Port rules in every run
+=======================
+
+Besides the reports and register values of its case, every run checks the port
+rules of the interface specification that need no model figures, among them
+the report FIFO flush. For each fall of rst_smp_n while rst_host_n is high and
+test_mode is low, the bench counts the rising edges of clk_host and fails a
+load of the output stage (a new first word after a free stage) from the third
+edge after the fall to the second edge after the rise. An edge within 0.1 ns of
+a change of rst_smp_n may be taken by the block either way, so the window then
+shrinks by one edge at that end. The closing line of a run gives the number of
+flushes judged.
+
+Regional clocks while idle
+==========================
+
+The bench sees only the ports, as the sign-off rules require, so it cannot see
+a regional clock. The top ``clock_idle_tb`` instantiates the bench unchanged
+and counts the rising edges at the output of each regional gate cell, which
+keeps its instance name (u_clocks.u_gate_sample.u_cell and the three others)
+in the RTL and in every netlist. When the bench has matched every report and
+the decoder has sent every reply, no gate enable of the design specification
+(Gate enables) is active. The top then waits 100 clk_smp cycles and fails any
+edge of a regional clock in the next 2,000. A clock that has no edge in the
+whole run also fails, because every gate is open during the first reset.
+
+``make sim-idle`` runs every bench run under this top on the RTL. With
+``NETLIST`` defined the top finds the gate cells in a synthesized or routed
+netlist, where the four-state simulator runs it. Verilator's zero-delay model
+of the kit's cells does not take such a netlist through the track clear, so
+no make target runs the top on a netlist, and the top is not among the
+sign-off command's runs.
+
 Runs
 ====
 
@@ -179,6 +220,8 @@ reset_sweep          each reset alone and all together at the minimum length,
                      handshake and of a report FIFO transfer
 backpressure         rpt_ready held low, FIFO full, windows overrun meanwhile;
                      rst_smp_n with one report in the output stage and two in
-                     the FIFO, the port released after and during the reset
+                     the FIFO, the port released after and during the reset; a
+                     full FIFO draining into rst_smp_n that falls after each of
+                     four successive clk_host edges
 scan                 the scan test, then replies after the reset that ends it
 ===================  ============================================================

@@ -146,6 +146,26 @@ class Case:
                 self.held.append(len(self.lines))
             self.lines.append(kept)
 
+    def release_into_flush(self, edge, length=RESET_NS):
+        """Held port released, then a clk_smp reset just after the given clk_host edge."""
+        if not self.held:
+            raise ModelError("a release into a flush needs reports behind a held port")
+        # With rpt_ready high from edge 0, the first held report leaves on
+        # edges 1 and 2 and the output stage loads the next one on every even
+        # edge. Loads on the first two edges after the fall are completed, and
+        # the reports still in the FIFO at the third are emptied with it.
+        delivered = min(len(self.held), 1 + (edge + 2) // 2)
+        kept = [self.lines[index] for index in self.held[:delivered]]
+        for index in reversed(self.held):
+            del self.lines[index]
+        self.held = None
+        self.engine.reset("smp", length, "now")
+        self.lines.append("P %d %d" % (length, edge))
+        self.lines.extend(kept)
+        self.cycles += length / CLK_SMP_NS
+        self.c(CLEAR_WAIT)
+        return len(kept)
+
     def ring_release(self, addr, data, edge):
         """Ring reset, then a write whose first byte arrives on the given edge."""
         if edge >= 3:
@@ -793,6 +813,23 @@ def run_backpressure():
     case.configure(intake(1))
     case.w(ADDR_CONTROL, CONTROL_ENABLE)
     case.t(case.reply(tags[2], channels[0], rounds=4))
+    case.d()
+    case.r(ADDR_COUNT_REPORTS)
+
+    # The output stage holds one report and the FIFO four when the port is
+    # released, and rst_smp_n falls after each of four successive clk_host
+    # edges, so that a load falls on each edge of the flush in turn.
+    for edge in range(4):
+        case.comment("full FIFO draining into a clk_smp reset after clk_host edge %d" % edge)
+        case.hold()
+        for step in range(5):
+            case.t(case.reply(tags[step % 3], channels[step % 3], rounds=2))
+        case.quiet()
+        case.release_into_flush(edge)
+        case.d()
+        case.configure(intake(1))
+        case.w(ADDR_CONTROL, CONTROL_ENABLE)
+    case.t(case.reply(tags[1], channels[2], rounds=2))
     case.d()
     case.r(ADDR_COUNT_REPORTS)
     return case

@@ -300,6 +300,23 @@ def test_flush_behind_held_port():
     assert case.held is None
 
 
+def test_release_into_flush():
+    for edge, arriving in ((0, 2), (1, 2), (2, 3), (3, 3)):
+        case = gen_cases.Case("release", 1)
+        case.setup([3], gen_cases.intake(1))
+        used = set()
+        case.hold()
+        for _ in range(5):
+            case.t(case.reply(case.tag(32, used), 3, rounds=2))
+        held = [line for line in case.lines if line.startswith("E ")]
+        case.quiet()
+        assert case.release_into_flush(edge) == arriving
+        kept = [line for line in case.lines if line.startswith("E ")]
+        assert kept == held[:arriving]
+        assert case.lines.index("P 250 %d" % edge) < case.lines.index(kept[0])
+        assert case.held is None
+
+
 def test_ring_release_edges():
     case = gen_cases.Case("release", 1)
     case.ring_release(m.ADDR_TRACKER, 0x1144, 2)

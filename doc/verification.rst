@@ -177,9 +177,11 @@ whole run also fails, because every gate is open during the first reset.
 ``make sim-idle`` runs every bench run under this top on the RTL. With
 ``NETLIST`` defined the top finds the gate cells in a synthesized or routed
 netlist, where the four-state simulator runs it. Verilator's zero-delay model
-of the kit's cells does not take such a netlist through the track clear, so
-no make target runs the top on a netlist, and the top is not among the
-sign-off command's runs.
+of the kit's cells does not take such a netlist through the track clear.
+``make signoff`` runs the top on the final netlist in the four-state
+simulator as one of the project's own checks, for every bench run but
+reset_sweep, whose idle window follows its last reset as in the three single
+reset runs. The top is not among the sign-off command's runs.
 
 Runs
 ====

@@ -48,7 +48,7 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # The design is one flat level, so there is no timing across a hierarchy to
 # check beyond the sign-off run's own.
 OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-scan-shift \
-              own-four-state-rtl own-four-state-netlist own-clock-slew
+              own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks
 
 .PHONY: $(OWN_CHECKS)
 
@@ -85,6 +85,17 @@ four_state = $(PYTHON) $(OWN_SCRIPTS)/four_state.py files --models $(OWN_MODELS)
 # $(call clock_slew,SDC_FILES)
 clock_slew = $(PYTHON) $(OWN_SCRIPTS)/clock_slew.py $(1)
 
+# reset_sweep is left out because it takes as long on the netlist as the
+# other runs together, and its idle window, after its last reset, repeats
+# what the single-reset runs check.
+IDLE_CLOCK_RUNS ?= $(filter-out reset_sweep,$(BENCH_RUNS))
+
+# $(call idle_clocks,NETLIST,OUT,RUNS)
+idle_clocks = $(PYTHON) $(OWN_SCRIPTS)/clock_idle.py files --models $(OWN_MODELS) --netlist $(1) \
+	--bench $(BENCH_FILES) $(IDLE_FILES) --out $(2) && \
+	{ $(call idle_clocks_sim,$(2),$(3)) } && \
+	$(PYTHON) $(OWN_SCRIPTS)/clock_idle.py judge --out $(2) --runs $(3) --label $(1)
+
 # The table is written whether or not the targets are met, and not at all
 # from estimated parasitics
 own-clock-tree: $(MACRO_LIBS)
@@ -114,6 +125,9 @@ own-four-state-netlist:
 
 own-clock-slew:
 	@$(call clock_slew,$(OWN_SDC))
+
+own-idle-clocks:
+	@$(call idle_clocks,$(FINAL_NETLIST),$(OWN_DIR)/idle_clocks,$(IDLE_CLOCK_RUNS))
 
 own-checks:
 	@passed=0; failed=0; \
@@ -145,7 +159,8 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 	else echo "FAIL $(1): the check failed without naming the fault ($$log)"; false; fi
 
 OWN_FAULTS := own-fault-clock-tree own-fault-clock-parasitics own-fault-sram-slew own-fault-gated-fraction \
-              own-fault-outline own-fault-scan-shift own-fault-four-state own-fault-clock-slew
+              own-fault-outline own-fault-scan-shift own-fault-four-state own-fault-clock-slew \
+              own-fault-idle-clocks
 
 .PHONY: $(OWN_FAULTS)
 
@@ -200,6 +215,14 @@ own-fault-clock-slew:
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(PYTHON) $(OWN_SCRIPTS)/faults.py clock-path-limit $(FUNC_SDC) $(OWN_FAULT_DIR)/func.sdc
 	@$(call own_fault,clock_slew,^FAIL  clock slew,$(call clock_slew,$(OWN_FAULT_DIR)/func.sdc $(SHIFT_SDC)))
+
+# One regional gate held open by its test enable, on the workload run alone
+own-fault-idle-clocks:
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py open-gate $(FINAL_NETLIST) $(OWN_FAULT_DIR)/open_gate.v \
+	    | tee $(OWN_FAULT_DIR)/open_gate.txt
+	@region=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_gate.txt); \
+	$(call own_fault,idle_clocks,^ +BENCH FAIL at .*: $$region clock gave [0-9]+ edges,$(call idle_clocks,$(OWN_FAULT_DIR)/open_gate.v,$(OWN_FAULT_DIR)/idle_clocks,workload))
 
 own-checks-faults:
 	@passed=0; failed=0; \

@@ -110,6 +110,16 @@ def undriven_output(arguments):
     rewrite_instances(arguments.source, arguments.target, {owner: {pin: ""}})
 
 
+def open_gate(arguments):
+    """The correlator region's gate held open by its test enable tied high."""
+    gate = "u_clocks.u_gate_correlator.u_cell"
+    text = open(arguments.source).read()
+    if not re.search(rf"\bsky130_fd_sc_hd__sdlclkp_\d+\s+\\{re.escape(gate)}\s", text):
+        raise ValueError(f"no sdlclkp cell {gate}")
+    rewrite_instances(arguments.source, arguments.target, {gate: {"SCE": "1'b1"}})
+    print("opened correlator")
+
+
 def clock_path_limit(arguments):
     """A clock-path slew limit added to the constraints."""
     text = open(arguments.source).read()
@@ -178,7 +188,7 @@ def tiny_slew_limit(arguments):
 
 FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
           "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
-          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit}
+          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate}
 
 
 def main():

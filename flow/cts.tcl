@@ -111,8 +111,10 @@ foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell
 }
 global_connect
 
-# The trunk wires go on the upper layers at twice the width and spacing
-create_ndr -name clock_trunk -width {li1:met3 *1 met4:met5 *2} -spacing {li1:met3 *1 met4:met5 *2}
+# The trunk wires go on the upper layers at twice the spacing. Their
+# resistance is small at the minimum width, and a wider wire only adds
+# capacitance that the trunk cells must drive.
+create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met3 *1 met4:met5 *2}
 foreach inst $trunk_cells {
     set net [driven_net $inst]
     if {$net ni $tap_nets} {
@@ -135,16 +137,21 @@ foreach driver {u_clocks.u_mux_host.u_cell u_clocks.u_mux_ring.u_cell} {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_roots -no_gate_clones -apply_ndr none \
     -sink_clustering_size $leaf_cluster -sink_clustering_buffer $leaf_cell -max_skew $leaf_skew
+flatten_taps $tap_nets
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
+# Taps are balanced on the global routes of the tree, and padding cells
+# are legalized and routed round by round.
+start_clock_routes
 report_taps $tap_nets $port_nets
 balance_taps $tap_nets $port_nets
 report_taps $tap_nets $port_nets
-detailed_placement
-estimate_parasitics -placement
+end_clock_routes
 
 puts [format "%-10s %6s %8s %8s %8s" branch sinks "min" "mean" "max"]
 foreach {branch driver} $clock_branches {

@@ -2,6 +2,7 @@
 # cts_report.tcl    Clock insertion and slack of one corner
 # ============================================================================
 
+source $env(FLOW_DIR)/settings.tcl
 source $env(FLOW_DIR)/cts_trunk.tcl
 set out $env(LAYOUT_DIR)
 set corner $env(CTS_CORNER)
@@ -19,10 +20,12 @@ if {[info exists env(LAYOUT_VIEWS_HOOK)]} {
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_routing_layers -signal $routing_layers -clock $clock_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 set handle [open $out/cts_timing.rpt a]
-puts $handle "Corner $corner, func mode, propagated clocks, wires estimated from the placement\n"
+puts $handle "Corner $corner, func mode, propagated clocks, wires estimated from the global routes\n"
 
 # ----------------------------------------------------------------------------
 # Insertion by branch

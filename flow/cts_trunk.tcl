@@ -60,6 +60,9 @@ proc branch_sinks {net} {
 # Buffers and inverters of the tree below a net, by name
 proc clock_tree_cells {net} {
     set cells {}
+    if {$net eq "NULL"} {
+        return $cells
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [clock_repeater $inst]} {
@@ -335,17 +338,13 @@ proc move_sinks {sinks net} {
 # every whole rib stage of its length, each in the middle of its share,
 # so that no cell of the rib drives more than a rib stage of wire.
 # Returns the tap nets.
-proc build_trunk {branch net head_cell head_x head_y taps} {
-    global trunk_cell trunk_branch_cell trunk_branch_buffer rib_stage node_fanout
-
-    set places [trunk_places $head_x $head_y $taps]
-
-    # A buffer at the head leaves the trunk's polarity one inverter behind
-    set behind [expr {[string match *clkinv* $head_cell] ? 0 : 1}]
-
-    # Node and route of each tap
+# Node, rib cells and route of each tap on the trunk with nodes at the given
+# places. A rib's first cell is an inverter or a buffer, whichever gives
+# the tap net the polarity that the leaf level below it needs, and a buffer
+# costs about a stage more.
+proc tap_routes {branch places head_y behind taps} {
+    global trunk_branch_cell trunk_branch_buffer rib_stage leaf_inversions
     set routes {}
-    set last 0
     foreach tap $taps {
         lassign $tap tap_x tap_y sinks
         set rise [expr {abs($tap_y - $head_y)}]
@@ -359,8 +358,9 @@ proc build_trunk {branch net head_cell head_x head_y taps} {
                 }
                 set length [expr {$rise + abs($tap_x - $node_x)}]
                 set count [expr {int($length / $rib_stage)}]
-                set cell [expr {($node + $count + $behind) % 2 == 0 ? $trunk_branch_cell : $trunk_branch_buffer}]
-                set cost [expr {$node + $count + $length / $rib_stage / 10.0}]
+                set inverter [expr {($node + $count + $behind + $leaf_inversions) % 2 == 0}]
+                set cell [expr {$inverter ? $trunk_branch_cell : $trunk_branch_buffer}]
+                set cost [expr {$node + $count + $length / $rib_stage / 10.0 + ($inverter ? 0.0 : 0.5)}]
                 if {$best eq "" || $cost < [lindex $best 0]} {
                     set best [list $cost $node $count $order $cell]
                 }
@@ -370,7 +370,50 @@ proc build_trunk {branch net head_cell head_x head_y taps} {
             error "no rib to the tap at [format {%.0f %.0f} $tap_x $tap_y] of $branch stays clear of the macros"
         }
         lappend routes [lrange $best 1 end]
-        set last [expr {max($last, [lindex $best 1])}]
+    }
+    return $routes
+}
+
+# A trunk stage can reach past a node, and each node on the way costs a
+# stage. A node whose taps hold less than a share of the branch's sinks is
+# dropped where the trunk reaches past it, and its taps move to the nodes
+# that are kept.
+proc reach_places {places routes taps} {
+    global trunk_reach trunk_node_share
+    set total 0
+    set held [dict create]
+    foreach route $routes tap $taps {
+        set count [llength [lindex $tap 2]]
+        incr total $count
+        dict incr held [lindex $route 0] $count
+    }
+    set kept [list [lindex $places 0]]
+    for {set node 1} {$node < [llength $places] - 1} {incr node} {
+        set share [expr {[dict exists $held $node] ? double([dict get $held $node]) / $total : 0.0}]
+        if {$share >= $trunk_node_share
+            || [lindex $places [expr {$node + 1}]] - [lindex $kept end] > $trunk_reach} {
+            lappend kept [lindex $places $node]
+        }
+    }
+    if {[llength $places] > 1} {
+        lappend kept [lindex $places end]
+    }
+    return $kept
+}
+
+proc build_trunk {branch net head_cell head_x head_y taps} {
+    global trunk_cell trunk_branch_cell trunk_branch_buffer rib_stage node_fanout
+
+    # A buffer at the head leaves the trunk's polarity one inverter behind
+    set behind [expr {[string match *clkinv* $head_cell] ? 0 : 1}]
+
+    set places [trunk_places $head_x $head_y $taps]
+    set routes [tap_routes $branch $places $head_y $behind $taps]
+    set places [reach_places $places $routes $taps]
+    set routes [tap_routes $branch $places $head_y $behind $taps]
+    set last 0
+    foreach route $routes {
+        set last [expr {max($last, [lindex $route 0])}]
     }
 
     # Trunk up to the last node that a tap uses
@@ -448,6 +491,110 @@ proc build_trunk {branch net head_cell head_x head_y taps} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+proc inverting {inst} {
+    return [regexp {__(clk)?inv} [[$inst getMaster] getName]]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Inverters from the branch root down to a net, and from the net down to
+# its first clock pin
+proc inversions_above {net} {
+    set count 0
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [clock_repeater $driver]} {
+        incr count [inverting $driver]
+        set driver [net_driver [input_net $driver]]
+    }
+    return $count
+}
+
+proc inversions_below {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [clock_repeater $inst]} {
+            return [expr {[inverting $inst] + [inversions_below [driven_net $inst]]}]
+        }
+    }
+    return 0
+}
+
+# An inverter and a buffer name their output pins apart, so one takes the
+# other's place as a new cell on the same nets
+proc replace_cell {inst master} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set input [input_net $inst]
+    set output [driven_net $inst]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $cell setOrient $orient
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# The tree builder puts a root cell under each tap net, above the leaf
+# cells. The tap's own cell drives the leaf cells instead, which saves a
+# stage, and a tap whose polarity then comes out wrong has its cell
+# swapped between inverter and buffer.
+proc flatten_taps {tap_nets} {
+    global trunk_cell trunk_branch_buffer
+    set block [ord::get_db_block]
+    set removed 0
+    set swapped 0
+    foreach net $tap_nets {
+        set loads [input_loads $net]
+        if {[llength $loads] == 1 && [clock_repeater [[lindex $loads 0] getInst]]} {
+            set root [[lindex $loads 0] getInst]
+            set below [driven_net $root]
+            if {[inversions_below $below] > 0} {
+                set leaves [input_loads $below]
+                odb::dbInst_destroy $root
+                odb::dbNet_destroy $below
+                move_sinks $leaves $net
+                incr removed
+            }
+        }
+        if {([inversions_above $net] + [inversions_below $net]) % 2 == 1} {
+            set driver [net_driver $net]
+            set cell [expr {[inverting $driver] ? $trunk_branch_buffer : $trunk_cell}]
+            replace_cell $driver $cell
+            incr swapped
+        }
+    }
+    puts [format "Leaf trees: %d root cells removed, %d tap cells swapped for polarity" $removed $swapped]
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Clock pins of the registers that the given ports reach or are reached
@@ -480,9 +627,36 @@ proc port_register_sinks {patterns} {
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
+# Clock wires are judged on their global routes, which take the layers
+# that each net is routed on. The placement estimate gives every clock net
+# the upper layers' values, and met the insertion limit by 28 ps where
+# extraction missed it by 0.41 ns.
+proc clock_wires {} {
+    if {[info exists ::clock_routes] && $::clock_routes} {
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        global_route -start_incremental -allow_congestion
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc start_clock_routes {} {
+    global_route -allow_congestion
+    global_route -start_incremental -allow_congestion
+    set ::clock_routes 1
+}
+
+proc end_clock_routes {} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    set ::clock_routes 0
+}
+
 # Mean late arrival at each tap's sinks, by tap net
 proc tap_means {tap_nets} {
-    estimate_parasitics -placement
+    clock_wires
     set means [dict create]
     foreach net $tap_nets {
         set values [late_arrivals [branch_sinks $net]]
@@ -529,18 +703,26 @@ proc pad_tap {net cell} {
 
 # Taps early by more than the window get padding cells that bring them up
 # to the middle of the window, round by round, so that each round corrects
-# the last. Port taps aim at the lead before the mean of all sinks
-# instead. What is left under a padding cell is trimmed by the size of the
-# tap inverter, each size tried on every such tap at once. A tap driven by
-# a branch buffer keeps its cell, since an inverter there would turn the
-# clock over, and so does a tap of an SRAM clock pin, whose load a smaller
-# inverter drives too slowly.
+# the last. The aims are set once from the taps as built, so that a pad
+# that comes out slower than its table figure raises no other tap. Port
+# taps aim at the lead before the mean of all sinks, which is taken again
+# each round. What is left under a padding cell is trimmed by the size of
+# the tap cell, each smaller size tried on every such tap at once. A tap
+# cell that drives clock pins itself keeps its size, since a smaller cell
+# would slow their edges.
 proc balance_taps {tap_nets port_nets} {
-    global balance_tolerance balance_window pad_delays tap_trim_cells
+    global balance_tolerance balance_window pad_delays tap_trim_inverters tap_trim_buffers
+    set fixed [tap_aims [tap_means $tap_nets] $port_nets]
     for {set round 1} {$round <= 8} {incr round} {
         set means [tap_means $tap_nets]
+        set aims [tap_aims $means $port_nets]
+        foreach name [dict keys $fixed] {
+            if {$name ni $port_nets} {
+                dict set aims $name [dict get $fixed $name]
+            }
+        }
         set padded 0
-        dict for {name aim} [tap_aims $means $port_nets] {
+        dict for {name aim} $aims {
             set mean [lindex [dict get $means $name] 0]
             if {$mean >= $aim - $balance_tolerance} {
                 continue
@@ -576,39 +758,46 @@ proc balance_taps {tap_nets port_nets} {
     }
 
     set means [tap_means $tap_nets]
-    set aims [tap_aims $means $port_nets]
     set trimmed [dict create]
     dict for {name aim} $aims {
         set mean [lindex [dict get $means $name] 0]
-        set net [[ord::get_db_block] findNet $name]
-        set driver [net_driver $net]
+        set driver [net_driver [[ord::get_db_block] findNet $name]]
         set heavy 0
-        foreach iterm [branch_sinks $net] {
-            if {[is_macro_pin $iterm]} {
+        foreach iterm [input_loads [[ord::get_db_block] findNet $name]] {
+            if {![clock_repeater [$iterm getInst]]} {
                 set heavy 1
             }
         }
-        if {$mean < $aim - $balance_tolerance && [string match *clkinv* [[$driver getMaster] getName]] && !$heavy} {
-            dict set trimmed $name [list [$driver getMaster] [expr {abs($mean - $aim)}]]
+        # Only smaller cells are tried, which load the node less and so
+        # leave the other taps on it where they were
+        set ladder [expr {[inverting $driver] ? $tap_trim_inverters : $tap_trim_buffers}]
+        set size [lsearch -exact $ladder [[$driver getMaster] getName]]
+        if {$mean < $aim - $balance_tolerance && !$heavy && $size >= 0} {
+            set ladder [lrange $ladder $size end]
+            while {[llength $ladder] < [llength $tap_trim_inverters]} {
+                lappend ladder [lindex $ladder end]
+            }
+            dict set trimmed $name [list [$driver getMaster] [expr {abs($mean - $aim)}] $ladder]
         }
     }
-    foreach cell $tap_trim_cells {
-        set master [[ord::get_db] findMaster $cell]
+    for {set size 0} {$size < [llength $tap_trim_inverters]} {incr size} {
         dict for {name entry} $trimmed {
-            [net_driver [[ord::get_db_block] findNet $name]] swapMaster $master
+            set cell [lindex [lindex $entry 2] $size]
+            [net_driver [[ord::get_db_block] findNet $name]] swapMaster [[ord::get_db] findMaster $cell]
         }
         set means [tap_means [lmap name [dict keys $trimmed] {[ord::get_db_block] findNet $name}]]
         dict for {name entry} $trimmed {
             set miss [expr {abs([lindex [dict get $means $name] 0] - [dict get $aims $name])}]
             if {$miss < [lindex $entry 1]} {
-                dict set trimmed $name [list $master $miss]
+                set master [[net_driver [[ord::get_db_block] findNet $name]] getMaster]
+                dict set trimmed $name [list $master $miss [lindex $entry 2]]
             }
         }
     }
     dict for {name entry} $trimmed {
         [net_driver [[ord::get_db_block] findNet $name]] swapMaster [lindex $entry 0]
     }
-    puts [format "Balance trim: %d tap inverters sized" [dict size $trimmed]]
+    puts [format "Balance trim: %d tap cells sized" [dict size $trimmed]]
 }
 
 # The aim of each tap: the middle of the window below the latest tap that

@@ -87,7 +87,7 @@ set clock_port_buffer    sky130_fd_sc_hd__clkbuf_8
 set clock_mux_cell       sky130_fd_sc_hd__mux2_8
 set trunk_head_cell      sky130_fd_sc_hd__clkinv_16
 set trunk_cell           sky130_fd_sc_hd__clkinv_16
-set trunk_branch_cell    sky130_fd_sc_hd__clkinv_8
+set trunk_branch_cell    sky130_fd_sc_hd__clkinv_16
 set trunk_branch_buffer  sky130_fd_sc_hd__clkbuf_16
 set ungated_head_cell    sky130_fd_sc_hd__clkbuf_16
 
@@ -98,6 +98,9 @@ set trunk_stage          1600.0
 set rib_stage            800.0
 
 set node_fanout          8
+set trunk_reach          2400.0
+set trunk_node_share     0.25
+set leaf_inversions      1
 set trunk_keepout        10.0
 set tap_span             450.0
 set tap_least            20
@@ -105,9 +108,11 @@ set tap_most             200
 set leaf_cluster         24
 set leaf_cell            sky130_fd_sc_hd__clkinv_8
 set leaf_skew            0.10
-set balance_window       0.30
-set balance_tolerance    0.05
-set port_lead            0.30
+set balance_window       0.10
+set balance_tolerance    0.03
+set port_lead            0.40
+set port_window          0.50
+set port_latest          2.80
 set setup_margin         0.25
 set hold_margin          0.10
 
@@ -115,7 +120,8 @@ set hold_margin          0.10
 # last. The clock delay cells stand for several buffers, so that a tap near
 # the root is padded by two or three cells rather than a long chain.
 set pad_delays           {sky130_fd_sc_hd__clkbuf_16 0.25 sky130_fd_sc_hd__clkbuf_8 0.26 sky130_fd_sc_hd__clkbuf_4 0.30 sky130_fd_sc_hd__clkdlybuf4s18_2 0.42 sky130_fd_sc_hd__clkdlybuf4s25_2 0.61 sky130_fd_sc_hd__clkdlybuf4s50_2 1.05}
-set tap_trim_cells       {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set tap_trim_inverters   {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set tap_trim_buffers     {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 
 # ----------------------------------------------------------------------------
 # Routing

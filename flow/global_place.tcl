@@ -186,6 +186,14 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $port] \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# The scan outputs are constant while test_mode is held low, so they get
+# their port buffers here too
+foreach port [get_ports scan_out*] {
+    set name [string map {[ _ ] {}} [get_full_name $port]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -7,7 +7,8 @@
 
 FORCE:
 
-ECO_INPUTS = $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON) $(CELL_LIB_FAST) flow/eco.tcl $(SHIFT_SDC)
+ECO_INPUTS = $(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON) $(CELL_LIB_FAST) flow/eco.tcl flow/npc_guards.tcl \
+	flow/clock_balance.tcl flow/cts_trunk.tcl $(SHIFT_SDC)
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires, route again, final views

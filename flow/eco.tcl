@@ -40,129 +40,301 @@ set_mode func
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $env(DONT_USE_CELLS)
-set_placement_padding -masters $npc_cells -left 1 -right 1
+source $env(FLOW_DIR)/npc_guards.tcl
+source $env(FLOW_DIR)/clock_balance.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 
-# ----------------------------------------------------------------------------
-# State before the repair
-# ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}
+lassign [split $routing_layers -] bottom_layer top_layer
+
+# ----------------------------------------------------------------------------
+# Extraction and figures
+# ----------------------------------------------------------------------------
+# The timer sees a new extraction only once it is written and read back
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(LAYOUT_RC_RULES)
+    write_spef $spef
+    read_spef $spef
 }
-foreach net [$block getNets] {
-    set pins($net) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+
+proc worst {side scenes} {
+    return [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack $side -scene $scene}]]
 }
 
-# ----------------------------------------------------------------------------
-# Repair on extracted wires
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $env(LAYOUT_RC_RULES)
-write_spef $out/eco_before.spef
-read_spef $out/eco_before.spef
-foreach mode {func shift} {
-    set_mode $mode
-    puts [format "eco: %-5s before, setup %7.3f  hold %7.3f" $mode [worst_slack -max] [worst_slack -min]]
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]}]
 }
-set_mode func
 
-remove_fillers
-global_route -start_incremental
-
-# The clock tree stays as built. Its buffers are still marked from the
-# clock tree stage, the gates and muxes are marked again here.
-set_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
-
-# Extraction agrees with sign-off to some 20 ps, so a small margin is kept
-set margin 0.10
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
-set_mode shift
-repair_timing -hold -hold_margin $hold_margin -setup_margin $margin
-set_mode func
-
-# ----------------------------------------------------------------------------
-# Placement of new and changed cells
-# ----------------------------------------------------------------------------
-# Cells that the repair left alone are locked, so only new and resized
-# cells move to legal sites.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Prints slack and limits of every scene, and returns 1 when all are met
+proc report_state {label} {
+    foreach scene {ss ff shift_ss shift_ff} {
+        puts [format "eco: %-8s %-9s setup %7.3f  hold %7.3f" $label $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
     }
+    puts [format "eco: %-8s limits    slew %4d (worst slack %6.3f ns)  capacitance %4d (%6.1f fF)  fanout %4d" \
+        $label [sta::max_slew_violation_count] [sta::max_slew_check_slack] \
+        [sta::max_capacitance_violation_count] [expr {[sta::max_capacitance_check_slack] * 1e3}] \
+        [sta::max_fanout_violation_count]]
+    set scenes {ss ff shift_ss shift_ff}
+    return [expr {[worst -max $scenes] >= 0 && [worst -min $scenes] >= 0 && [limit_violations] == 0}]
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
 
-# Wires of every net whose pins changed or moved are removed for the router
-set touched 0
-foreach net [$block getNets] {
-    set changed [expr {![info exists pins($net)]
-        || $pins($net) ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-    if {!$changed} {
+# Wire capacitance in fF and worst load slew in ns of the named nets
+proc net_loads {names} {
+    set scene [sta::find_scene ss]
+    set loads [dict create]
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set timed [sta::db_net_to_sta $net]
+        set slew 0.0
+        foreach pin [sta::net_load_pins $timed] {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        dict set loads $name [list [expr {[$timed wire_capacitance $scene max] * 1e15}] $slew]
+    }
+    return $loads
+}
+
+# Median and 90th percentile
+proc spread {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    if {$count == 0} {
+        return {1.0 1.0}
+    }
+    return [list [lindex $values [expr {$count / 2}]] [lindex $values [expr {int(0.9 * ($count - 1))}]]]
+}
+
+proc terminals {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
+
+extract_wires $out/eco_0.spef
+set clean [report_state start]
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Each round repairs what fails on extracted wires, routes the changed nets
+# again and extracts once more. A net that the router takes round a crowded
+# area can break a limit again, so the rounds go on until every check is
+# met, the round limit is reached or a round changes no cell. The first
+# rounds also balance the clock taps on the extraction.
+set late_tried {}
+set round 0
+while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
+    remove_fillers
+    array unset before
+    array unset pins
+    array unset extracted
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set scene [sta::find_scene ss]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins([$net getName]) [terminals $net]
+            set extracted([$net getName]) [expr {[[sta::db_net_to_sta $net] wire_capacitance $scene max] * 1e15}]
+        }
+    }
+
+    # Repair
+    # Each repair runs only where its check fails, because a repair that
+    # tries and takes back its moves still leaves the nets it tried
+    # without wires. For the same reason setup is repaired only where an
+    # end fails that no earlier round has tried. The clock tree stays as
+    # built. Its buffers are still marked from the clock tree stage, the
+    # gates and muxes are marked again here.
+    global_route -start_incremental
+    if {$round <= $eco_clock_rounds} {
+        rebalance_taps
+    }
+    set_dont_touch [get_cells $clock_cells]
+    if {[limit_violations] > 0} {
+        repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+    }
+    set late [lsort [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+        -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]]
+    if {[llength [lmap end $late {expr {$end in $late_tried ? [continue] : $end}}]] > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+        set late_tried [lsort -unique [concat $late_tried $late]]
+    }
+    if {[worst -min {ss ff}] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    }
+    set_mode shift
+    if {[worst -min {shift_ss shift_ff}] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    }
+    set_mode func
+
+    # Hold ends that the repair left get a delay cell, where setup allows it
+    set delays 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slack_max] > $eco_setup_margin + $eco_hold_cell_delay} {
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+            incr delays
+        }
+    }
+
+    # Placement of new and changed cells
+    # Cells that the repair left alone are locked, so only new and resized
+    # cells move to legal sites.
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists before($name)]} {
+            incr added
+        } elseif {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set removed [expr {[array size before] + $added - [llength [$block getInsts]]}]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    unset_dont_touch [get_cells $clock_cells]
+
+    # Nets to route again
+    # Every net whose pins changed or moved loses its wires, as do the nets
+    # that the repair left without them.
+    set changed {}
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set terms [terminals $net]
+        set same [expr {[info exists pins($name)] && $pins($name) eq $terms}]
+        set moved [expr {!$same || ([$net getWire] eq "NULL" && [llength $terms] + [llength [$net getBTerms]] > 1)}]
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {![info exists before($name)]
-                || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                set changed 1
+            if {$moved} {
                 break
+            }
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            set moved [expr {![info exists before($cell)]
+                || $before($cell) ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+        }
+        if {$moved} {
+            lappend changed $name
+            if {$same} {
+                lappend kept $name
             }
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+    set seen [net_loads $changed]
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental
+    puts "eco: round $round, $added cells added ($delays delay cells at hold ends), $resized changed, $removed removed"
+    puts "eco: round $round, [llength $changed] nets to route again, [llength $kept] of them with unchanged pins"
+    global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Fill and detailed route
-# ----------------------------------------------------------------------------
-filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
-global_connect
+    # Guards, fill and detailed route
+    place_npc_guards
+    filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+    global_connect
 
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -bridge_antennas \
-    -output_drc $out/eco_drc.rpt \
-    -verbose 1
-if {[check_antennas] > 0} {
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
+        -bridge_antennas \
         -output_drc $out/eco_drc.rpt \
         -verbose 1
-}
 
-extract_parasitics -ext_model_file $env(LAYOUT_RC_RULES)
-write_spef $out/eco_after.spef
-read_spef $out/eco_after.spef
-foreach mode {func shift} {
-    set_mode $mode
-    puts [format "eco: %-5s after, setup %7.3f  hold %7.3f" $mode [worst_slack -max] [worst_slack -min]]
+    # Rerouted nets can break the antenna rules again, and a plain pass of
+    # the router cures them with diodes
+    set passes 0
+    while {[check_antennas] > 0 && [incr passes] <= $eco_antenna_passes} {
+        detailed_route \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer \
+            -output_drc $out/eco_drc.rpt \
+            -verbose 1
+    }
+
+    # Growth of the rerouted nets
+    extract_wires $out/eco_$round.spef
+    set routed [net_loads [dict keys $seen]]
+    set kept_before 0.0
+    set kept_after 0.0
+    foreach name $kept {
+        if {[dict exists $routed $name]} {
+            set kept_before [expr {$kept_before + $extracted($name)}]
+            set kept_after [expr {$kept_after + [lindex [dict get $routed $name] 0]}]
+        }
+    }
+    set seen_total 0.0
+    set routed_total 0.0
+    set cap_ratios {}
+    set slew_ratios {}
+    set grown {}
+    dict for {name figures} $seen {
+        if {![dict exists $routed $name]} {
+            continue
+        }
+        lassign $figures cap slew
+        lassign [dict get $routed $name] routed_cap routed_slew
+        set seen_total [expr {$seen_total + $cap}]
+        set routed_total [expr {$routed_total + $routed_cap}]
+        lappend grown [list $name [expr {$routed_cap - $cap}] $cap]
+        if {$cap >= $eco_growth_least} {
+            lappend cap_ratios [expr {$routed_cap / $cap}]
+            lappend slew_ratios [expr {$routed_slew / max($slew, 1e-3)}]
+        }
+    }
+    lassign [spread $cap_ratios] cap_median cap_upper
+    lassign [spread $slew_ratios] slew_median slew_upper
+    puts [format "eco: round %d, nets with unchanged pins: wire capacitance %.1f fF extracted before, %.1f fF after" \
+        $round $kept_before $kept_after]
+    puts [format "eco: round %d, all rerouted nets: %.1f fF as repaired, %.1f fF extracted after" \
+        $round $seen_total $routed_total]
+    puts [format "eco: round %d, growth of %d nets over %.0f fF, median and 90th percentile: capacitance %.3f %.3f, slew %.3f %.3f" \
+        $round [llength $cap_ratios] $eco_growth_least $cap_median $cap_upper $slew_median $slew_upper]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $grown] 0 4] {
+        lassign $entry name growth cap
+        puts [format "eco: round %d, net %s grew by %.1f fF from %.1f fF" $round $name $growth $cap]
+    }
+
+    set clean [report_state "round $round"]
+    report_check_types -max_slew -max_capacitance -max_fanout
+    if {$added + $resized + $removed == 0} {
+        break
+    }
 }
-set_mode func
-report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
 # Checks and final views
 # ----------------------------------------------------------------------------
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {!$clean} {
+    write_db $out/eco_unclean.odb
+    error "timing or limits still fail after [expr {min($round, $eco_rounds)}] repair rounds"
+}
+
 source $env(FLOW_DIR)/checks.tcl
 check_supplies
 check_placement -verbose
+check_npc_guards
 detailed_route -check_only -output_drc $final/route_drc.rpt
 check_antennas -report_file $final/antenna.rpt
 

@@ -41,7 +41,7 @@ route_global: $(LAYOUT_DIR)/7_global_route.odb
 # Decap cells and detailed route
 # ----------------------------------------------------------------------------
 $(LAYOUT_DIR)/route_detail.sha: FORCE $(LAYOUT_DIR)/7_global_route.odb
-	$(call layout_stamp,route_detail,$(LAYOUT_DIR)/7_global_route.odb $(ROUTE_COMMON) flow/route_detail.tcl)
+	$(call layout_stamp,route_detail,$(LAYOUT_DIR)/7_global_route.odb $(ROUTE_COMMON) flow/route_detail.tcl flow/npc_guards.tcl)
 
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/route_detail.sha
 	$(call place_and_route,route_detail)

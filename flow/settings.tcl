@@ -112,7 +112,12 @@ set balance_window       0.10
 set balance_tolerance    0.03
 set port_lead            0.40
 set port_window          0.50
-set port_latest          2.80
+
+# smp_ready leaves 12.207 - 7.935 - 0.37 = 3.90 ns for the clock, the
+# register's clock-to-output and the output buffer, which take 1.23 ns at
+# ss on the routed layout, so its register is clocked by 2.67 ns at the
+# latest. The port taps aim 0.05 ns before that on extracted wires.
+set port_aim             2.62
 set setup_margin         0.25
 set hold_margin          0.10
 
@@ -144,3 +149,30 @@ set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130
 # without that layer, on both sides.
 set npc_cells            {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set npc_guard_cell       sky130_fd_sc_hd__fill_1
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# Extraction agrees with sign-off to some 20 ps, so a small margin is kept
+set eco_setup_margin     0.10
+set eco_hold_margin      0.10
+set eco_rounds           8
+set eco_clock_rounds     2
+set eco_antenna_passes   3
+
+# Hold ends that the repair leaves get this delay cell, where setup slack
+# exceeds its late delay at ss with some load
+set eco_hold_cell        sky130_fd_sc_hd__dlygate4sd1_1
+set eco_hold_cell_delay  0.50
+
+# Each round prints how much the rerouted nets grew over what the repair
+# saw, on nets of at least eco_growth_least fF. On the routed database that
+# this stage was first run on, the 90th percentile of that growth in the
+# first round was 1.16 to 1.22 in wire capacitance and 1.12 to 1.18 in load
+# slew, and later rounds mostly stayed below 1.11. The limits keep
+# 1 - 1/1.22 = 18 % and 1 - 1/1.18 = 15 % in hand, rounded. Nets that the
+# router leads round a crowded area grow two to ten times and are repaired
+# on their extracted wires in the next round.
+set eco_cap_margin       20
+set eco_slew_margin      15
+set eco_growth_least     10.0

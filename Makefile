@@ -81,8 +81,11 @@ gds: eco
 
 .PHONY: signoff
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

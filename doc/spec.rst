@@ -381,9 +381,10 @@ Clock structure
 clk_smp enters at mid-height of the west edge. After the input buffer and the
 test clock mux it feeds four regional gates (sky130_fd_sc_hd__sdlclkp_4, test
 enable on scan_en) and one ungated branch, all within 100 um of the root. Each
-gated clock runs east on a trunk with double width and spacing on met4 and met5,
-buffered at placed points, to its region, where the tree builder makes the leaf
-tree from the trunk taps. The ungated branch serves u_control, the reset
+gated clock runs east on a trunk at minimum width and double spacing on met4
+and met5, buffered at placed points, to its region, where the tree builder
+makes the leaf tree from the trunk taps. The trunk plan gives the structure as
+built and its measured arrivals. The ungated branch serves u_control, the reset
 synchronizers and the clk_smp side of the crossings.
 
 The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37

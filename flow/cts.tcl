@@ -30,7 +30,7 @@ read_sdc $env(SDC_FILE)
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $env(DONT_USE_CELLS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $env(FLOW_DIR)/npc_guards.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 estimate_parasitics -placement
 
@@ -136,7 +136,8 @@ foreach driver {u_clocks.u_mux_host.u_cell u_clocks.u_mux_ring.u_cell} {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_roots -no_gate_clones -apply_ndr none \
-    -sink_clustering_size $leaf_cluster -sink_clustering_buffer $leaf_cell -max_skew $leaf_skew
+    -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter \
+    -sink_clustering_buffer $leaf_cell -max_skew $leaf_skew
 flatten_taps $tap_nets
 global_connect
 detailed_placement

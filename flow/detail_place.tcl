@@ -10,8 +10,7 @@ source $env(FLOW_DIR)/views.tcl
 read_sdc $env(SDC_FILE)
 set_dont_use $env(DONT_USE_CELLS)
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $env(FLOW_DIR)/npc_guards.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 
 estimate_parasitics -placement

@@ -33,7 +33,7 @@ layout_env = \
 layout_stamp = @$(PYTHON) flow/stamp.py $(LAYOUT_DIR)/$(1).sha --text '$(PNR_VERSION)' \
 	--text 'threads $(LAYOUT_THREADS)' $(PNR_INPUTS) $(2)
 
-LAYOUT_COMMON = flow/settings.tcl flow/views.tcl flow/checks.tcl
+LAYOUT_COMMON = flow/settings.tcl flow/views.tcl flow/checks.tcl flow/npc_guards.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan

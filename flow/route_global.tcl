@@ -42,10 +42,7 @@ foreach mterm [[[ord::get_db] findMaster $diode_cell] getMTerms] {
 # ----------------------------------------------------------------------------
 # Padding against npc.2
 # ----------------------------------------------------------------------------
-# Earlier stages pad conb_1 alone, so the other cells of npc_cells are
-# moved off their neighbours here. The repair legalizes its cells around
-# the same padding.
-set_placement_padding -masters $npc_cells -left 1 -right 1
+source $env(FLOW_DIR)/npc_guards.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------

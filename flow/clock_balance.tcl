@@ -123,7 +123,7 @@ proc rebalance_taps {} {
         }
     }
     set port_aim $::port_aim
-    set latest [expr {min($latest, $port_aim + $::port_window - 2 * $balance_tolerance)}]
+    set latest [expr {min($latest, $port_aim + $::port_window - $::port_window_margin)}]
     puts [format "Clock balance on extracted wires: %d taps, %d port taps, aim %.3f ns, port aim %.3f ns" \
         [llength $taps] [llength $ports] $latest $port_aim]
 

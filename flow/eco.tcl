@@ -62,9 +62,20 @@ proc worst {side scenes} {
     return [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack $side -scene $scene}]]
 }
 
+# scan_en and test_mode are held by case analysis in both modes, which
+# hides the limits on their nets, so the limits are counted and repaired
+# with the functional mode's case lifted
+proc lifted {script} {
+    set_mode func
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set result [uplevel 1 $script]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $result
+}
+
 proc limit_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-        + [sta::max_fanout_violation_count]}]
+    return [lifted {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]}}]
 }
 
 # Prints slack and limits of every scene, and returns 1 when all are met
@@ -158,7 +169,7 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     }
     set_dont_touch [get_cells $clock_cells]
     if {[limit_violations] > 0} {
-        repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+        lifted {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin}
     }
     set late [lsort [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
         -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]]

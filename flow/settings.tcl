@@ -106,6 +106,9 @@ set tap_span             450.0
 set tap_least            20
 set tap_most             200
 set leaf_cluster         24
+# A wider cluster left 280 um of leaf wire on a clkinv_8, and 169 ps of
+# clock-pin slew at tt against 150 ps
+set leaf_diameter        120
 set leaf_cell            sky130_fd_sc_hd__clkinv_8
 set leaf_skew            0.10
 set balance_window       0.10
@@ -118,6 +121,10 @@ set port_window          0.50
 # ss on the routed layout, so its register is clocked by 2.67 ns at the
 # latest. The port taps aim 0.05 ns before that on extracted wires.
 set port_aim             2.62
+
+# Taps that stand later than the aim without padding pull the mean up, so
+# the other taps aim this far inside the port registers' window
+set port_window_margin   0.10
 set setup_margin         0.25
 set hold_margin          0.10
 
@@ -157,7 +164,7 @@ set npc_guard_cell       sky130_fd_sc_hd__fill_1
 set eco_setup_margin     0.10
 set eco_hold_margin      0.10
 set eco_rounds           8
-set eco_clock_rounds     2
+set eco_clock_rounds     3
 set eco_antenna_passes   3
 
 # Hold ends that the repair leaves get this delay cell, where setup slack

@@ -119,8 +119,9 @@ set port_window          0.50
 # smp_ready leaves 12.207 - 7.935 - 0.37 = 3.90 ns for the clock, the
 # register's clock-to-output and the output buffer, which take 1.23 ns at
 # ss on the routed layout, so its register is clocked by 2.67 ns at the
-# latest. The port taps aim 0.05 ns before that on extracted wires.
-set port_aim             2.62
+# latest. The padding cells land up to 0.07 ns off their table figures, so
+# the port taps aim 0.12 ns before that on extracted wires.
+set port_aim             2.55
 
 # Taps that stand later than the aim without padding pull the mean up, so
 # the other taps aim this far inside the port registers' window

@@ -29,6 +29,10 @@ r09   first_signoff.rst            full sign-off    -0.153    -0.409    -4.53   
                                                                                                                 crossings, record
 r10   second_signoff.rst           full sign-off    +0.089    0         +0.118    --        18 npc  6.00       FAIL: drc npc.2; open:
                                                                                                                 electrical at ss
+r11   second_mutants.rst           RTL mutants      --        --        --        --        --     --         29 of 30, 17 of 20
+r12   clock_closure.rst            repair stage     -1.076    --        +0.116    --        --     6.00       SRAM inputs at 0.5 ns;
+                                                                                                                clk_smp 3.539 ns, skew 0.905
+r13   third_signoff.rst            full sign-off    +0.171    0         +0.042    --        0      6.00       FAIL: clocks, electrical
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

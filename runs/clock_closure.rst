@@ -11,7 +11,7 @@ The second full sign-off (r10) left clk_smp at 3.407 ns of insertion and
 the placement estimate had met both. The leaf trees under each tap spread by
 less than 0.05 ns once extracted, so the spread lay between the taps, and the
 taps had been balanced on an estimate that gave every clock net the met4 and
-met5 values. The first run of this series (r11) repeated r10's tree on the
+met5 values. The first run of this series (r12) repeated r10's tree on the
 layout that holds the SRAM inputs to 0.5 ns and gave 3.539 ns and 0.905 ns.
 
 Every attempt below was built through the clock tree stage and judged on the
@@ -24,7 +24,7 @@ clk_smp register or SRAM clock pin, skew the spread over all of them.
 Attempt     Structure                                              Routes     Extracted  Extracted  Port
                                                                    max (ns)   max (ns)   skew (ns)  registers
 ==========  =====================================================  =========  =========  =========  ============
-r11         r10's tree, taps balanced on the placement estimate    2.973 [1]  3.539      0.905      2.634-2.743
+r12         r10's tree, taps balanced on the placement estimate    2.973 [1]  3.539      0.905      2.634-2.743
 A           taps balanced on global routes, window 0.1 ns, trunk   3.200      3.296      0.645      2.650-2.733
             at minimum width with double spacing
 B           the place-and-route tool's own tree from the clock     4.104      --         --         --

@@ -92,6 +92,39 @@ proc report_state {label} {
     return [expr {[worst -max $scenes] >= 0 && [worst -min $scenes] >= 0 && [limit_violations] == 0}]
 }
 
+# A signal net that the router's passes leave over an antenna rule gets a
+# buffer beside each failing pin, whose larger gate takes the charge, as in
+# the global routing stage. Returns the number of buffers.
+proc buffer_antennas {report} {
+    set block [ord::get_db_block]
+    if {[check_antennas -report_file $report] == 0} {
+        return 0
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set count 0
+    foreach section [lrange [split [string map [list "\nNet: " \x01] "\n$text"] \x01] 1 end] {
+        set name [lindex [split $section \n] 0]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach part [lrange [split [string map [list "  Pin: " \x01] $section] \x01] 1 end] {
+            if {![string match *VIOLATED* $part] || ![regexp {^\s*(\S+)} $part -> pin]} {
+                continue
+            }
+            set box [[$block findInst [string range $pin 0 [string last / $pin]-1]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+            insert_buffer -buffer_cell $::antenna_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name eco_antenna -net_name eco_antenna
+            incr count
+        }
+    }
+    return $count
+}
+
 # Wire capacitance in fF and worst load slew in ns of the named nets
 proc net_loads {names} {
     set scene [sta::find_scene ss]
@@ -128,7 +161,7 @@ proc terminals {net} {
 }
 
 extract_wires $out/eco_0.spef
-set clean [report_state start]
+set clean [expr {[report_state start] && [check_antennas] == 0}]
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -167,6 +200,7 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     if {$round <= $eco_clock_rounds} {
         rebalance_taps
     }
+    set antenna_buffers [buffer_antennas $out/eco_antenna.rpt]
     set_dont_touch [get_cells $clock_cells]
     if {[limit_violations] > 0} {
         lifted {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin}
@@ -326,7 +360,7 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
         puts [format "eco: round %d, net %s grew by %.1f fF from %.1f fF" $round $name $growth $cap]
     }
 
-    set clean [report_state "round $round"]
+    set clean [expr {[report_state "round $round"] && [check_antennas] == 0}]
     report_check_types -max_slew -max_capacitance -max_fanout
     if {$added + $resized + $removed == 0} {
         break

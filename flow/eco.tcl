@@ -94,7 +94,8 @@ proc report_state {label} {
 
 # A signal net that the router's passes leave over an antenna rule gets a
 # buffer beside each failing pin, whose larger gate takes the charge, as in
-# the global routing stage. Returns the number of buffers.
+# the global routing stage, and a clock net gets a diode there. Returns the
+# number of cells.
 proc buffer_antennas {report} {
     set block [ord::get_db_block]
     if {[check_antennas -report_file $report] == 0} {
@@ -107,7 +108,7 @@ proc buffer_antennas {report} {
     foreach section [lrange [split [string map [list "\nNet: " \x01] "\n$text"] \x01] 1 end] {
         set name [lindex [split $section \n] 0]
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         foreach part [lrange [split [string map [list "  Pin: " \x01] $section] \x01] 1 end] {
@@ -115,10 +116,22 @@ proc buffer_antennas {report} {
                 continue
             }
             set box [[$block findInst [string range $pin 0 [string last / $pin]-1]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-            insert_buffer -buffer_cell $::antenna_buffer -load_pins [get_pins $pin] -location [list $x $y] \
-                -buffer_name eco_antenna -net_name eco_antenna
+            if {[$net getSigType] eq "CLOCK"} {
+                # The clock tree is kept as built, so a clock net gets a diode
+                set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::diode_cell] eco_diode_[incr ::eco_diodes]]
+                foreach iterm [$diode getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $net
+                    }
+                }
+                $diode setLocation [$box xMin] [$box yMin]
+                $diode setPlacementStatus PLACED
+            } else {
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+                insert_buffer -buffer_cell $::antenna_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+                    -buffer_name eco_antenna -net_name eco_antenna
+            }
             incr count
         }
     }
@@ -172,6 +185,7 @@ set clean [expr {[report_state start] && [check_antennas] == 0}]
 # met, the round limit is reached or a round changes no cell. The first
 # rounds also balance the clock taps on the extraction.
 set late_tried {}
+set eco_diodes 0
 set round 0
 while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     remove_fillers
@@ -196,11 +210,11 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     # end fails that no earlier round has tried. The clock tree stays as
     # built. Its buffers are still marked from the clock tree stage, the
     # gates and muxes are marked again here.
+    set antenna_cells [buffer_antennas $out/eco_antenna.rpt]
     global_route -start_incremental
     if {$round <= $eco_clock_rounds} {
         rebalance_taps
     }
-    set antenna_buffers [buffer_antennas $out/eco_antenna.rpt]
     set_dont_touch [get_cells $clock_cells]
     if {[limit_violations] > 0} {
         lifted {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin}

@@ -27,8 +27,9 @@ PNR_CHECKS_detail_place := placement power_grid clocked timed
 PNR_CHECKS_eco          := placement power_grid routed route_violations antennas
 
 # The repair stage reads the SRAM views at both corners and times two modes
-# (STA-1140, STA-1556).
-PNR_ALLOW_eco           := STA-1140,STA-1556,DRT-9890
+# (STA-1140, STA-1556). A diode that it joins to an extracted clock net
+# leaves that net estimated until the round's own extraction (STA-3192).
+PNR_ALLOW_eco           := STA-1140,STA-1556,STA-3192,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Sessions

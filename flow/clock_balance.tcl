@@ -39,7 +39,11 @@ proc tap_pads {net} {
     set pads {}
     set cell [net_driver $net]
     while {1} {
-        set feed [net_driver [input_net $cell]]
+        set input [input_net $cell]
+        if {$input eq "NULL"} {
+            break
+        }
+        set feed [net_driver $input]
         if {$feed eq "NULL" || ![string match *_pad* [$feed getName]]} {
             break
         }

@@ -677,6 +677,9 @@ proc report_taps {tap_nets port_nets} {
 }
 
 proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [$iterm getInst]

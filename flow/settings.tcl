@@ -165,7 +165,7 @@ set npc_guard_cell       sky130_fd_sc_hd__fill_1
 set eco_setup_margin     0.10
 set eco_hold_margin      0.10
 set eco_rounds           8
-set eco_clock_rounds     3
+set eco_clock_rounds     2
 set eco_antenna_passes   3
 
 # Hold ends that the repair leaves get this delay cell, where setup slack

@@ -33,6 +33,8 @@ r11   second_mutants.rst           RTL mutants      --        --        --      
 r12   clock_closure.rst            repair stage     -1.076    --        +0.116    --        --     6.00       SRAM inputs at 0.5 ns;
                                                                                                                 clk_smp 3.539 ns, skew 0.905
 r13   third_signoff.rst            full sign-off    +0.171    0         +0.042    --        0      6.00       FAIL: clocks, electrical
+r14   release_signoff.rst          full sign-off    +0.078    0         +0.038    --        0      6.00       FAIL: clocks (slew at tt);
+                                                                                                                own clock tree
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

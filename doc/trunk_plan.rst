@@ -1,0 +1,100 @@
+.. ============================================================================
+.. trunk_plan.rst    clk_smp trunk plan as built
+.. ============================================================================
+
+==========
+Trunk plan
+==========
+
+1 Structure
+===========
+
+clk_smp enters at mid-height of the west edge, 1,010.8 um above the die's
+lower edge. A clkbuf_8 port buffer drives the test clock mux (mux2_8, clk_scan
+on its other input), which drives the four regional gates (sdlclkp_4, test
+enable on scan_en) and the head of the ungated branch. The mux, the port buffer
+and the four gates stand in the west channel within 35 um of the pin, in the
+rows at mid-height. The table gives the origin of each cell in the release
+layout (run r14).
+
+======================================  ==================  ===================
+Cell                                    Master              Origin (um)
+======================================  ==================  ===================
+clk_smp port buffer                     clkbuf_8            23.9, 1,009.1
+u_clocks.u_mux_smp.u_cell               mux2_8              14.3, 1,009.1
+u_clocks.u_gate_sample.u_cell           sdlclkp_4           24.4, 1,014.6
+u_clocks.u_gate_correlator.u_cell       sdlclkp_4           24.4, 1,011.8
+u_clocks.u_gate_beam.u_cell             sdlclkp_4           24.4, 1,006.4
+u_clocks.u_gate_tracker.u_cell          sdlclkp_4           24.4, 1,003.7
+======================================  ==================  ===================
+
+Each gate drives a trunk head (clkinv_16; clkbuf_16 for the ungated branch)
+beside it. The trunk runs east along the gate rows on met5 at minimum width
+and twice the minimum spacing, with its upright parts on met4. Trunk nodes
+stand where taps need them, at most 1.6 mm apart, and at each edge of the
+steering table, which the trunk row crosses. A node that holds less than a
+quarter of its branch's sinks is left out where the trunk reaches 2.4 mm past
+it, so the tracker trunk has no node at the steering table's west edge. A node
+with more taps than eight gets companion cells (clkinv_16) driven from the
+stage before.
+
+==========  ======================================================  =========
+Branch      Trunk cells, x in um                                     Taps
+==========  ======================================================  =========
+sample      head 79.6, node 1,268.7                                  19
+correlator  head 81.4, node 824.3 with two companions, node 2,362.6  16
+beam        head 70.4, node 1,581.5 with three companions,           19
+            node 2,348.3
+tracker     head 70.4, node 2,308.3 with two companions              18
+ungated     head 92.9 (clkbuf_16), node 1,584.7                      9
+==========  ======================================================  =========
+
+2 Taps and leaf trees
+=====================
+
+The sinks of each branch are binned on a 450 um grid into taps of 20 to 200
+sinks. SRAM clock pins and the sample and decoder port registers get taps of
+their own. Each tap is fed by a rib from the trunk node that reaches it through
+the fewest cells: a clkinv_16 or, where the polarity needs it, a clkbuf_16 at
+the node, and an inverter for every 800 um of rib. The tree builder clusters
+the sinks of each tap into leaf clusters of at most 24 sinks and 120 um, each
+driven by a clkinv_8, and the tap cell drives the leaf cells directly.
+
+The taps are balanced twice. The clock tree stage pads early taps with clock
+buffers and delay cells on the global routes of the tree, and trims tap cells
+by size. The repair stage on the routed database then measures every tap on
+the extracted wires, and in its first three rounds adds, removes or resizes
+padding cells so that every tap comes within 0.03 ns of a common aim. The port
+taps aim at 2.62 ns, which the smp_ready output budget sets, and the other
+taps aim no later than the port registers' window allows.
+
+3 Stage budget
+==============
+
+The plan budgets 2.50 ns at ss for the farthest region. The table compares it
+with the stages to a register of the tracker branch on the extracted layout of
+run r14, late edges with derating.
+
+=========================================  ========  ==========
+Stage                                      Budget    As built
+=========================================  ========  ==========
+input pin and buffer                       0.25 ns   0.24 ns
+test clock mux                             0.30 ns   0.36 ns
+regional gate                              0.35 ns   0.52 ns
+trunk to the tracker column, 2.3 mm        0.80 ns   0.95 ns
+tap cell and leaf tree                     0.80 ns   1.30 ns
+total                                      2.50 ns   3.36 ns
+=========================================  ========  ==========
+
+The gate and the mux take more than the plan gave them, and the kit has no
+larger gate cell. The tap cell of this register is a clkbuf_16, which the
+polarity at its node needs, and the tree builder put a delay level under it
+to balance its leaves. Padding lifts the earlier taps to a common aim, so the
+latest pin lies above 3.0 ns in every structure tried (Clock tree closure run
+record), and the extracted wires of the sign-off run put some taps up to
+0.4 ns away from the aims that the repair stage set on its own extraction.
+
+4 Arrivals
+==========
+
+.. include:: trunk_plan_table.rst

@@ -35,6 +35,7 @@ r12   clock_closure.rst            repair stage     -1.076    --        +0.116  
 r13   third_signoff.rst            full sign-off    +0.171    0         +0.042    --        0      6.00       FAIL: clocks, electrical
 r14   release_signoff.rst          full sign-off    +0.078    0         +0.038    --        0      6.00       FAIL: clocks (slew at tt);
                                                                                                                 own clock tree
+r15   release_signoff.rst          release bars     +0.078    0         +0.038    --        0      6.00       FAIL: clocks (slew at tt)
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

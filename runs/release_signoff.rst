@@ -72,3 +72,14 @@ directly, each with up to 24 sinks, and the next layout would take smaller
 leaf clusters. The clock-tree miss grew on this layout: the repair stage
 balanced the taps on the flow's own extraction, and the sign-off run's
 extraction put the tracker's latest tap 0.4 ns later than that balance saw.
+
+The release bars were then applied to the same layout in run r15
+(``signoff run signoff/aosta_tle.toml --release``), in the same clone, which
+compares the main figures with the record that r14 wrote. It ended in SIGNOFF
+FAIL with 29 checks passed, the record check among them, and the same clocks
+miss (154.2 ps, 23 pins), so release 1.0 is not signed off.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL aosta_tle (not signed off): 29 passed; failed: clocks

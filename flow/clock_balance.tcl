@@ -53,6 +53,24 @@ proc tap_pads {net} {
     return $pads
 }
 
+# The tap's cell, its padding cells and every cell that hangs on the nets
+# between them, such as a tap cell's split copy, all of which the padding
+# repairs may rewire
+proc tap_cells {net} {
+    set driver [net_driver $net]
+    set cells [list [$driver getName]]
+    foreach cell [concat [list $driver] [tap_pads $net]] {
+        lappend cells [$cell getName]
+        set input [input_net $cell]
+        if {$input ne "NULL"} {
+            foreach iterm [input_loads $input] {
+                lappend cells [[$iterm getInst] getName]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 proc pad_delay {inst} {
     global pad_delays
     set master [[$inst getMaster] getName]
@@ -73,12 +91,172 @@ proc remove_pad {pad} {
     remove_buffers $cells
 }
 
-# Every tap aims at the latest tap as it would stand without padding, and
-# the port taps at their own aim. The other taps aim no later than the port
-# window allows, since the port registers must stay within it of the mean. A tap later than its aim
-# has its padding cells, nearest the trunk first, taken out or swapped for
-# the table's cell that brings it nearest the aim. An early tap gets cells
-# from the table.
+# Slew at the clock pins below each repeater that drives clock pins itself
+proc leaf_slew {inst} {
+    set slew 0.0
+    set net [driven_net $inst]
+    if {$net eq "NULL"} {
+        return $slew
+    }
+    foreach iterm [input_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master getType] ne "BLOCK"} {
+            set slew [expr {max($slew, [get_property [get_pins [sink_name $iterm]] slew_max])}]
+        }
+    }
+    return $slew
+}
+
+# Worst slew at the register clock pins of every clock branch
+proc worst_leaf_slew {} {
+    global clock_branches
+    set block [ord::get_db_block]
+    set worst 0.0
+    foreach {branch driver} $clock_branches {
+        foreach name [clock_tree_cells [branch_net $driver]] {
+            set worst [expr {max($worst, [leaf_slew [$block findInst $name]])}]
+        }
+    }
+    return $worst
+}
+
+# A cell that drives register clock pins at more than the slew that the
+# clock-pin limit at typical allows at ss is swapped for the strongest cell
+# of its function, and kept so where that lowers the slew. Where the slew
+# is still over, the cells above it up to the tap are tried alike, since a
+# slow input edge passes through, and then the cell or its driver is split
+# in two. The new nets are judged on the next round's extraction. Returns
+# the count.
+proc sharpen_leaves {} {
+    global clock_branches clock_pin_slew clock_input_slew
+    set block [ord::get_db_block]
+    set count 0
+    set split 0
+    set split_cells {}
+    set worst 0.0
+    foreach {branch driver} $clock_branches {
+        foreach name [clock_tree_cells [branch_net $driver]] {
+            set leaf [$block findInst $name]
+            set slew [leaf_slew $leaf]
+            set inst $leaf
+            while {$slew > $clock_pin_slew && $inst ne "NULL" && [clock_repeater $inst]} {
+                set master [strong_master $inst]
+                if {$master ne ""} {
+                    set old [$inst getMaster]
+                    swap_master $inst $master
+                    set after [leaf_slew $leaf]
+                    if {$after < $slew - 0.001} {
+                        incr count
+                        set slew $after
+                    } else {
+                        swap_master $inst $old
+                    }
+                }
+                set inst [net_driver [input_net $inst]]
+            }
+            if {$slew > $clock_pin_slew} {
+                set driver [net_driver [input_net $leaf]]
+                if {[input_slew $leaf] > $clock_input_slew && [clock_repeater $driver]
+                    && $driver ni $split_cells} {
+                    set target $driver
+                } else {
+                    set target $leaf
+                }
+                if {$target ni $split_cells} {
+                    lappend split_cells $target
+                    set copy [split_cell $target]
+                    if {$copy ne "NULL"} {
+                        lappend split_cells $copy
+                        incr split
+                    }
+                }
+            }
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    puts [format "Clock pins: %d cells split in two" $split]
+    puts [format "Clock pins: %d cells swapped for stronger ones, worst register clock-pin slew %.3f ns at ss against %.3f ns" \
+        $count $worst $clock_pin_slew]
+    return $count
+}
+
+# A cell whose clock pins are still over the bar with the strongest cells
+# above it is cloned, or its driver is where the edge already comes in
+# slow: the copy takes the half of the cell's loads on one side of their
+# median along the longer side of their box, stands at their centre, and
+# hangs on the same input net, so that the pins keep their depth in the
+# tree. Returns the clone.
+proc split_cell {inst} {
+    set block [ord::get_db_block]
+    set net [driven_net $inst]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [input_loads $net] {
+        lassign [sink_location $iterm] x y
+        lappend loads [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 2} {
+        return NULL
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [$inst getName]_split[incr ::clock_splits]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect [input_net $inst]
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    set x 0.0
+    set y 0.0
+    foreach entry $moved {
+        set load [[lindex $entry 0] getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $output
+        $load setDoNotTouch $kept
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    $copy setLocation [expr {round($x / [llength $moved] * $units)}] [expr {round($y / [llength $moved] * $units)}]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    $inst setDoNotTouch $kept
+    $copy setDoNotTouch $kept
+    return $copy
+}
+
+proc input_slew {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [get_property [get_pins [sink_name $iterm]] slew_max]
+        }
+    }
+    return 0.0
+}
+
+# Every tap aims at the latest tap as it would
+# stand without padding, and the port taps at their own aim. The other
+# taps aim no later than the insertion aim, and no later than the port
+# window allows, since the port registers must stay within it of the mean.
+# A tap later than its aim without padding gets stronger cells. A tap
+# later than its aim has its padding cells, nearest the trunk first, taken
+# out or swapped for the table's cell that brings it nearest the aim. An
+# early tap gets cells from the table.
 proc rebalance_taps {} {
     global balance_tolerance pad_delays
     set taps [clock_taps]
@@ -116,6 +294,26 @@ proc rebalance_taps {} {
         set total [expr {$total + $mean * $sinks_count}]
         incr count $sinks_count
     }
+    set port_aim $::port_aim
+    set aim [expr {min($::insertion_aim, $port_aim + $::port_window - $::port_window_margin)}]
+
+    # Taps that stand later than the aim without padding get stronger cells
+    # first, and the aim is then the latest of them, if that is earlier
+    set speeded 0
+    set faster 0
+    foreach net $taps {
+        set name [$net getName]
+        if {$name ni $ports && [dict get $bare $name] > $aim + $balance_tolerance} {
+            set swapped [speed_tap $net $aim]
+            if {$swapped > 0} {
+                incr faster
+                incr speeded $swapped
+                set mean [lindex [statistics [late_arrivals [branch_sinks $net]]] 2]
+                dict set bare $name [expr {[dict get $bare $name] + $mean - [dict get $means $name]}]
+                dict set means $name $mean
+            }
+        }
+    }
     set_mode shift
     unset_disable_timing $muxes
     set_mode func
@@ -126,16 +324,12 @@ proc rebalance_taps {} {
             set latest [expr {max($latest, $value)}]
         }
     }
-    set port_aim $::port_aim
-    set latest [expr {min($latest, $port_aim + $::port_window - $::port_window_margin)}]
-    puts [format "Clock balance on extracted wires: %d taps, %d port taps, aim %.3f ns, port aim %.3f ns" \
-        [llength $taps] [llength $ports] $latest $port_aim]
+    set latest [expr {min($latest, $aim)}]
+    puts [format "Clock balance on extracted wires: %d taps, %d port taps, %d cells of %d late taps made stronger, aim %.3f ns, port aim %.3f ns" \
+        [llength $taps] [llength $ports] $speeded $faster $latest $port_aim]
 
     set ::trunk_cells {}
-    set cells {}
-    foreach net $taps {
-        lappend cells [[net_driver $net] getName] {*}[lmap pad [tap_pads $net] {$pad getName}]
-    }
+    set cells [lsort -unique [concat {*}[lmap net $taps {tap_cells $net}]]]
     unset_dont_touch [get_cells $cells]
     set added 0
     set removed 0
@@ -186,10 +380,7 @@ proc rebalance_taps {} {
             incr added
         }
     }
-    set cells {}
-    foreach net $taps {
-        lappend cells [[net_driver $net] getName] {*}[lmap pad [tap_pads $net] {$pad getName}]
-    }
+    set cells [lsort -unique [concat {*}[lmap net $taps {tap_cells $net}]]]
     set_dont_touch [get_cells $cells]
     puts [format "Clock balance: %d padding cells added, %d removed, %d resized" $added $removed $resized]
 }

@@ -688,6 +688,117 @@ proc net_driver {net} {
     return NULL
 }
 
+# The strongest cell of the same function, or nothing for a cell that is
+# already one, a padding or delay cell, or a cell of another kind
+proc strong_master {inst} {
+    global clock_strong_inverter clock_strong_buffer
+    set name [[$inst getMaster] getName]
+    if {[string match *_pad* [$inst getName]] || [regexp {dly} $name]} {
+        return ""
+    }
+    if {[regexp {__(clk)?inv_\d+$} $name]} {
+        set strong $clock_strong_inverter
+    } elseif {[regexp {__(clk)?buf_\d+$} $name]} {
+        set strong $clock_strong_buffer
+    } else {
+        return ""
+    }
+    if {$name eq $strong || [regexp {_16$} $name]} {
+        return ""
+    }
+    return [[ord::get_db] findMaster $strong]
+}
+
+# A cell of the tree is kept from the repairs, and its master is changed
+# only here
+proc swap_master {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+
+# Cells of a tap's own chain, from its last cell back towards the trunk,
+# padding cells aside
+proc tap_chain {net} {
+    set chain {}
+    set cell [net_driver $net]
+    while {$cell ne "NULL"} {
+        if {[string match *_pad* [$cell getName]]} {
+            set cell [net_driver [input_net $cell]]
+            continue
+        }
+        if {![regexp {_tap_\d+_\d+$} [$cell getName]]} {
+            break
+        }
+        lappend chain $cell
+        set cell [net_driver [input_net $cell]]
+    }
+    return $chain
+}
+
+proc latest_arrival {sinks} {
+    return [lindex [statistics [late_arrivals $sinks]] 3]
+}
+
+# A tap that stands later than its aim without padding has the cells of
+# its chain and of its leaf tree, nearest the trunk first, swapped for the
+# strongest cell of their function, each kept where it brings the latest
+# clock pin below it earlier. Returns the count.
+proc speed_tap {net aim} {
+    global balance_tolerance speed_gain_least
+    set block [ord::get_db_block]
+    set sinks [branch_sinks $net]
+    set cells [lreverse [tap_chain $net]]
+    foreach name [clock_tree_cells $net] {
+        lappend cells [$block findInst $name]
+    }
+    set count 0
+    foreach inst $cells {
+        if {[lindex [statistics [late_arrivals $sinks]] 2] <= $aim + $balance_tolerance} {
+            break
+        }
+        set master [strong_master $inst]
+        if {$master eq ""} {
+            continue
+        }
+        set output [driven_net $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set below [branch_sinks $output]
+        set before [latest_arrival $below]
+        set old [$inst getMaster]
+        swap_master $inst $master
+        if {[latest_arrival $below] < $before - $speed_gain_least} {
+            incr count
+        } else {
+            swap_master $inst $old
+        }
+    }
+    return $count
+}
+
+# At the clock tree stage a tap later than the insertion aim has every
+# cell of its chain and of its leaf tree swapped for the strongest cell of
+# its function. Returns the count.
+proc strengthen_tap {net} {
+    set block [ord::get_db_block]
+    set cells [tap_chain $net]
+    foreach name [clock_tree_cells $net] {
+        lappend cells [$block findInst $name]
+    }
+    set count 0
+    foreach inst $cells {
+        set master [strong_master $inst]
+        if {$master ne ""} {
+            swap_master $inst $master
+            incr count
+        }
+    }
+    return $count
+}
+
 # A delay cell in front of the inverter that drives the tap
 proc pad_tap {net cell} {
     set driver [net_driver $net]
@@ -704,7 +815,8 @@ proc pad_tap {net cell} {
     lappend ::trunk_cells [[ord::get_db_block] findInst [get_full_name $pad]]
 }
 
-# Taps early by more than the window get padding cells that bring them up
+# Taps later than the insertion aim first get the strongest cells. Taps
+# early by more than the window get padding cells that bring them up
 # to the middle of the window, round by round, so that each round corrects
 # the last. The aims are set once from the taps as built, so that a pad
 # that comes out slower than its table figure raises no other tap. Port
@@ -714,7 +826,16 @@ proc pad_tap {net cell} {
 # cell that drives clock pins itself keeps its size, since a smaller cell
 # would slow their edges.
 proc balance_taps {tap_nets port_nets} {
-    global balance_tolerance balance_window pad_delays tap_trim_inverters tap_trim_buffers
+    global balance_tolerance balance_window pad_delays tap_trim_inverters tap_trim_buffers cts_insertion_aim
+    set strengthened 0
+    set cells 0
+    dict for {name entry} [tap_means $tap_nets] {
+        if {$name ni $port_nets && [lindex $entry 0] > $cts_insertion_aim + $balance_tolerance} {
+            incr cells [strengthen_tap [[ord::get_db_block] findNet $name]]
+            incr strengthened
+        }
+    }
+    puts [format "Balance: %d cells of %d taps later than %.2f ns made stronger" $cells $strengthened $cts_insertion_aim]
     set fixed [tap_aims [tap_means $tap_nets] $port_nets]
     for {set round 1} {$round <= 8} {incr round} {
         set means [tap_means $tap_nets]
@@ -804,8 +925,9 @@ proc balance_taps {tap_nets port_nets} {
 }
 
 # The aim of each tap: the middle of the window below the latest tap that
-# no port register holds, or for a port tap the lead before the mean of all
-# sinks, but never earlier than that tap already is
+# no port register holds, or below the insertion aim where that is
+# earlier, or for a port tap the lead before the mean of all sinks, but
+# never earlier than that tap already is
 proc tap_aims {means port_nets} {
     global balance_window port_lead
     set latest 0.0
@@ -819,6 +941,7 @@ proc tap_aims {means port_nets} {
         set total [expr {$total + $mean * $sinks}]
         incr count $sinks
     }
+    set latest [expr {min($latest, $::cts_insertion_aim)}]
     set aims [dict create]
     dict for {name entry} $means {
         set mean [lindex $entry 0]

@@ -173,8 +173,17 @@ proc terminals {net} {
     }]]
 }
 
+# Register clock pins are held below the slew that the clock-pin limit at
+# typical allows at ss
+proc clock_pins_met {label} {
+    set worst [worst_leaf_slew]
+    puts [format "eco: %-8s clock pins slew %.3f ns at ss against %.3f ns" $label $worst $::clock_pin_slew]
+    return [expr {$worst <= $::clock_pin_slew}]
+}
+
 extract_wires $out/eco_0.spef
-set clean [expr {[report_state start] && [check_antennas] == 0}]
+set clean [report_state start]
+set clean [expr {[clock_pins_met start] && $clean && [check_antennas] == 0}]
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -212,6 +221,9 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     # gates and muxes are marked again here.
     set antenna_cells [buffer_antennas $out/eco_antenna.rpt]
     global_route -start_incremental
+    if {[worst_leaf_slew] > $clock_pin_slew} {
+        sharpen_leaves
+    }
     if {$round <= $eco_clock_rounds} {
         rebalance_taps
     }
@@ -374,7 +386,8 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
         puts [format "eco: round %d, net %s grew by %.1f fF from %.1f fF" $round $name $growth $cap]
     }
 
-    set clean [expr {[report_state "round $round"] && [check_antennas] == 0}]
+    set clean [report_state "round $round"]
+    set clean [expr {[clock_pins_met "round $round"] && $clean && [check_antennas] == 0}]
     report_check_types -max_slew -max_capacitance -max_fanout
     if {$added + $resized + $removed == 0} {
         break

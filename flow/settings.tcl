@@ -116,6 +116,11 @@ set balance_tolerance    0.03
 set port_lead            0.40
 set port_window          0.50
 
+# The global routes of the tree came out 0.10 to 0.17 ns earlier than
+# extraction at the latest pin, so the clock tree stage aims this far
+# below the repair stage's insertion aim
+set cts_insertion_aim    2.80
+
 # smp_ready leaves 12.207 - 7.935 - 0.37 = 3.90 ns for the clock, the
 # register's clock-to-output and the output buffer, which take 1.23 ns at
 # ss on the routed layout, so its register is clocked by 2.67 ns at the
@@ -126,6 +131,22 @@ set port_aim             2.55
 # Taps that stand later than the aim without padding pull the mean up, so
 # the other taps aim this far inside the port registers' window
 set port_window_margin   0.10
+
+# Clock insertion at ss is held to 3.0 ns on extracted wires. The taps aim
+# at their mean, and the clock pins of a tap spread up to 0.07 ns about it.
+set insertion_aim        2.90
+
+# Clock-pin slew is judged at tt (150 ps). On the release layout's
+# extraction the ss slew of each register clock pin over 100 ps at tt was
+# 1.51 to 1.86 times its tt slew, so a cell that drives clock pins at more
+# than this at ss gets a stronger cell, and this holds them under 146 ps.
+set clock_pin_slew       0.22
+# A leaf cell whose input edge is slower than this is relieved by
+# splitting its driver rather than itself
+set clock_input_slew     0.40
+set clock_strong_inverter sky130_fd_sc_hd__clkinv_16
+set clock_strong_buffer  sky130_fd_sc_hd__clkbuf_16
+set speed_gain_least     0.005
 set setup_margin         0.25
 set hold_margin          0.10
 

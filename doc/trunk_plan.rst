@@ -60,13 +60,23 @@ the node, and an inverter for every 800 um of rib. The tree builder clusters
 the sinks of each tap into leaf clusters of at most 24 sinks and 120 um, each
 driven by a clkinv_8, and the tap cell drives the leaf cells directly.
 
-The taps are balanced twice. The clock tree stage pads early taps with clock
-buffers and delay cells on the global routes of the tree, and trims tap cells
-by size. The repair stage on the routed database then measures every tap on
-the extracted wires, and in its first three rounds adds, removes or resizes
-padding cells so that every tap comes within 0.03 ns of a common aim. The port
-taps aim at 2.62 ns, which the smp_ready output budget sets, and the other
-taps aim no later than the port registers' window allows.
+The taps are balanced twice. The clock tree stage first gives every cell of a
+tap that the global routes put later than 2.80 ns the strongest cell of its
+function (clkinv_16 or clkbuf_16), then pads early taps with clock buffers and
+delay cells on the global routes of the tree, and trims tap cells by size. The
+repair stage on the routed database then measures every tap on the extracted
+wires. In its first two rounds it swaps the cells of a tap that stands later
+than its aim without padding for stronger ones, one at a time and kept only
+where the tap's latest pin comes earlier, and adds, removes or resizes padding
+cells so that every tap comes within 0.03 ns of a common aim. The common aim is
+the latest tap as it stands without padding, but no later than 2.90 ns and no
+later than the port registers' window allows. The port taps aim at 2.55 ns,
+which the smp_ready output budget sets. In every round it also holds the
+register clock pins under 0.22 ns of slew at ss, which keeps them under 146 ps
+at tt by the ratio measured on the release layout: a cell over it gets the
+strongest cell of its function, then the cells above it, and where that is not
+enough the cell, or its driver where the edge already arrives slow, is split in
+two, each half driving the clock pins on one side.
 
 3 Stage budget
 ==============

@@ -216,9 +216,9 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     # Each repair runs only where its check fails, because a repair that
     # tries and takes back its moves still leaves the nets it tried
     # without wires. For the same reason setup is repaired only where an
-    # end fails that no earlier round has tried. The clock tree stays as
-    # built. Its buffers are still marked from the clock tree stage, the
-    # gates and muxes are marked again here.
+    # end falls inside the margin that no earlier round has tried. The
+    # clock tree stays as built. Its buffers are still marked from the
+    # clock tree stage, the gates and muxes are marked again here.
     set antenna_cells [buffer_antennas $out/eco_antenna.rpt]
     global_route -start_incremental
     if {[worst_leaf_slew] > $clock_pin_slew} {
@@ -231,8 +231,8 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     if {[limit_violations] > 0} {
         lifted {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin}
     }
-    set late [lsort [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
-        -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]]
+    set late [lsort [lmap path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]]
     if {[llength [lmap end $late {expr {$end in $late_tried ? [continue] : $end}}]] > 0} {
         repair_timing -setup -setup_margin $eco_setup_margin
         set late_tried [lsort -unique [concat $late_tried $late]]

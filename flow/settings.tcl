@@ -182,8 +182,11 @@ set npc_guard_cell       sky130_fd_sc_hd__fill_1
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# Extraction agrees with sign-off to some 20 ps, so a small margin is kept
-set eco_setup_margin     0.10
+# The sign-off run's extraction gave the long signal nets of the tracker
+# column up to 9 % more capacitance than the flow's, and its setup slack
+# came out up to 0.19 ns below the flow's on those paths (run r16), so an
+# end inside this margin counts as failing
+set eco_setup_margin     0.25
 set eco_hold_margin      0.10
 set eco_rounds           8
 set eco_clock_rounds     2

@@ -256,9 +256,11 @@ proc input_slew {inst} {
 # A tap later than its aim without padding gets stronger cells. A tap
 # later than its aim has its padding cells, nearest the trunk first, taken
 # out or swapped for the table's cell that brings it nearest the aim. An
-# early tap gets cells from the table.
-proc rebalance_taps {} {
+# early tap gets cells from the table. Given a port aim, only the port
+# taps are balanced, to that aim.
+proc rebalance_taps {{final_port_aim ""}} {
     global balance_tolerance pad_delays
+    set ports_only [expr {$final_port_aim ne ""}]
     set taps [clock_taps]
     set port_sinks [port_register_sinks {smp_* dec_*}]
 
@@ -294,7 +296,7 @@ proc rebalance_taps {} {
         set total [expr {$total + $mean * $sinks_count}]
         incr count $sinks_count
     }
-    set port_aim $::port_aim
+    set port_aim [expr {$ports_only ? $final_port_aim : $::port_aim}]
     set aim [expr {min($::insertion_aim, $port_aim + $::port_window - $::port_window_margin)}]
 
     # Taps that stand later than the aim without padding get stronger cells
@@ -303,7 +305,7 @@ proc rebalance_taps {} {
     set faster 0
     foreach net $taps {
         set name [$net getName]
-        if {$name ni $ports && [dict get $bare $name] > $aim + $balance_tolerance} {
+        if {!$ports_only && $name ni $ports && [dict get $bare $name] > $aim + $balance_tolerance} {
             set swapped [speed_tap $net $aim]
             if {$swapped > 0} {
                 incr faster
@@ -336,6 +338,9 @@ proc rebalance_taps {} {
     set resized 0
     foreach net $taps {
         set name [$net getName]
+        if {$ports_only && $name ni $ports} {
+            continue
+        }
         set aim [expr {$name in $ports ? $port_aim : $latest}]
         set mean [dict get $means $name]
         foreach pad [tap_pads $net] {
@@ -378,6 +383,25 @@ proc rebalance_taps {} {
         if {[lindex $best 0] ne ""} {
             pad_tap $net [lindex $best 0]
             incr added
+        } elseif {$ports_only} {
+            # A port tap that no added cell brings nearer its aim has one of
+            # its padding cells swapped for a slower one where that does
+            set swap {}
+            foreach pad [tap_pads $net] {
+                foreach {cell delay} $pad_delays {
+                    set moved [expr {$mean - [pad_delay $pad] + $delay}]
+                    set miss [expr {abs($moved - $aim)}]
+                    if {$miss < [lindex $best 1] && $moved <= $aim + $balance_tolerance} {
+                        set best [list $cell $miss]
+                        set swap [list $pad $cell $moved]
+                    }
+                }
+            }
+            if {$swap ne ""} {
+                lassign $swap pad cell mean
+                $pad swapMaster [[ord::get_db] findMaster $cell]
+                incr resized
+            }
         }
     }
     set cells [lsort -unique [concat {*}[lmap net $taps {tap_cells $net}]]]

@@ -196,7 +196,9 @@ set clean [expr {[clock_pins_met start] && $clean && [check_antennas] == 0}]
 set late_tried {}
 set eco_diodes 0
 set round 0
-while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
+set ports_moved 0
+set port_round 0
+while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] <= $eco_rounds} {
     remove_fillers
     array unset before
     array unset pins
@@ -226,6 +228,12 @@ while {(!$clean || $round < $eco_clock_rounds) && [incr round] <= $eco_rounds} {
     }
     if {$round <= $eco_clock_rounds} {
         rebalance_taps
+    } elseif {$clean && !$ports_moved} {
+        # Once the rest is met, the port taps alone move to their final
+        # aim, so that the round reroutes only their nets at the west edge
+        rebalance_taps $port_aim_final
+        set ports_moved 1
+        set port_round $round
     }
     set_dont_touch [get_cells $clock_cells]
     if {[limit_violations] > 0} {

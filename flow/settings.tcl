@@ -128,6 +128,13 @@ set cts_insertion_aim    2.80
 # the port taps aim 0.12 ns before that on extracted wires.
 set port_aim             2.55
 
+# The sign-off run measures the port registers against the mean clock
+# arrival, at most 0.5 ns apart. Run r17 clocked the earliest port register
+# 0.508 ns before the mean, and the smp_ready register at 2.362 ns (slack
+# +0.305 ns), so once the rest of the repair is met the port taps move to
+# this later aim in a round of their own.
+set port_aim_final       2.65
+
 # Taps that stand later than the aim without padding pull the mean up, so
 # the other taps aim this far inside the port registers' window
 set port_window_margin   0.10

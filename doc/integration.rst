@@ -22,7 +22,12 @@ specification, and the clocking and floorplan in the design specification.
 The block is not signed off (Section `Open items`_). Figures that depend on the
 layout are taken from run r14, the release build of commit c53c435, either from
 its sign-off or from the hand-off views built from its layout (GDS sha256
-13afe220...). The layout of r14 is the release layout.
+13afe220...). The layout of r14 is the release layout. These notes describe
+release 1.0 only. The layout on main has changed since in its clock tree and
+repair (run r18 of commit 7235654, which ended in SIGNOFF PASS); the outline,
+pins, supply straps, port budgets, resets and scan chains are unchanged, but
+the clock arrivals, port slacks and view figures below were not measured
+again for it.
 
 Outline
 -------

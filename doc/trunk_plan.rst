@@ -70,8 +70,12 @@ than its aim without padding for stronger ones, one at a time and kept only
 where the tap's latest pin comes earlier, and adds, removes or resizes padding
 cells so that every tap comes within 0.03 ns of a common aim. The common aim is
 the latest tap as it stands without padding, but no later than 2.90 ns and no
-later than the port registers' window allows. The port taps aim at 2.55 ns,
-which the smp_ready output budget sets. In every round it also holds the
+later than the port registers' window allows. The port taps aim at 2.55 ns
+in those rounds, and once every other check of the stage is met they move in
+a round of their own to 2.65 ns, which keeps the earliest port register within
+0.5 ns of the mean and smp_ready inside its output budget; that round pads or
+swaps padding on the port taps alone, so it reroutes only their nets at the
+west edge. In every round the stage also holds the
 register clock pins under 0.22 ns of slew at ss, which keeps them under 146 ps
 at tt by the ratio measured on the release layout: a cell over it gets the
 strongest cell of its function, then the cells above it, and where that is not
@@ -82,27 +86,28 @@ two, each half driving the clock pins on one side.
 ==============
 
 The plan budgets 2.50 ns at ss for the farthest region. The table compares it
-with the stages to a register of the tracker branch on the extracted layout of
-run r14, late edges with derating.
+with the stages to the latest register of the tracker branch on the sign-off
+run's extraction of run r18, late edges with derating.
 
 =========================================  ========  ==========
 Stage                                      Budget    As built
 =========================================  ========  ==========
 input pin and buffer                       0.25 ns   0.24 ns
 test clock mux                             0.30 ns   0.36 ns
-regional gate                              0.35 ns   0.52 ns
-trunk to the tracker column, 2.3 mm        0.80 ns   0.95 ns
-tap cell and leaf tree                     0.80 ns   1.30 ns
-total                                      2.50 ns   3.36 ns
+regional gate                              0.35 ns   0.50 ns
+trunk to the tracker column, 2.3 mm        0.80 ns   0.84 ns
+tap cell and leaf tree                     0.80 ns   1.53 ns
+total                                      2.50 ns   3.48 ns
 =========================================  ========  ==========
 
 The gate and the mux take more than the plan gave them, and the kit has no
-larger gate cell. The tap cell of this register is a clkbuf_16, which the
-polarity at its node needs, and the tree builder put a delay level under it
-to balance its leaves. Padding lifts the earlier taps to a common aim, so the
-latest pin lies above 3.0 ns in every structure tried (Clock tree closure run
-record), and the extracted wires of the sign-off run put some taps up to
-0.4 ns away from the aims that the repair stage set on its own extraction.
+larger gate cell. The tap cell of this register, a clkbuf_16 at the trunk
+node, drives 0.37 pF of tap net to sinks 500 to 950 um north of it, and the
+tree builder put two more levels under it for its 151 sinks. Late taps get
+the strongest cells and the other taps aim at no more than 2.90 ns, so the
+latest pin is set by the tracker taps, above 3.0 ns in every structure tried
+(Clock tree closure run record). The flow's extraction and the sign-off
+run's agree on every tap to within 0.06 ns.
 
 4 Arrivals
 ==========

@@ -36,6 +36,12 @@ r13   third_signoff.rst            full sign-off    +0.171    0         +0.042  
 r14   release_signoff.rst          full sign-off    +0.078    0         +0.038    --        0      6.00       FAIL: clocks (slew at tt);
                                                                                                                 own clock tree
 r15   release_signoff.rst          release bars     +0.078    0         +0.038    --        0      6.00       FAIL: clocks (slew at tt)
+r16   fifth_signoff.rst            full sign-off    -0.103    -0.103    +0.080    --        0      6.00       FAIL: slack (1 end); clock
+                                                                                                                slew met; pending row left
+r17   fifth_signoff.rst            full sign-off    +0.305    0         +0.080    --        0      6.00       FAIL: clocks (port skew
+                                                                                                                0.508 ns); pending row left
+r18   fifth_signoff.rst            full sign-off    +0.085    0         +0.043    --        0      6.00       PASS (29); own clock tree
+                                                                                                                3.478 ns, skew 0.910 ns
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

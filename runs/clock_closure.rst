@@ -39,6 +39,11 @@ G           A with taps of at most 300 um and 100 sinks            3.407      --
 H           A with the aims set once                               3.240      3.390      0.605      2.785-2.886
 J           E with nodes under a quarter of the sinks dropped      3.257      3.425      0.718      2.707-2.748
             and the tap cells trimmed by size
+K (r16)     J with the strongest cells in late taps at both        3.386      3.441      1.043      2.398-2.604
+            stages, aims of 2.80 and 2.90 ns, clock pins held
+            under 0.22 ns at ss (sign-off extraction)
+K (r18)     K with the port taps moved to 2.65 ns in a final       3.386      3.478      0.910      2.568-2.591
+            round (sign-off extraction)
 ==========  =====================================================  =========  =========  =========  ============
 
 [1] placement estimate, the figure that r10's tree was judged on.
@@ -65,3 +70,27 @@ The port registers must lie between the mean less 0.5 ns and 2.8 ns. With the
 taps balanced to the latest natural tap, about 3.3 ns once extracted, that
 window is at most 0.1 ns wide, so the latest tap also decides whether the port
 registers can be placed in time.
+
+Stronger cells for late taps (K)
+================================
+
+Timed on the release layout (r14) with both SPEFs, the flow's extraction and
+the sign-off run's put the latest pin of each tap within -0.026 to +0.061 ns
+of each other, so the late taps were late on the flow's extraction too. The
+repair stage's balance could only pad, so it could not make a late tap
+earlier, and the taps that came out late were those whose tap cell the clock
+tree stage had trimmed to a clkbuf_8 or clkinv_4 over a tap net of 0.33 pF.
+Attempt K gives every cell of a tap that stands later than the aim the
+strongest cell of its function, without measuring at the clock tree stage and
+one measured swap at a time in the repair stage, and aims every tap no later
+than 2.80 ns on the global routes and 2.90 ns on extraction.
+
+The latest pin came 0.20 ns earlier (3.639 to 3.441 ns at the sign-off
+extraction) and the port registers came inside their window, but the
+tracker taps stay late: the tracker trunk's second stage switches at about
+1.95 ns, and the tap cell at the trunk drives 0.33 to 0.48 pF of tap net to
+sinks 500 um away, through a leaf tree of two or three levels. The port
+registers are clocked at about 2.6 ns for the smp_ready budget, so the skew
+stays at 0.9 to 1.0 ns. With the port taps moved to 2.65 ns in a final round
+(r18) the port registers lie at 2.568 to 2.591 ns and the skew is 0.910 ns.
+Insertion and skew at ss stay open after the ten structures A to K.

@@ -72,6 +72,11 @@ directly, each with up to 24 sinks, and the next layout would take smaller
 leaf clusters. The clock-tree miss grew on this layout: the repair stage
 balanced the taps on the flow's own extraction, and the sign-off run's
 extraction put the tracker's latest tap 0.4 ns later than that balance saw.
+(Corrected in the Fifth sign-off record, section Cause: timed with both
+SPEFs on the same netlist, the two extractions agree to within 0.06 ns on
+every tap. The 0.4 ns compared the sign-off extraction with the balance's
+aim, not with the flow's extraction, and the late taps could not be made
+earlier by padding.)
 
 The release bars were then applied to the same layout in run r15
 (``signoff run signoff/aosta_tle.toml --release``), in the same clone, which

@@ -14,8 +14,8 @@ lower edge. A clkbuf_8 port buffer drives the test clock mux (mux2_8, clk_scan
 on its other input), which drives the four regional gates (sdlclkp_4, test
 enable on scan_en) and the head of the ungated branch. The mux, the port buffer
 and the four gates stand in the west channel within 35 um of the pin, in the
-rows at mid-height. The table gives the origin of each cell in the release
-layout (run r14).
+rows at mid-height. The table gives the origin of each cell in the layout of
+run r18, where they stand as in the release layout (run r14).
 
 ======================================  ==================  ===================
 Cell                                    Master              Origin (um)
@@ -43,10 +43,10 @@ Branch      Trunk cells, x in um                                     Taps
 ==========  ======================================================  =========
 sample      head 79.6, node 1,268.7                                  19
 correlator  head 81.4, node 824.3 with two companions, node 2,362.6  16
-beam        head 70.4, node 1,581.5 with three companions,           19
-            node 2,348.3
-tracker     head 70.4, node 2,308.3 with two companions              18
-ungated     head 92.9 (clkbuf_16), node 1,584.7                      9
+beam        head 70.4, node 1,586.5 with three companions,           19
+            node 2,344.2
+tracker     head 70.4, node 2,310.1 with two companions              18
+ungated     head 93.4 (clkbuf_16), node 1,586.5                      9
 ==========  ======================================================  =========
 
 2 Taps and leaf trees
@@ -58,7 +58,10 @@ their own. Each tap is fed by a rib from the trunk node that reaches it through
 the fewest cells: a clkinv_16 or, where the polarity needs it, a clkbuf_16 at
 the node, and an inverter for every 800 um of rib. The tree builder clusters
 the sinks of each tap into leaf clusters of at most 24 sinks and 120 um, each
-driven by a clkinv_8, and the tap cell drives the leaf cells directly.
+driven by a clkinv_8 (a clkinv_16 where the balance or the clock-pin slew
+below asks for it). Where the tree builder puts a single root cell under a
+tap, it is taken out and the tap cell drives the next level directly; under
+the largest taps of the tracker column the tree keeps two or three levels.
 
 The taps are balanced twice. The clock tree stage first gives every cell of a
 tap that the global routes put later than 2.80 ns the strongest cell of its

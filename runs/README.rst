@@ -42,6 +42,7 @@ r17   fifth_signoff.rst            full sign-off    +0.305    0         +0.080  
                                                                                                                 0.508 ns); pending row left
 r18   fifth_signoff.rst            full sign-off    +0.085    0         +0.043    --        0      6.00       PASS (29); own clock tree
                                                                                                                 3.478 ns, skew 0.910 ns
+r19   fifth_signoff.rst            clean checkout   +0.085    0         +0.043    --        0      6.00       PASS (29), as r18
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -136,6 +136,17 @@ The tightest setup end is now smp_ready (+0.085 ns at ss), whose register the
 port round moved later by one padding cell (0.25 ns by the table), and the
 trunk plan's arrival table was generated from this run.
 
+Run r19 (clean checkout of commit 9668375)
+==========================================
+
+``make signoff SIGNOFF_ARGS=--record RUN=r19`` in a clean clone of commit
+9668375 with a copy of the locked limits beside it, rebuilt from synthesis.
+The final DEF came out identical to r18's (same sha256), the repair stage
+took the same six rounds, and the run ended in SIGNOFF PASS with 29 checks
+passed; its recorded figures left runs/signoff.csv unchanged. The own checks
+gave the same results as r18 (8 of 9, the clock-tree check failed on
+insertion 3.478 ns and skew 0.910 ns at ss). The release bars were not run.
+
 Before and after
 ================
 

@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
+-include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*

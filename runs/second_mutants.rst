@@ -98,11 +98,21 @@ same term (existing and channel changed), so RANGE follows every range start.
 The angle filter answers in the fourth cycle after DECIDE and the sequencer is
 in RANGE from the fifth, while the range divider answers in the eighteenth.
 range_done therefore always arrives in RANGE, whose edge clears range_waiting,
-and range_waiting is 0 in every reachable state of both designs. A k-induction
-proof at depth 30 of the tracker and the range unit, with every other input of
-the tracker free (the track SRAMs' read data included), passes for both, and
-it fails at step 7 on a range unit changed to answer in the cycle after its
-start. The proof was run outside the repository and is not part of it.
+and range_waiting is 0 in every reachable state of both designs.
+
+``make prove-mutant98`` (tests/formal/) proves it. It writes the mutated
+tracker from rtl/tracker.sv into the build folder and builds a miter of the
+tracker and the range unit against that copy, with every other input of the
+tracker free, the track SRAMs' read data included (the SRAMs are cut out and
+their other pins compared). From a start of zeros, with the reset free, it
+asserts that every output, SRAM pin and register of the two agree in every
+cycle and that range_waiting is 0 in both. Sby proves this by k-induction at
+depth 30 with Z3 in about 3 minutes (2 min 40 s and 3 min 0 s in two runs;
+depth 20 fails the induction step, 22 passes). The same proof on a range unit
+changed to answer in the cycle after its start, also written at run time,
+fails in the base case at step 6 (step 0 is the start), where range_waiting is
+1 in ANGLE in both copies. The target fails unless the first passes and the
+second fails so; a time-out or an unknown is a failure.
 
 Mutant 111 leaves phase_busy low after the beam phase starts, instead of high
 until ph_done. phase_busy is read only in beam_start, together with

@@ -27,7 +27,7 @@ r08   first_clock_tree.rst         clock tree       +0.199    0         +0.101  
                                                                                                                 estimates, 28 ps spare
 r09   first_signoff.rst            full sign-off    -0.153    -0.409    -4.53     5 edges   0      6.00       FAIL: slack, electrical,
                                                                                                                 crossings, record
-r10   second_signoff.rst           full sign-off    +0.089    0         +0.118    --        18 npc  6.00       FAIL: drc npc.2; open:
+r10   second_signoff.rst           full sign-off    +0.089    0         +0.118    --        18     6.00       FAIL: drc npc.2; open:
                                                                                                                 electrical at ss
 r11   second_mutants.rst           RTL mutants      --        --        --        --        --     --         29 of 30, 17 of 20
 r12   clock_closure.rst            repair stage     -1.076    --        +0.116    --        --     6.00       SRAM inputs at 0.5 ns;
@@ -43,6 +43,8 @@ r17   fifth_signoff.rst            full sign-off    +0.305    0         +0.080  
 r18   fifth_signoff.rst            full sign-off    +0.085    0         +0.043    --        0      6.00       PASS (29); own clock tree
                                                                                                                 3.478 ns, skew 0.910 ns
 r19   fifth_signoff.rst            clean checkout   +0.085    0         +0.043    --        0      6.00       PASS (29), as r18
+r20   extraction_compare.rst       extraction only  +0.085    0         --        --        --     6.00       sign-off +10.5 % on
+                                                                                                                net3984: diagonal coupling
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. trunk_plan.rst    clk_smp trunk plan as built
+.. trunk_plan.rst    clk_smp tree structure, budget and arrivals
 .. ============================================================================
 
 ==========
@@ -10,109 +10,125 @@ Trunk plan
 ===========
 
 clk_smp enters at mid-height of the west edge, 1,010.8 um above the die's
-lower edge. A clkbuf_8 port buffer drives the test clock mux (mux2_8, clk_scan
-on its other input), which drives the four regional gates (sdlclkp_4, test
-enable on scan_en) and the head of the ungated branch. The mux, the port buffer
-and the four gates stand in the west channel within 35 um of the pin, in the
-rows at mid-height. The table gives the origin of each cell in the layout of
-run r18, where they stand as in the release layout (run r14).
+lower edge, and goes straight into the test clock mux (mux2_8, clk_scan on
+its other input), which stands at the pin. The port has no buffer of its own.
+The mux drives the four regional gates (sdlclkp_4, test enable on scan_en),
+which stand beside it, and the ungated branch through a clkbuf_16, whose small
+input keeps the mux fast. The sample gate must stay at the root, because the
+reply-window input opens it in the same cycle. The other gates stay there too:
+moved to the head of their region, each would sit behind the same trunk
+stages and drive the same spines, so the path gains nothing (section 2), and
+their enables would still have to be timed against the later gate clock.
 
-======================================  ==================  ===================
-Cell                                    Master              Origin (um)
-======================================  ==================  ===================
-clk_smp port buffer                     clkbuf_8            23.9, 1,009.1
-u_clocks.u_mux_smp.u_cell               mux2_8              14.3, 1,009.1
-u_clocks.u_gate_sample.u_cell           sdlclkp_4           24.4, 1,014.6
-u_clocks.u_gate_correlator.u_cell       sdlclkp_4           24.4, 1,011.8
-u_clocks.u_gate_beam.u_cell             sdlclkp_4           24.4, 1,006.4
-u_clocks.u_gate_tracker.u_cell          sdlclkp_4           24.4, 1,003.7
-======================================  ==================  ===================
+Every gate drives a trunk head (clkinv_16) beside it, which drives a trunk
+wire east on met5. Every register and SRAM clock pin then sits under the same
+four levels of clock inverters below the trunk:
 
-Each gate drives a trunk head (clkinv_16; clkbuf_16 for the ungated branch)
-beside it. The trunk runs east along the gate rows on met5 at minimum width
-and twice the minimum spacing, with its upright parts on met4. Trunk nodes
-stand where taps need them, at most 1.6 mm apart, and at each edge of the
-steering table, which the trunk row crosses. A node that holds less than a
+=============  =========  ==========================================  =============
+Level          Cell       Drives                                      Fanout
+=============  =========  ==========================================  =============
+spine          clkinv_16  distribution cells, from the trunk row       up to 3
+distribution   clkinv_16  tap cells, at the centre of its taps         up to 3
+tap            clkinv_16  leaf cells, at the centre of its leaves      up to 4
+leaf           clkinv_8   clock pins, at the centre of its pins         up to 24
+=============  =========  ==========================================  =============
+
+Each level is built bottom up. The clock pins of a branch are halved at the
+median across their longer side until no cluster has more pins than the
+fanout or spreads more than its span (width and height together): 120 um for
+a leaf, 250 um for a tap, 500 um for a distribution cell and 700 um for a
+spine. Each cell stands at the centre of what it drives. The sample and
+decoder port registers take leaves and taps of their own, so that their taps
+can be clocked apart from the rest.
+
+Trunk nodes stand at most 1.6 mm apart along the trunk row and at each edge of
+the steering table where the row crosses it. A node that holds less than a
 quarter of its branch's sinks is left out where the trunk reaches 2.4 mm past
-it, so the tracker trunk has no node at the steering table's west edge. A node
-with more taps than eight gets companion cells (clkinv_16) driven from the
-stage before.
+it. Each spine takes the node nearest to it, a node further out counting as
+300 um of wire. A node that drives the trunk on takes no spine itself: up to
+three spines hang on each of its companions, which stand beside it and are
+driven from the trunk wire before it. The last node of a trunk gets no cell at
+all, and its spines hang on the trunk wire where it passes nearest to them, so
+that no repeater with a slow input edge stands between the long wire and the
+spines.
 
-==========  ======================================================  =========
-Branch      Trunk cells, x in um                                     Taps
-==========  ======================================================  =========
-sample      head 79.6, node 1,268.7                                  19
-correlator  head 81.4, node 824.3 with two companions, node 2,362.6  16
-beam        head 70.4, node 1,586.5 with three companions,           19
-            node 2,344.2
-tracker     head 70.4, node 2,310.1 with two companions              18
-ungated     head 93.4 (clkbuf_16), node 1,586.5                      9
-==========  ======================================================  =========
+The clock pins must see the rising edge of clk_smp through an even number of
+inverters. A spine on a node whose output has the wrong polarity is fed from
+the trunk wire into that node. A spine fed from the head or from the last
+trunk wire with the wrong polarity is a clkbuf_16, which also loads that wire
+least.
 
-2 Taps and leaf trees
-=====================
+The trunk, node and spine nets are routed on met4 and met5, the distribution,
+tap and leaf nets on the clock layers (met3 to met5 for the upper parts). Each
+trunk runs in a gap of its own between the met5 straps (section 3).
 
-The sinks of each branch are binned on a 450 um grid into taps of 20 to 200
-sinks. SRAM clock pins and the sample and decoder port registers get taps of
-their own. Each tap is fed by a rib from the trunk node that reaches it through
-the fewest cells: a clkinv_16 or, where the polarity needs it, a clkbuf_16 at
-the node, and an inverter for every 800 um of rib. The tree builder clusters
-the sinks of each tap into leaf clusters of at most 24 sinks and 120 um, each
-driven by a clkinv_8 (a clkinv_16 where the balance or the clock-pin slew
-below asks for it). Where the tree builder puts a single root cell under a
-tap, it is taken out and the tap cell drives the next level directly; under
-the largest taps of the tracker column the tree keeps two or three levels.
-
-The taps are balanced twice. The clock tree stage first gives every cell of a
-tap that the global routes put later than 2.80 ns the strongest cell of its
-function (clkinv_16 or clkbuf_16), then pads early taps with clock buffers and
-delay cells on the global routes of the tree, and trims tap cells by size. The
-repair stage on the routed database then measures every tap on the extracted
-wires. In its first two rounds it swaps the cells of a tap that stands later
-than its aim without padding for stronger ones, one at a time and kept only
-where the tap's latest pin comes earlier, and adds, removes or resizes padding
-cells so that every tap comes within 0.03 ns of a common aim. The common aim is
-the latest tap as it stands without padding, but no later than 2.90 ns and no
-later than the port registers' window allows. The port taps aim at 2.55 ns
-in those rounds, and once every other check of the stage is met they move in
-a round of their own to 2.65 ns, which keeps the earliest port register within
-0.5 ns of the mean and smp_ready inside its output budget; that round pads or
-swaps padding on the port taps alone, so it reroutes only their nets at the
-west edge. In every round the stage also holds the
-register clock pins under 0.22 ns of slew at ss, which keeps them under 146 ps
-at tt by the ratio measured on the release layout: a cell over it gets the
-strongest cell of its function, then the cells above it, and where that is not
-enough the cell, or its driver where the edge already arrives slow, is split in
-two, each half driving the clock pins on one side.
-
-3 Stage budget
+2 Stage budget
 ==============
 
-The plan budgets 2.50 ns at ss for the farthest region. The table compares it
-with the stages to the latest register of the tracker branch on the sign-off
-run's extraction of run r18, late edges with derating.
+The budget takes each stage's delay from the ss Liberty tables (ss_100C_1v60)
+at the stage's load and input slew, with the late derating of 1.05 that the
+sign-off constraints apply to cells, and adds the wire's Elmore delay. Wire
+loads are those of the extracted clock nets of sign-off run r18: 0.17 fF/um on
+met5 at twice the minimum spacing, 0.20 fF/um on met3 and met4 and 0.16 fF/um
+below. The clock port adds 0.033 ns. The target is 2.75 ns at the latest sink,
+which leaves 0.25 ns for the difference between the budget and the extracted
+layout.
 
-=========================================  ========  ==========
-Stage                                      Budget    As built
-=========================================  ========  ==========
-input pin and buffer                       0.25 ns   0.24 ns
-test clock mux                             0.30 ns   0.36 ns
-regional gate                              0.35 ns   0.50 ns
-trunk to the tracker column, 2.3 mm        0.80 ns   0.84 ns
-tap cell and leaf tree                     0.80 ns   1.53 ns
-total                                      2.50 ns   3.48 ns
-=========================================  ========  ==========
+.. include:: trunk_budget_table.rst
 
-The gate and the mux take more than the plan gave them, and the kit has no
-larger gate cell. The tap cell of this register, a clkbuf_16 at the trunk
-node, drives 0.37 pF of tap net to sinks 500 to 950 um north of it, and the
-tree builder put two more levels under it for its 151 sinks. Late taps get
-the strongest cells and the other taps aim at no more than 2.90 ns, so the
-latest pin is set by the tracker taps, above 3.0 ns in every structure tried
-(Clock tree closure run record). The flow's extraction and the sign-off
-run's agree on every tap to within 0.06 ns.
+The tracker region is the one that misses the target: its latest sink is
+budgeted at 2.83 ns, 0.08 ns over 2.75 ns, which leaves 0.17 ns for the
+difference to extraction against the limit of 3.0 ns. Its trunk wire is 2.2 mm
+long to the tracker column and carries the six spines of that column, and the
+spines there need a buffer for polarity, which takes 0.74 ns behind the slow
+edge at the end of the wire. The alternatives were worked through the same
+tables: inverter spines on the wire behind a trunk node (2.85 ns), a buffer
+at the distribution (3.01 ns) or the tap level (2.95 ns), and non-inverting
+leaves (3.00 ns). All of them are later. Moving the gate to the tracker column
+keeps the same cells on the path, with the gate's weak output driving the
+spines. The front (mux and gate, 0.85 ns) meets the 0.9 ns asked of it.
 
-4 Arrivals
+3 Trunk routing
+===============
+
+Only met5 runs horizontally over an SRAM, since the SRAMs block met1 to met4.
+Over the steering table (x 1,617 to 2,300 um) every signal net between the beam
+and tracker columns therefore takes met5, and each 27.2 um gap between the
+met5 straps carried three nets across the whole table. The first layouts of
+this structure (runs r21 and r22) routed the tracker trunk round the table's
+north edge, or down to its south edge, with 0.56 to 0.84 mm of met4 jogs, and
+its extracted load came out at 0.60 to 0.71 pF against 0.46 pF on global routes.
+The tracker column, the 60 um channel between the table and the tracker banks,
+is where the spines and the nets that pass the banks meet, and global routing
+put up to 175 % of its capacity there.
+
+Three changes bring the trunks straight. Each trunk node row lies in its own
+gap between the straps (sample 990.1, correlator 1,017.3, beam 962.9, tracker
+1,044.5 and ungated 1,071.7 um), the trunk and spine nets carry a length bound
+of their pins' half perimeter plus 10 %, which makes the router take them
+first and give way last, and they are routed at the minimum spacing, which
+needs one track in place of three. The distribution and tap nets keep off
+met5. With these the tracker trunk crosses the table on met5 in one run and
+its load is 0.51 pF extracted.
+
+4 Balance
+=========
+
+The taps are balanced twice. The clock tree stage pads early taps with clock
+buffers and delay cells on the global routes of the tree, and trims the cells
+of padded taps by size. The repair stage on the routed database then measures
+every tap on the extracted wires. In its first two rounds it swaps the cells
+of a tap that stands later than its aim without padding for stronger ones,
+one at a time and kept only where the tap's latest pin comes earlier, and
+adds, removes or resizes padding cells so that every tap comes within 0.03 ns
+of a common aim. The common aim is the latest tap as it stands without
+padding, but no later than 2.90 ns and no later than the port registers'
+window allows. The port taps aim at 2.55 ns in those rounds, and once every
+other check of the stage is met they move in a round of their own to 2.65 ns.
+In every round the stage also holds the register clock pins under 0.22 ns of
+slew at ss.
+
+5 Arrivals
 ==========
 
 .. include:: trunk_plan_table.rst

@@ -43,34 +43,28 @@ set macro_boxes [macro_keepouts 0.0]
 # ----------------------------------------------------------------------------
 # Clock port buffers
 # ----------------------------------------------------------------------------
-# buffer_ports leaves clock inputs alone, so each clock port gets its buffer
-# here, inside the core at its pin.
-foreach port {clk_smp clk_host clk_ring} {
+# buffer_ports leaves clock inputs alone, so clk_host and clk_ring get their
+# buffers here, inside the core at the pin. clk_smp has none: its test clock
+# mux stands at the pin and takes the port directly.
+foreach port {clk_host clk_ring} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
-    set buffer($port) [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] \
+    insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] \
         -location [list [microns $x] [microns $y]] \
-        -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
 # The clk_smp mux drives the four gates and the ungated branch, so it is
-# sized up here. Its port buffer stands at its east end in the same row,
-# which the floorplan leaves free, so that the clock runs straight from
-# the pin.
+# sized up here
 set mux [$block findInst u_clocks.u_mux_smp.u_cell]
 $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
-set port_buffer [$block findInst [get_full_name $buffer(clk_smp)]]
-$port_buffer setOrient [$mux getOrient]
-$port_buffer setLocation [[$mux getBBox] xMax] [[$mux getBBox] yMin]
-$port_buffer setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
 # Trunks and taps of clk_smp
 # ----------------------------------------------------------------------------
 # Registers on the sample and decoder ports get taps of their own, so that
-# they can be clocked ahead of the rest. So do the SRAM clock pins, which
-# lie at the far corners of the banks and would deepen any leaf tree.
+# they can be clocked ahead of the rest
 set port_sinks [port_register_sinks {smp_* dec_*}]
 set tap_nets {}
 set port_nets {}
@@ -78,48 +72,54 @@ set port_nets {}
 foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell}] {
     set inst [$block findInst $driver]
     set sinks [branch_sinks [driven_net $inst]]
-    set registers {}
-    set sram_pins {}
+    set others {}
     set port_pins {}
     foreach iterm $sinks {
         if {$iterm in $port_sinks} {
             lappend port_pins $iterm
-        } elseif {[is_macro_pin $iterm]} {
-            lappend sram_pins $iterm
         } else {
-            lappend registers $iterm
+            lappend others $iterm
         }
     }
-    set taps [tap_clusters $registers $tap_span $tap_least $tap_most]
-    if {[llength $sram_pins] > 0} {
-        lappend taps {*}[tap_clusters $sram_pins $tap_span 1]
-    }
-    set inner_count [llength $taps]
-    if {[llength $port_pins] > 0} {
-        lappend taps {*}[tap_clusters $port_pins $tap_span 1]
-    }
-
-    set head_cell [expr {$branch eq "ungated" ? $ungated_head_cell : $trunk_head_cell}]
+    set head_cells [expr {$branch eq "ungated" ? $ungated_head_cells : [list $trunk_head_cell]}]
     set box [$inst getBBox]
-    set nets [build_trunk $branch [driven_net $inst] $head_cell [microns [$box xMax]] [microns [$box yMin]] $taps]
-    lappend tap_nets {*}$nets
-    foreach net [lrange $nets $inner_count end] {
+    lassign [build_branch $branch [driven_net $inst] $head_cells [microns [$box xMax]] [microns [$box yMin]] \
+        $others $port_pins] nets ports
+    lappend tap_nets {*}$nets {*}$ports
+    foreach net $ports {
         lappend port_nets [$net getName]
     }
-    puts [format "%-10s %5d sinks, %2d taps, %2d port taps" $branch [llength $sinks] [llength $taps] \
-        [expr {[llength $taps] - $inner_count}]]
+    puts [format "%-10s %5d sinks, %3d taps, %2d port taps" $branch [llength $sinks] \
+        [expr {[llength $nets] + [llength $ports]}] [llength $ports]]
 }
 global_connect
 
-# The trunk wires go on the upper layers at twice the spacing. Their
-# resistance is small at the minimum width, and a wider wire only adds
-# capacitance that the trunk cells must drive.
-create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met3 *1 met4:met5 *2}
+# Half the perimeter of a net's pins, and some room, as the length its
+# route may take. The router routes such nets first, so that the trunks
+# cross the steering table on met5 ahead of the signal nets.
+proc net_reach {net} {
+    global trunk_detour
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [sink_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span * (1.0 + $trunk_detour) + 50.0}]
+}
+
+# The trunk and spine wires go on the upper layers at twice the spacing.
+# Their resistance is small at the minimum width, and a wider wire only
+# adds capacitance that the cells must drive. The short distribution and
+# tap nets keep the clock layers, so that they leave met5 to the trunks.
+create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met5 *1}
 foreach inst $trunk_cells {
-    set net [driven_net $inst]
-    if {$net ni $tap_nets} {
+    if {[regexp {_(trunk|spine)_} [$inst getName]]} {
+        set net [driven_net $inst]
         assign_ndr -ndr clock_trunk -net [$net getName]
-        set_net_routing -layers met4-met5 [get_nets [$net getName]]
+        set_net_routing -layers met4-met5 -max_length [net_reach $net] [get_nets [$net getName]]
     }
 }
 detailed_placement
@@ -127,10 +127,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
+# clk_host and clk_ring take the tree builder's own leaf trees
 set leaf_roots {}
-foreach net $tap_nets {
-    lappend leaf_roots [$net getName]
-}
 foreach driver {u_clocks.u_mux_host.u_cell u_clocks.u_mux_ring.u_cell} {
     lappend leaf_roots [[branch_net $driver] getName]
 }

@@ -114,81 +114,24 @@ proc statistics {values} {
 }
 
 # ----------------------------------------------------------------------------
-# Taps
+# Clusters
 # ----------------------------------------------------------------------------
-# Sinks are binned on a square grid of the given span. A bin with fewer
-# than the given count joins the nearest bin that has enough, so that few
-# leaf trees are built for stray registers, unless that bin lies more than
-# a span away and would spread its leaf tree wide. A bin of more than the
-# most is split, so that no leaf tree needs a third buffer level. Each tap
-# stands at the centre of its sinks and returns as {x y sinks}.
-proc tap_clusters {sinks span least {most 0}} {
-    set bins [dict create]
-    foreach iterm $sinks {
-        lassign [sink_location $iterm] x y
-        dict lappend bins "[expr {int(floor($x / $span))}],[expr {int(floor($y / $span))}]" [list $x $y $iterm]
-    }
-
-    set large {}
-    set small {}
-    dict for {key members} $bins {
-        if {[llength $members] >= $least} {
-            lappend large $members
-        } else {
-            lappend small $members
-        }
-    }
-    if {[llength $large] == 0} {
-        set large [list [concat {*}$small]]
-        set small {}
-    }
-
-    set strays {}
-    foreach members $small {
-        lassign [centre $members] x y
-        set best 0
-        set nearest inf
-        for {set index 0} {$index < [llength $large]} {incr index} {
-            lassign [centre [lindex $large $index]] bx by
-            set distance [expr {abs($bx - $x) + abs($by - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best $index
-            }
-        }
-        if {$nearest <= $span} {
-            lset large $best [concat [lindex $large $best] $members]
-        } else {
-            lappend strays $members
-        }
-    }
-
-    set taps {}
-    foreach members [split_clusters [concat $large $strays] $most] {
-        lassign [centre $members] x y
-        set pins {}
-        foreach member $members {
-            lappend pins [lindex $member 2]
-        }
-        lappend taps [list $x $y $pins]
-    }
-    return [lsort -real -index 0 $taps]
-}
-
-# Clusters of more than the given count are halved at the median across
-# their longer side, until none is larger
-proc split_clusters {clusters most} {
+# Clusters of more than the given count, or wider and taller together
+# than the given span, are halved at the median across their longer side,
+# until none is larger
+proc split_clusters {clusters most {span 0}} {
     set done {}
     while {[llength $clusters] > 0} {
         set clusters [lassign $clusters members]
-        if {$most == 0 || [llength $members] <= $most} {
-            lappend done $members
-            continue
-        }
         set xs [lmap member $members {lindex $member 0}]
         set ys [lmap member $members {lindex $member 1}]
         set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $members] == 1
+            || (($most == 0 || [llength $members] <= $most) && ($span == 0 || $wide + $tall <= $span))} {
+            lappend done $members
+            continue
+        }
         set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $members]
         set half [expr {[llength $sorted] / 2}]
         lappend clusters [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
@@ -233,6 +176,20 @@ proc clear_point {x y} {
     return [list $x $y]
 }
 
+# A tap's inverter inside a keep-out moves to its nearest edge, which for
+# SRAM clock pins is the edge they sit on
+proc nearest_clear {x y} {
+    foreach box $::trunk_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
 # Places of the trunk nodes, head first. A keep-out on the trunk's row
 # gets a node at each of its edges, so that ribs can leave upright beside
 # the macro, and the stage across it has none. Elsewhere the nodes are
@@ -240,13 +197,13 @@ proc clear_point {x y} {
 # holds most of the branch's sinks well inside it takes half stages: its
 # taps would otherwise hang far from any node, and the leaf tree of such a
 # tap starts at the node and needs another level to reach its sinks.
-proc trunk_places {head_x y taps} {
+proc trunk_places {head_x y points} {
     global trunk_stage
     set east $head_x
     set total 0
-    foreach tap $taps {
-        set east [expr {max($east, [lindex $tap 0])}]
-        incr total [llength [lindex $tap 2]]
+    foreach point $points {
+        set east [expr {max($east, [lindex $point 0])}]
+        incr total [lindex $point 2]
     }
     set marks {}
     set inside {}
@@ -266,9 +223,9 @@ proc trunk_places {head_x y taps} {
         }
         if {$from ni $inside} {
             set held 0
-            foreach tap $taps {
-                if {[lindex $tap 0] > $from + $trunk_stage / 4 && [lindex $tap 0] < $mark - $trunk_stage / 4} {
-                    incr held [llength [lindex $tap 2]]
+            foreach point $points {
+                if {[lindex $point 0] > $from + $trunk_stage / 4 && [lindex $point 0] < $mark - $trunk_stage / 4} {
+                    incr held [lindex $point 2]
                 }
             }
             set stage [expr {2 * $held > $total ? $trunk_stage / 2 : $trunk_stage}]
@@ -280,17 +237,6 @@ proc trunk_places {head_x y taps} {
         lappend places $mark
     }
     return $places
-}
-
-# Whether an upright wire at x between two heights crosses no macro
-proc upright_clear {x y0 y1} {
-    foreach box $::macro_boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x > $bx0 && $x < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
-            return 0
-        }
-    }
-    return 1
 }
 
 # One trunk cell placed at x y, driven from net. Returns its output net.
@@ -322,70 +268,45 @@ proc move_sinks {sinks net} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk and ribs of one branch
+# Tree of one branch
 # ----------------------------------------------------------------------------
-# The trunk runs east along the row of its first cell, with inverters at
-# the places that trunk_places gives. Each tap is fed by a rib that leaves
-# a trunk inverter through a small branch cell of its own, so that the
-# trunk drives no long side wires, and which drives the tap itself where
-# the tap is near. The rib takes the trunk inverter that reaches its tap
-# through the fewest cells. The branch cell is an inverter or a buffer,
-# whichever gives the tap the polarity of the clock, so that polarity
-# never costs an extra stage. A rib runs north or south first and then
-# east or west, or the other way round, whichever keeps its upright part
-# clear of the macros, so that it crosses a macro only on the horizontal
-# layer and no cell of it lands in a keep-out. A rib gets an inverter for
-# every whole rib stage of its length, each in the middle of its share,
-# so that no cell of the rib drives more than a rib stage of wire.
-# Returns the tap nets.
-# Node, rib cells and route of each tap on the trunk with nodes at the given
-# places. A rib's first cell is an inverter or a buffer, whichever gives
-# the tap net the polarity that the leaf level below it needs, and a buffer
-# costs about a stage more.
-proc tap_routes {branch places head_y behind taps} {
-    global trunk_branch_cell trunk_branch_buffer rib_stage leaf_inversions
-    set routes {}
-    foreach tap $taps {
-        lassign $tap tap_x tap_y sinks
-        set rise [expr {abs($tap_y - $head_y)}]
-        set best ""
-        foreach order {north east} {
-            for {set node 0} {$node < [llength $places]} {incr node} {
-                set node_x [lindex $places $node]
-                set upright [expr {$order eq "north" ? $node_x : $tap_x}]
-                if {![upright_clear $upright $head_y $tap_y]} {
-                    continue
-                }
-                set length [expr {$rise + abs($tap_x - $node_x)}]
-                set count [expr {int($length / $rib_stage)}]
-                set inverter [expr {($node + $count + $behind + $leaf_inversions) % 2 == 0}]
-                set cell [expr {$inverter ? $trunk_branch_cell : $trunk_branch_buffer}]
-                set cost [expr {$node + $count + $length / $rib_stage / 10.0 + ($inverter ? 0.0 : 0.5)}]
-                if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $node $count $order $cell]
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "no rib to the tap at [format {%.0f %.0f} $tap_x $tap_y] of $branch stays clear of the macros"
-        }
-        lappend routes [lrange $best 1 end]
+# Every sink of a branch sits under the same four levels below the trunk:
+# a spine cell at a trunk node, a distribution cell, a tap cell and a leaf
+# cell. Each level is built bottom up by halving clusters at the median
+# until none has more members than its fanout or spreads wider and taller
+# together than its span, and each cell stands at the centre of what it
+# drives. Port registers take leaves and taps of their own, so that their
+# taps can be clocked apart.
+
+# Points {x y members} at the centre of each cluster of the given points
+proc cluster_level {points most span} {
+    set level {}
+    foreach cluster [split_clusters [list $points] $most $span] {
+        lassign [centre $cluster] x y
+        lappend level [list $x $y $cluster]
     }
-    return $routes
+    return $level
 }
 
-# A trunk stage can reach past a node, and each node on the way costs a
-# stage. A node whose taps hold less than a share of the branch's sinks is
-# dropped where the trunk reaches past it, and its taps move to the nodes
-# that are kept.
-proc reach_places {places routes taps} {
+proc sink_points {sinks} {
+    set points {}
+    foreach iterm $sinks {
+        lassign [sink_location $iterm] x y
+        lappend points [list $x $y $iterm]
+    }
+    return $points
+}
+
+# A node drops out where the trunk reaches past it and its spines hold less
+# than a share of the branch's sinks, and they move to the nodes kept
+proc reach_places {places nodes spines} {
     global trunk_reach trunk_node_share
     set total 0
     set held [dict create]
-    foreach route $routes tap $taps {
-        set count [llength [lindex $tap 2]]
+    foreach node $nodes spine $spines {
+        set count [spine_sinks $spine]
         incr total $count
-        dict incr held [lindex $route 0] $count
+        dict incr held $node $count
     }
     set kept [list [lindex $places 0]]
     for {set node 1} {$node < [llength $places] - 1} {incr node} {
@@ -401,41 +322,121 @@ proc reach_places {places routes taps} {
     return $kept
 }
 
-proc build_trunk {branch net head_cell head_x head_y taps} {
-    global trunk_cell trunk_branch_cell trunk_branch_buffer rib_stage node_fanout
+proc spine_sinks {spine} {
+    set count 0
+    foreach distribution [lindex $spine 2] {
+        foreach tap [lindex $distribution 2] {
+            foreach leaf [lindex $tap 2] {
+                incr count [llength [lindex $leaf 2]]
+            }
+        }
+    }
+    return $count
+}
 
-    # A buffer at the head leaves the trunk's polarity one inverter behind
-    set behind [expr {[string match *clkinv* $head_cell] ? 0 : 1}]
+# The node nearest each spine along the trunk, each node further out
+# counted as a stretch of trunk wire
+proc spine_nodes {places spines} {
+    global node_cost
+    set nodes {}
+    foreach spine $spines {
+        set best 0
+        set least inf
+        for {set node 0} {$node < [llength $places]} {incr node} {
+            set cost [expr {abs([lindex $spine 0] - [lindex $places $node]) + $node * $node_cost}]
+            if {$cost < $least} {
+                set least $cost
+                set best $node
+            }
+        }
+        lappend nodes $best
+    }
+    return $nodes
+}
 
-    set places [trunk_places $head_x $head_y $taps]
-    set routes [tap_routes $branch $places $head_y $behind $taps]
-    set places [reach_places $places $routes $taps]
-    set routes [tap_routes $branch $places $head_y $behind $taps]
-    set last 0
-    foreach route $routes {
-        set last [expr {max($last, [lindex $route 0])}]
+# Cell of a level at the centre of what it drives, clear of the macros
+proc level_cell {net master x y name} {
+    lassign [nearest_clear $x $y] x y
+    return [trunk_cell $net $master $x $y $name]
+}
+
+proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
+    global trunk_cell trunk_branch_cell trunk_branch_buffer node_fanout end_fanout leaf_cell
+    global leaf_cluster leaf_diameter tap_leaves tap_span distribution_taps distribution_span
+    global spine_distributions spine_span distribution_level end_open spine_pre_cell trunk_rows
+
+    # Levels, bottom up
+    set taps {}
+    set port_taps {}
+    foreach group [list $sinks $port_sinks] {
+        if {[llength $group] == 0} {
+            continue
+        }
+        set leaves [cluster_level [sink_points $group] $leaf_cluster $leaf_diameter]
+        set level [cluster_level $leaves $tap_leaves $tap_span]
+        if {$group eq $port_sinks} {
+            set port_taps $level
+        } else {
+            set taps $level
+        }
+    }
+    if {$distribution_level} {
+        set distributions [cluster_level [concat $taps $port_taps] $distribution_taps $distribution_span]
+    } else {
+        set distributions [lmap tap [concat $taps $port_taps] {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
+    }
+    set spines [cluster_level $distributions $spine_distributions $spine_span]
+
+    # Trunk nodes along the head's row
+    set weights [lmap spine $spines {list [lindex $spine 0] [lindex $spine 1] [spine_sinks $spine]}]
+    set row [expr {[dict exists $trunk_rows $branch] ? [dict get $trunk_rows $branch] : $head_y}]
+    set places [trunk_places $head_x $row $weights]
+    set places [reach_places $places [spine_nodes $places $spines] $spines]
+    set nodes [spine_nodes $places $spines]
+    set last [tcl::mathfunc::max {*}$nodes]
+
+    # The head is a chain of cells beside the gate, the last of which drives
+    # the trunk wire
+    set head_parity 0
+    set head $net
+    foreach cell $head_cells number [lsearch -all $head_cells *] {
+        set name ${branch}_trunk_0[expr {$number < [llength $head_cells] - 1 ? "_$number" : ""}]
+        set head [trunk_cell $head $cell $head_x $head_y $name]
+        incr head_parity [regexp {inv} $cell]
+    }
+    # The last node past the head drives no trunk on, so its spines hang on
+    # the trunk wire itself rather than behind a repeater with a slow edge
+    set open [expr {$end_open && $last > 0}]
+    set feeds [list $head]
+    for {set node 1} {$node <= $last - $open} {incr node} {
+        lappend feeds [trunk_cell [lindex $feeds end] $trunk_cell [lindex $places $node] $row ${branch}_trunk_$node]
     }
 
-    # Trunk up to the last node that a tap uses
-    set feeds [list [trunk_cell $net $head_cell $head_x $head_y ${branch}_trunk_0]]
-    for {set node 1} {$node <= $last} {incr node} {
-        lappend feeds [trunk_cell [lindex $feeds end] $trunk_cell [lindex $places $node] $head_y ${branch}_trunk_$node]
+    # A spine cell is an inverter. Where the node's output has the wrong
+    # polarity for the inverters below, the spine is fed from the trunk wire
+    # into the node instead.
+    set levels [expr {3 + $distribution_level}]
+    set before {}
+    foreach node $nodes {
+        lappend before [expr {$node > 0 && (($head_parity + $node + $levels) % 2 == 1 || ($open && $node == $last))}]
     }
 
-    # A node past the head with more branches than the fanout gets
-    # companions beside it, driven by the node before, which take the
-    # branches in turn. A node that drives the trunk on takes none itself.
+    # A node past the head with more spines than the fanout on its output
+    # gets companions beside it, driven by the node before, which take the
+    # spines in turn. A node that drives the trunk on takes none itself,
+    # and the last node takes more before a companion loads the trunk wire.
     set drivers {}
-    for {set node 0} {$node <= $last} {incr node} {
-        set branches 0
-        foreach route $routes {
-            if {[lindex $route 0] == $node} {
-                incr branches
+    for {set node 0} {$node <= $last - $open} {incr node} {
+        set count 0
+        foreach spine_node $nodes early $before {
+            if {$spine_node == $node && !$early} {
+                incr count
             }
         }
         set nets [list [lindex $feeds $node]]
-        if {$node > 0 && $branches > $node_fanout} {
-            set cells [expr {int(ceil(double($branches) / $node_fanout))}]
+        set fanout [expr {$node == $last ? $end_fanout : $node_fanout}]
+        if {$node > 0 && $count > $fanout} {
+            set cells [expr {int(ceil(double($count) / $fanout))}]
             if {$node < $last} {
                 set nets {}
             } else {
@@ -443,51 +444,99 @@ proc build_trunk {branch net head_cell head_x head_y taps} {
             }
             for {set copy 1} {$copy <= $cells} {incr copy} {
                 lappend nets [trunk_cell [lindex $feeds [expr {$node - 1}]] $trunk_cell [lindex $places $node] \
-                    $head_y ${branch}_trunk_${node}_$copy]
+                    $row ${branch}_trunk_${node}_$copy]
             }
         }
         lappend drivers $nets
     }
 
-    # Branch cell and rib of each tap
+    # Spine, distribution, tap and leaf cells
     set tap_nets {}
-    set index 0
+    set port_nets {}
     set taken [dict create]
-    foreach tap $taps route $routes {
-        lassign $tap tap_x tap_y sinks
-        lassign $route node count order cell
-        set node_x [lindex $places $node]
-        set nets [lindex $drivers $node]
-        dict incr taken $node
-        set feed [lindex $nets [expr {[dict get $taken $node] % [llength $nets]}]]
-        set feed [trunk_cell $feed $cell $node_x $head_y ${branch}_tap_${index}_0]
-
-        set rise [expr {abs($tap_y - $head_y)}]
-        set run [expr {abs($tap_x - $node_x)}]
-        set toward_x [expr {$tap_x > $node_x ? 1 : -1}]
-        set toward_y [expr {$tap_y > $head_y ? 1 : -1}]
-        for {set step 1} {$step <= $count} {incr step} {
-            set along [expr {($rise + $run) * ($step - 0.5) / $count}]
-            if {$order eq "north" && $along <= $rise} {
-                set x $node_x
-                set y [expr {$head_y + $toward_y * $along}]
-            } elseif {$order eq "north"} {
-                set x [expr {$node_x + $toward_x * ($along - $rise)}]
-                set y $tap_y
-            } elseif {$along <= $run} {
-                set x [expr {$node_x + $toward_x * $along}]
-                set y $head_y
-            } else {
-                set x $tap_x
-                set y [expr {$head_y + $toward_y * ($along - $run)}]
-            }
-            set feed [trunk_cell $feed $trunk_cell $x $y ${branch}_tap_${index}_$step]
+    set tap_index 0
+    set distribution_index 0
+    set number 0
+    foreach spine $spines node $nodes early $before {
+        if {$early} {
+            set feed [lindex $feeds [expr {$node - 1}]]
+        } else {
+            set nets [lindex $drivers $node]
+            dict incr taken $node
+            set feed [lindex $nets [expr {[dict get $taken $node] % [llength $nets]}]]
         }
-        move_sinks $sinks $feed
-        lappend tap_nets $feed
-        incr index
+        # A spine of the other polarity takes a smaller inverter ahead of
+        # its own, which is faster than a buffer behind the slow edge at the
+        # end of a trunk wire
+        set feed_parity [expr {$head_parity + $node - $early}]
+        # A spine fed from a trunk wire stands where that wire passes
+        # nearest to it
+        set spine_x [lindex $places $node]
+        if {$early} {
+            set west [lindex $places [expr {$node - 1}]]
+            set spine_x [expr {max(min($west, $spine_x), min(max($west, $spine_x), [lindex $spine 0]))}]
+        }
+        set master $trunk_branch_cell
+        if {($feed_parity + $levels) % 2 != 0} {
+            if {$spine_pre_cell eq ""} {
+                set master $trunk_branch_buffer
+            } else {
+                set feed [trunk_cell $feed $spine_pre_cell $spine_x $row ${branch}_spine_${number}_0]
+            }
+        }
+        set spine_net [trunk_cell $feed $master $spine_x $row ${branch}_spine_$number]
+        incr number
+
+        foreach distribution [lindex $spine 2] {
+            lassign $distribution x y members
+            if {$distribution_level} {
+                set distribution_net [level_cell $spine_net $trunk_cell $x $y ${branch}_distribution_$distribution_index]
+                incr distribution_index
+            } else {
+                set distribution_net $spine_net
+            }
+            foreach tap $members {
+                lassign $tap x y leaves
+                set tap_net [level_cell $distribution_net $trunk_branch_cell $x $y ${branch}_tap_${tap_index}_0]
+                set leaf_index 0
+                foreach leaf $leaves {
+                    lassign $leaf x y points
+                    lassign [nearest_clear $x $y] x y
+                    set leaf_net [leaf_cell $tap_net $x $y ${branch}_leaf_${tap_index}_$leaf_index]
+                    move_sinks [lmap point $points {lindex $point 2}] $leaf_net
+                    incr leaf_index
+                }
+                if {$tap in $port_taps} {
+                    lappend port_nets $tap_net
+                } else {
+                    lappend tap_nets $tap_net
+                }
+                incr tap_index
+            }
+        }
     }
-    return $tap_nets
+    return [list $tap_nets $port_nets]
+}
+
+# A leaf cell is kept off the list of trunk cells, whose nets take the
+# upper layers
+proc leaf_cell {net x y name} {
+    global leaf_cell
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $output
 }
 
 # ----------------------------------------------------------------------------
@@ -743,8 +792,8 @@ proc latest_arrival {sinks} {
 
 # A tap that stands later than its aim without padding has the cells of
 # its chain and of its leaf tree, nearest the trunk first, swapped for the
-# strongest cell of their function, each kept where it brings the latest
-# clock pin below it earlier. Returns the count.
+# strongest cell of their function, each kept where it brings the tap's
+# latest clock pin earlier. Returns the count.
 proc speed_tap {net aim} {
     global balance_tolerance speed_gain_least
     set block [ord::get_db_block]
@@ -766,11 +815,10 @@ proc speed_tap {net aim} {
         if {$output eq "NULL"} {
             continue
         }
-        set below [branch_sinks $output]
-        set before [latest_arrival $below]
+        set before [latest_arrival $sinks]
         set old [$inst getMaster]
         swap_master $inst $master
-        if {[latest_arrival $below] < $before - $speed_gain_least} {
+        if {[latest_arrival $sinks] < $before - $speed_gain_least} {
             incr count
         } else {
             swap_master $inst $old
@@ -780,14 +828,11 @@ proc speed_tap {net aim} {
 }
 
 # At the clock tree stage a tap later than the insertion aim has every
-# cell of its chain and of its leaf tree swapped for the strongest cell of
-# its function. Returns the count.
+# cell of its chain swapped for the strongest cell of its function. Its
+# leaf cells keep their size, since larger ones would load the tap's own
+# inverter. Returns the count.
 proc strengthen_tap {net} {
-    set block [ord::get_db_block]
     set cells [tap_chain $net]
-    foreach name [clock_tree_cells $net] {
-        lappend cells [$block findInst $name]
-    }
     set count 0
     foreach inst $cells {
         set master [strong_master $inst]
@@ -892,11 +937,14 @@ proc balance_taps {tap_nets port_nets} {
                 set heavy 1
             }
         }
-        # Only smaller cells are tried, which load the node less and so
-        # leave the other taps on it where they were
+        # Only padded taps are trimmed: a late tap can come out early here
+        # only because padding lightened the net it hangs on. Only smaller
+        # cells are tried, which load that net less and so leave the other
+        # taps on it where they were.
+        set padded [string match *_pad* [[net_driver [input_net $driver]] getName]]
         set ladder [expr {[inverting $driver] ? $tap_trim_inverters : $tap_trim_buffers}]
         set size [lsearch -exact $ladder [[$driver getMaster] getName]]
-        if {$mean < $aim - $balance_tolerance && !$heavy && $size >= 0} {
+        if {$mean < $aim - $balance_tolerance && $padded && !$heavy && $size >= 0} {
             set ladder [lrange $ladder $size end]
             while {[llength $ladder] < [llength $tap_trim_inverters]} {
                 lappend ladder [lindex $ladder end]

@@ -89,22 +89,38 @@ set trunk_head_cell      sky130_fd_sc_hd__clkinv_16
 set trunk_cell           sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell    sky130_fd_sc_hd__clkinv_16
 set trunk_branch_buffer  sky130_fd_sc_hd__clkbuf_16
-set ungated_head_cell    sky130_fd_sc_hd__clkbuf_16
+# The ungated head is a buffer, which loads the clk_smp mux little, ahead
+# of an inverter that drives the trunk wire
+set ungated_head_cells   {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+set spine_pre_cell       ""
 
 # By the placement estimate a clkinv_16 stage costs least per millimetre
-# with 1.0 to 1.6 mm of trunk wire, so the trunk takes long stages. A rib
-# starts from a small branch cell and takes half as much.
+# with 1.0 to 1.6 mm of trunk wire, so the trunk takes long stages
 set trunk_stage          1600.0
-set rib_stage            800.0
 
-set node_fanout          8
+set node_fanout          3
+set end_fanout           5
+set end_open             1
 set trunk_reach          2400.0
 set trunk_node_share     0.25
-set leaf_inversions      1
 set trunk_keepout        10.0
-set tap_span             450.0
-set tap_least            20
-set tap_most             200
+# Each trunk runs in a gap of its own between the met5 straps, which stand
+# every 27.2 um from 1,003.68 um, so that no two trunks share its tracks
+set trunk_detour         0.10
+set trunk_rows           {sample 990.1 correlator 1017.3 beam 962.9 tracker 1044.5 ungated 1071.7}
+
+# Fanout and span of each level below the trunk, bottom up. The span is
+# the width and height of a cluster together, in um.
+set tap_leaves           4
+set tap_span             250.0
+set distribution_level   1
+set distribution_taps    3
+set distribution_span    500.0
+set spine_distributions  3
+set spine_span           700.0
+# A later trunk node is worth this much wire to a spine
+set node_cost            300.0
+
 set leaf_cluster         24
 # A wider cluster left 280 um of leaf wire on a clkinv_8, and 169 ps of
 # clock-pin slew at tt against 150 ps

@@ -71,7 +71,7 @@ proc tap_cells {net} {
     return [lsort -unique $cells]
 }
 
-proc pad_delay {inst} {
+proc table_delay {inst} {
     global pad_delays
     set master [[$inst getMaster] getName]
     foreach {cell delay} $pad_delays {
@@ -80,6 +80,29 @@ proc pad_delay {inst} {
         }
     }
     return 0.0
+}
+
+# A padding cell's delay as timed on the extracted wires, or the table's
+# where the timer has none. The table's figures were up to 0.2 ns off the
+# timed ones behind the slow edges at the ends of trunk wires.
+proc pad_delay {inst} {
+    set name [$inst getName]
+    set input [get_property -quiet [get_pins -quiet $name/A] arrival_max_rise]
+    set output [get_property -quiet [get_pins -quiet $name/X] arrival_max_rise]
+    if {[string is double -strict $input] && [string is double -strict $output]} {
+        return [expr {$output - $input}]
+    }
+    return [table_delay $inst]
+}
+
+# Ratio of the timed delay to the table's, by which the table's figures
+# are scaled where another cell takes this one's place
+proc pad_scale {inst} {
+    set table [table_delay $inst]
+    if {$table <= 0.0} {
+        return 1.0
+    }
+    return [expr {min(1.5, max(0.7, [pad_delay $inst] / $table))}]
 }
 
 # An empty list would make the command strip every buffer of the design
@@ -273,6 +296,7 @@ proc rebalance_taps {{final_port_aim ""}} {
 
     set means [dict create]
     set bare [dict create]
+    set peaks [dict create]
     set ports {}
     set total 0.0
     set count 0
@@ -286,6 +310,7 @@ proc rebalance_taps {{final_port_aim ""}} {
             set padding [expr {$padding + [pad_delay $pad]}]
         }
         dict set bare $name [expr {$mean - $padding}]
+        dict set peaks $name [expr {$high - $padding}]
         set held 0
         foreach iterm $sinks {
             incr held [expr {$iterm in $port_sinks}]
@@ -299,13 +324,14 @@ proc rebalance_taps {{final_port_aim ""}} {
     set port_aim [expr {$ports_only ? $final_port_aim : $::port_aim}]
     set aim [expr {min($::insertion_aim, $port_aim + $::port_window - $::port_window_margin)}]
 
-    # Taps that stand later than the aim without padding get stronger cells
-    # first, and the aim is then the latest of them, if that is earlier
+    # Taps whose latest pin stands later than the aim without padding get
+    # stronger cells first, and the aim is then the latest tap, if that is
+    # earlier
     set speeded 0
     set faster 0
     foreach net $taps {
         set name [$net getName]
-        if {!$ports_only && $name ni $ports && [dict get $bare $name] > $aim + $balance_tolerance} {
+        if {!$ports_only && $name ni $ports && [dict get $peaks $name] > $aim + $balance_tolerance} {
             set swapped [speed_tap $net $aim]
             if {$swapped > 0} {
                 incr faster
@@ -348,8 +374,10 @@ proc rebalance_taps {{final_port_aim ""}} {
                 break
             }
             set without [expr {$mean - [pad_delay $pad]}]
+            set scale [pad_scale $pad]
             set best [list "" [expr {abs($without - $aim)}]]
             foreach {cell delay} $pad_delays {
+                set delay [expr {$delay * $scale}]
                 if {abs($without + $delay - $aim) < [lindex $best 1]} {
                     set best [list $cell [expr {abs($without + $delay - $aim)}]]
                 }
@@ -363,7 +391,7 @@ proc rebalance_taps {{final_port_aim ""}} {
                 incr removed
             } else {
                 $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-                set mean [expr {$without + [pad_delay $pad]}]
+                set mean [expr {$without + [table_delay $pad] * $scale}]
                 incr resized
             }
         }
@@ -388,8 +416,9 @@ proc rebalance_taps {{final_port_aim ""}} {
             # its padding cells swapped for a slower one where that does
             set swap {}
             foreach pad [tap_pads $net] {
+                set scale [pad_scale $pad]
                 foreach {cell delay} $pad_delays {
-                    set moved [expr {$mean - [pad_delay $pad] + $delay}]
+                    set moved [expr {$mean - [pad_delay $pad] + $delay * $scale}]
                     set miss [expr {abs($moved - $aim)}]
                     if {$miss < [lindex $best 1] && $moved <= $aim + $balance_tolerance} {
                         set best [list $cell $miss]

@@ -790,8 +790,8 @@ proc latest_arrival {sinks} {
     return [lindex [statistics [late_arrivals $sinks]] 3]
 }
 
-# A tap that stands later than its aim without padding has the cells of
-# its chain and of its leaf tree, nearest the trunk first, swapped for the
+# A tap whose latest pin stands later than its aim without padding has the
+# cells of its chain and of its leaf tree, nearest the trunk first, swapped for the
 # strongest cell of their function, each kept where it brings the tap's
 # latest clock pin earlier. Returns the count.
 proc speed_tap {net aim} {
@@ -804,7 +804,7 @@ proc speed_tap {net aim} {
     }
     set count 0
     foreach inst $cells {
-        if {[lindex [statistics [late_arrivals $sinks]] 2] <= $aim + $balance_tolerance} {
+        if {[latest_arrival $sinks] <= $aim + $balance_tolerance} {
             break
         }
         set master [strong_master $inst]

@@ -205,14 +205,16 @@ set npc_guard_cell       sky130_fd_sc_hd__fill_1
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# The sign-off run's extraction gave the long signal nets of the tracker
-# column up to 9 % more capacitance than the flow's, and its setup slack
-# came out up to 0.19 ns below the flow's on those paths (run r16), so an
-# end inside this margin counts as failing
+# The sign-off run's extraction gives the long signal nets of the tracker
+# column up to 10.5 % more capacitance than the flow's (run r20), and its
+# setup slack came out up to 0.19 ns below the flow's on those paths (run
+# r16), so an end inside this margin counts as failing
 set eco_setup_margin     0.25
 set eco_hold_margin      0.10
 set eco_rounds           8
-set eco_clock_rounds     2
+# The taps are balanced again in each of the first rounds, each on the
+# extraction of the last
+set eco_clock_rounds     3
 set eco_antenna_passes   3
 
 # Hold ends that the repair leaves get this delay cell, where setup slack

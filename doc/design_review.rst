@@ -71,3 +71,38 @@ decoder interfaces. They were reviewed in the same way as the plan: a reply whos
 window was dropped by an overrun, released by the time-out or cut by a reset now
 carries a tag that no stored window holds, so it is discarded whatever the timing.
 A stale reply is taken for a new one only if it is 16 windows late.
+
+Clock tree review
+=================
+
+The four-level clk_smp tree of the trunk plan was reviewed before its first
+full sign-off, against the specification and the trunk plan alone, by working
+its stage budget through the Liberty tables at ss, tt and ff. The findings are
+given in the table below with the fix taken and what covers it.
+
+====  =============================================  ========  =================================================  ==============================
+ID    Failing case                                   Severity  Fix                                                Cover
+====  =============================================  ========  =================================================  ==============================
+C1    The budget drove the tracker trunk with        medium    Budget on 0.195 fF/um for met5 at the minimum      own clock-tree check at ss;
+      0.45 pF where extraction gives 0.51 pF, and              spacing and 0.0023 pF clock pins: 2.93 ns, 0.07    trunk plan section 2
+      flop pins at 0.0018 pF: the tracker's latest             ns against the limit, stated as a miss of the
+      sink is 2.91 to 2.97 ns, not 2.83 ns                     2.75 ns target; no faster structure found
+C2    The clk_smp pin has no buffer, so a slow       medium    The constraints' driving cell gives 0.06 ns at     sign-off slack and own
+      outside edge (0.3 ns) adds 0.1 ns to every               the pin; the integration notes state the edge      clock-tree check at that edge
+      sink                                                     the budget assumes
+C3    The mux falls 0.3 ns slower than it rises,     medium    None: the limits apply to the rising edge, and     sign-off setup and hold
+      so the SRAMs' falling-edge reads see 3.1 ns              sign-off times the SRAM read paths on both         (SRAM to capture registers)
+                                                               edges
+C4    The budget chose its starting edge from the    medium    The budget starts from the rising edge and fails   budget run on a plan with one
+      inversion count, so an odd path passed                   unless the clock pins see it rising                inverter more (fails)
+C5    Trunk-head and spine edges reach 0.5 ns at     medium    None needed: the limit on tree pins is the         sign-off electrical at ss,
+      ss, with no limit budgeted                               Liberty's 1.5 ns, met at every corner              tt and ff
+C6    The trunk head's first met1 segment carries    medium    Not changed; left as a weakness in the README      not checked: no EM check on
+      0.63 to 0.73 mA rms at ff against 0.85 mA                                                                   signal or clock nets
+C7    The specification still gave the input         low       Clock structure of the specification brought in    --
+      buffer, double spacing, two buffer levels                line with the trunk plan
+      and a 2.5 ns budget
+C8    No arrival table of the new structure, no      low       Arrival table regenerated from the sign-off run;   trunk plan section 5
+      clk_scan feed in the plan                                clk_scan enters at the south edge and reaches
+                                                               the mux through its port buffer
+====  =============================================  ========  =================================================  ==============================

@@ -30,14 +30,14 @@ Clocks, modes and resets
 
 The block has four clocks, listed below with their uncertainties.
 
-==========  ===========  =========  ===================  ==========================================
-Clock       Port edge    Period     Setup / hold unc.    Registers
-==========  ===========  =========  ===================  ==========================================
-clk_smp     west, middle 12.207 ns  0.37 / 0.05 ns       all but the two rows below
-clk_host    east         16.0 ns    0.48 / 0.05 ns       report FIFO read side and report port
-clk_ring    north        50.0 ns    1.5 / 0.05 ns        ring node
-clk_scan    south        40.0 ns    1.2 / 0.05 ns        every register, in shift mode only
-==========  ===========  =========  ===================  ==========================================
+==========  ============  =========  ===================  ==========================================
+Clock       Port edge     Period     Setup / hold unc.    Registers
+==========  ============  =========  ===================  ==========================================
+clk_smp     west, middle  12.207 ns  0.37 / 0.05 ns       all but the two rows below
+clk_host    east          16.0 ns    0.48 / 0.05 ns       report FIFO read side and report port
+clk_ring    north         50.0 ns    1.5 / 0.05 ns        ring node
+clk_scan    south         40.0 ns    1.2 / 0.05 ns        every register, in shift mode only
+==========  ============  =========  ===================  ==========================================
 
 clk_smp, clk_host and clk_ring are asynchronous to each other. The two modes are
 set by case analysis as follows.
@@ -350,7 +350,7 @@ west channel   120 um   none                                        clock root, 
                                                                     sample and decoder port registers
 sample         684 um   B0 to B3 stacked 60 um apart, 180 um        intake, write drivers, capture
                         channel at mid-height                       registers
-correlator     684 um   calibration table near the north edge      correlator, reference, CORDIC
+correlator     684 um   calibration table near the north edge       correlator, reference, CORDIC
 beam           684 um   steering table at mid-height                lane 0 below, lane 1 above
 tracker        480 um   T0 to T3 stacked 60 um apart, 180 um        range, tracker, FIFO storage
                         channel at mid-height
@@ -378,13 +378,15 @@ the north edge, test and clk_scan on the south edge.
 Clock structure
 ===============
 
-clk_smp enters at mid-height of the west edge. After the input buffer and the
-test clock mux it feeds four regional gates (sky130_fd_sc_hd__sdlclkp_4, test
-enable on scan_en) and one ungated branch, all within 100 um of the root. Each
-gated clock runs east on a trunk at minimum width and double spacing on met4
-and met5, buffered at placed points, to its region, where the tree builder
-makes the leaf tree from the trunk taps. The trunk plan gives the structure as
-built and its measured arrivals. The ungated branch serves u_control, the reset
+clk_smp enters at mid-height of the west edge straight into the test clock
+mux, which stands at the pin. The mux feeds four regional gates
+(sky130_fd_sc_hd__sdlclkp_4, test enable on scan_en) and one ungated branch,
+all within 100 um of the root. Each branch runs east on a trunk on met5 at
+minimum width and spacing, in a gap of its own between the straps, to its
+region. Below the trunk every clock pin sits under four levels of clock cells
+(a spine, a distribution cell, a tap and a leaf), each at the centre of what
+it drives. The trunk plan gives the structure, its stage budget and its
+measured arrivals. The ungated branch serves u_control, the reset
 synchronizers and the clk_smp side of the crossings.
 
 The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
@@ -392,25 +394,27 @@ The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
 output buffer and wire (1.0 ns at ss, derated), and 0.1 ns of margin. The port
 registers of the sample and decoder ports are therefore clocked between 0.5 ns
 before the mean arrival and 2.8 ns, at their pins. Every other register and SRAM
-clock pin is clocked within 3.0 ns. The tree is budgeted stage by stage at ss
-for the farthest region as follows.
+clock pin is clocked within 3.0 ns, with 0.6 ns of skew, at ss and ff. The
+limits apply to the rising edge, which clocks the registers. The tree is
+budgeted stage by stage at ss for the farthest region as follows.
 
 =========================================================  ========
 Stage                                                      Budget
 =========================================================  ========
-input buffer                                               0.25 ns
-test clock mux driving the gates directly                  0.30 ns
-regional gate                                              0.35 ns
-trunk to the tracker column, 2.6 mm on met4 and met5       0.80 ns
-leaf tree, a placed spine and at most two buffer levels    0.80 ns
-total                                                      2.50 ns
+test clock mux at the pin                                  0.34 ns
+regional gate                                              0.47 ns
+trunk to the tracker column, 2.4 mm on met5                0.55 ns
+spine, distribution, tap and leaf                          1.53 ns
+total, with 0.03 ns at the port                            2.93 ns
 =========================================================  ========
 
-The mean target is 2.5 ns at ss, with 0.4 ns of skew against the 0.6 ns limit.
-Nearer regions get delay on their trunks to match. clk_host and clk_ring have
-small trees near their edges, with skew within 0.5 ns. Every input's minimum
-delay is 0 ns at the pin, so input paths need hold delay about equal to the
-insertion delay.
+The budget leaves 0.07 ns against the limit for the difference between the
+budget and the extracted layout (trunk plan, section 2). Nearer regions get
+padding at their taps to come within the skew limit. Register clock pins are
+held under 0.22 ns of slew at ss, which keeps them within the clock-pin limit
+at tt. clk_host and clk_ring have small trees near their edges, with skew
+within 0.5 ns. Every input's minimum delay is 0 ns at the pin, so input paths
+need hold delay about equal to the insertion delay.
 
 Power
 =====

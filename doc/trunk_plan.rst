@@ -22,7 +22,7 @@ their enables would still have to be timed against the later gate clock.
 
 Every gate drives a trunk head (clkinv_16) beside it, which drives a trunk
 wire east on met5. Every register and SRAM clock pin then sits under the same
-four levels of clock inverters below the trunk:
+four levels of clock cells below the trunk:
 
 =============  =========  ==========================================  =============
 Level          Cell       Drives                                      Fanout
@@ -68,25 +68,38 @@ trunk runs in a gap of its own between the met5 straps (section 3).
 The budget takes each stage's delay from the ss Liberty tables (ss_100C_1v60)
 at the stage's load and input slew, with the late derating of 1.05 that the
 sign-off constraints apply to cells, and adds the wire's Elmore delay. Wire
-loads are those of the extracted clock nets of sign-off run r18: 0.17 fF/um on
-met5 at twice the minimum spacing, 0.20 fF/um on met3 and met4 and 0.16 fF/um
-below. The clock port adds 0.033 ns. The target is 2.75 ns at the latest sink,
-which leaves 0.25 ns for the difference between the budget and the extracted
-layout.
+loads are those of the extracted clock nets: 0.195 fF/um on met5 at the
+minimum spacing (the tracker trunk of attempt G of the clock redesign record),
+0.20 fF/um on met3 and met4 and 0.16 fF/um below, fitted over the clock nets
+of sign-off run r18. A clock pin counts 0.0023 pF, that of the scan flop with
+reset. The clock port adds 0.033 ns at the 0.06 ns edge that the input's
+driving cell in the constraints gives. The path starts from the rising edge
+at the pin, and the budget fails unless the clock pins see it rising. The
+target is 2.75 ns at the latest sink, which leaves 0.25 ns for the difference
+between the budget and the extracted layout.
 
 .. include:: trunk_budget_table.rst
 
-The tracker region is the one that misses the target: its latest sink is
-budgeted at 2.83 ns, 0.08 ns over 2.75 ns, which leaves 0.17 ns for the
-difference to extraction against the limit of 3.0 ns. Its trunk wire is 2.2 mm
-long to the tracker column and carries the six spines of that column, and the
-spines there need a buffer for polarity, which takes 0.74 ns behind the slow
-edge at the end of the wire. The alternatives were worked through the same
-tables: inverter spines on the wire behind a trunk node (2.85 ns), a buffer
-at the distribution (3.01 ns) or the tap level (2.95 ns), and non-inverting
-leaves (3.00 ns). All of them are later. Moving the gate to the tracker column
-keeps the same cells on the path, with the gate's weak output driving the
-spines. The front (mux and gate, 0.85 ns) meets the 0.9 ns asked of it.
+The tracker region misses the target: its latest sink is budgeted at
+2.93 ns, 0.18 ns over 2.75 ns, which leaves 0.07 ns for the difference to
+extraction against the limit of 3.0 ns, and each 0.1 pF more on its trunk wire
+costs about 0.13 ns. Its trunk wire is 2.2 mm long to the tracker column and
+carries the six spines of that column, and the spines there need a buffer for
+polarity, which takes 0.77 ns behind the slow edge at the end of the wire. The
+alternatives were worked through the same tables: inverter spines on the wire
+behind a trunk node, a buffer at the distribution or the tap level,
+non-inverting leaves, a buffer node halfway along the trunk and two trunk
+heads. All of them are 0.02 to 0.25 ns later. Moving the gate to the tracker
+column keeps the same cells on the path, with the gate's weak output driving
+the spines. The front (mux and gate, 0.85 ns) meets the 0.9 ns asked of it.
+Every cell on the tracker path is already the strongest clock cell of its
+function, so the repair stage has nothing to speed up there.
+
+The falling edge of clk_smp is 0.30 ns slower through the mux than the rising
+edge at ss (0.655 against 0.341 ns), so the clock pins see the falling edge
+about 0.3 ns later than the budget's rising edge. The SRAMs launch their read
+data on it. Sign-off times those paths with both edges, and the limits of the
+clock table apply to the rising edge that clocks the registers.
 
 3 Trunk routing
 ===============
@@ -95,7 +108,7 @@ Only met5 runs horizontally over an SRAM, since the SRAMs block met1 to met4.
 Over the steering table (x 1,617 to 2,300 um) every signal net between the beam
 and tracker columns therefore takes met5, and each 27.2 um gap between the
 met5 straps carried three nets across the whole table. The first layouts of
-this structure (runs r21 and r22) routed the tracker trunk round the table's
+this structure (attempts A and E of the clock redesign record) routed the tracker trunk round the table's
 north edge, or down to its south edge, with 0.56 to 0.84 mm of met4 jogs, and
 its extracted load came out at 0.60 to 0.71 pF against 0.46 pF on global routes.
 The tracker column, the 60 um channel between the table and the tracker banks,

@@ -17,10 +17,10 @@ import re
 import sys
 
 # Wire per micron on the extracted clock nets of the layout (ohm, pF). The
-# capacitance is a fit over the clock nets of sign-off run r18; the trunk
-# layers carry twice the minimum spacing.
+# capacitance is a fit over the clock nets of sign-off run r18, and for met5
+# that of the tracker trunk at the minimum spacing, routed straight.
 WIRES = {
-    "met5": (0.0178, 0.17e-3),
+    "met5": (0.0178, 0.195e-3),
     "met4": (0.157, 0.20e-3),
     "met3": (0.157, 0.20e-3),
     "met2": (0.893, 0.16e-3),
@@ -30,7 +30,8 @@ WIRES = {
 LATE_CELL_DERATE = 1.05
 PORT_SLEW = 0.06
 PORT_DELAY = 0.033
-FLOP_CLOCK_PIN = 0.0018
+# Clock pin of the scan flop with reset (sdfrtp_1), the largest in the tree
+FLOP_CLOCK_PIN = 0.0023
 SLEW_FACTOR = math.log(9.0)
 
 # ----------------------------------------------------------------------------
@@ -197,8 +198,7 @@ def stages_of(library, plan):
 def walk_plan(library, plan):
     """Late arrival at the output of each stage of a planned path."""
     rows = []
-    inversions = sum(1 for entry in plan if library.cells[entry[1]]["inverting"])
-    edge = "rise" if inversions % 2 == 0 else "fall"
+    edge = "rise"
     slew = PORT_SLEW
     arrival = PORT_DELAY
     for name, cell, wire, pin_cap in stages_of(library, plan):

@@ -25,44 +25,44 @@ Ports
 The block has the ports below. Inputs are sampled on the rising edge of the
 clock named in the table, and outputs are driven from registers of that clock.
 
-====================  =====  ==========  ====  ===============================================
-Port                  Dir    Clock       Edge  Function
-====================  =====  ==========  ====  ===============================================
-clk_smp               in     --          west  sample clock, 81.92 MHz
-rst_smp_n             in     async       west  clk_smp domain reset, active low
-smp_data[23:0]        in     clk_smp     west  I in 23:12, Q in 11:0, 12-bit signed each
-smp_element[2:0]      in     clk_smp     west  element of the sample
-smp_window            in     clk_smp     west  reply window, high while samples are valid
-smp_half              in     clk_smp     west  half-symbol strobe, on an element 0 sample
-smp_tag[3:0]          in     clk_smp     west  window number, sampled when the window opens
-smp_ready             out    clk_smp     west  reply buffer free, a window may open
-dec_valid             in     clk_smp     west  decoder beat valid
-dec_ready             out    clk_smp     west  decoder beat accepted when both are high
-dec_bit               in     clk_smp     west  decoded reply bit
-dec_last              in     clk_smp     west  last beat of a reply
-dec_error             in     clk_smp     west  reply could not be decoded
-dec_channel[5:0]      in     clk_smp     west  channel number of the reply
-dec_tag[3:0]          in     clk_smp     west  window number that the reply answers
-clk_host              in     --          east  report clock, 62.5 MHz
-rst_host_n            in     async       east  clk_host domain reset, active low
-rpt_valid             out    clk_host    east  report word valid
-rpt_ready             in     clk_host    east  report word taken when both are high
-rpt_data[63:0]        out    clk_host    east  report word
-rpt_last              out    clk_host    east  second word of a report
-clk_ring              in     --          north ring clock, 20 MHz
-rst_ring_n            in     async       north clk_ring domain reset, active low
-ring_in_valid         in     clk_ring    north ring byte valid
-ring_in_start         in     clk_ring    north first byte of a frame
-ring_in_data[7:0]     in     clk_ring    north ring byte
-ring_out_valid        out    clk_ring    north forwarded byte valid
-ring_out_start        out    clk_ring    north forwarded first byte
-ring_out_data[7:0]    out    clk_ring    north forwarded byte
-clk_scan              in     --          south scan shift clock, 25 MHz
-test_mode             in     static      south selects clk_scan and bypasses reset synchronizers
-scan_en               in     clk_scan    south scan shift enable
-scan_in[15:0]         in     clk_scan    south scan chain inputs
-scan_out[15:0]        out    clk_scan    south scan chain outputs, low while test_mode is low
-====================  =====  ==========  ====  ===============================================
+====================  =====  ==========  =====  ===============================================
+Port                  Dir    Clock       Edge   Function
+====================  =====  ==========  =====  ===============================================
+clk_smp               in     --          west   sample clock, 81.92 MHz
+rst_smp_n             in     async       west   clk_smp domain reset, active low
+smp_data[23:0]        in     clk_smp     west   I in 23:12, Q in 11:0, 12-bit signed each
+smp_element[2:0]      in     clk_smp     west   element of the sample
+smp_window            in     clk_smp     west   reply window, high while samples are valid
+smp_half              in     clk_smp     west   half-symbol strobe, on an element 0 sample
+smp_tag[3:0]          in     clk_smp     west   window number, sampled when the window opens
+smp_ready             out    clk_smp     west   reply buffer free, a window may open
+dec_valid             in     clk_smp     west   decoder beat valid
+dec_ready             out    clk_smp     west   decoder beat accepted when both are high
+dec_bit               in     clk_smp     west   decoded reply bit
+dec_last              in     clk_smp     west   last beat of a reply
+dec_error             in     clk_smp     west   reply could not be decoded
+dec_channel[5:0]      in     clk_smp     west   channel number of the reply
+dec_tag[3:0]          in     clk_smp     west   window number that the reply answers
+clk_host              in     --          east   report clock, 62.5 MHz
+rst_host_n            in     async       east   clk_host domain reset, active low
+rpt_valid             out    clk_host    east   report word valid
+rpt_ready             in     clk_host    east   report word taken when both are high
+rpt_data[63:0]        out    clk_host    east   report word
+rpt_last              out    clk_host    east   second word of a report
+clk_ring              in     --          north  ring clock, 20 MHz
+rst_ring_n            in     async       north  clk_ring domain reset, active low
+ring_in_valid         in     clk_ring    north  ring byte valid
+ring_in_start         in     clk_ring    north  first byte of a frame
+ring_in_data[7:0]     in     clk_ring    north  ring byte
+ring_out_valid        out    clk_ring    north  forwarded byte valid
+ring_out_start        out    clk_ring    north  forwarded first byte
+ring_out_data[7:0]    out    clk_ring    north  forwarded byte
+clk_scan              in     --          south  scan shift clock, 25 MHz
+test_mode             in     static      south  selects clk_scan and bypasses reset synchronizers
+scan_en               in     clk_scan    south  scan shift enable
+scan_in[15:0]         in     clk_scan    south  scan chain inputs
+scan_out[15:0]        out    clk_scan    south  scan chain outputs, low while test_mode is low
+====================  =====  ==========  =====  ===============================================
 
 In functional operation test_mode and scan_en are low.
 
@@ -413,7 +413,7 @@ kept. If the channel differs, with a channel spacing of 500 kHz:
 
 This follows from phi = -4 pi f R / c0: the round-trip phase falls with
 frequency, and 2 pi of phase over one 500 kHz channel is 300 m. The range is
-unambiguous up to 300 m / |dc|. If range_valid was 0, range = 16 R,
+unambiguous up to 300 m / abs(dc). If range_valid was 0, range = 16 R,
 range_rate = 0 and range_valid = 1. Otherwise the alpha-beta update below runs
 with z = R on range and range_rate, and range is limited to 0 .. 2^20 - 1.
 phase and channel take the new values.
@@ -572,26 +572,26 @@ copied for each reply when its window opens, so a setting written during a reply
 applies from the next one. CONTROL acts at once. Unused bits read as zero and ignore writes. Addresses not listed read
 as zero and ignore writes.
 
-=======  ==================  ====  =========  =========================================
-Address  Register            Type  Reset      Content
-=======  ==================  ====  =========  =========================================
-0x0000   ID                  ro    0x41544C45 block identifier
-0x0001   CONTROL             rw    0          0: enable; 4:1 parity inversion for
-                                              buffer, calibration, steering, track
-0x0002   INTAKE              rw    0x4        2:0 shift s; 12:3 subcarrier period P;
-                                              13 line code (0 FM0, 1 Miller)
-0x0003   TIMEOUT             rw    0x10000    23:0 cycles from window close to release
-0x0004   TRACKER             rw    0x2080     7:0 alpha; 15:8 beta
-0x0008   STATUS              w1c   0          see below
-0x0009   COUNT_OVERFLOW      rc    0          15:0 half-symbols not stored
-0x000A   COUNT_DISCARDED     rc    0          15:0 replies discarded
-0x000B   COUNT_ERROR         rc    0          15:0 error replies and empty correlations
-0x000C   COUNT_DROPPED       rc    0          15:0 reports dropped in host reset
-0x000D   COUNT_REPORTS       rc    0          15:0 reports written to the FIFO
-0x000E   COUNT_TIMEOUT       rc    0          15:0 buffers released by the time-out
-0x1000+  CALIBRATION         tbl   --         512 words, address 0x1000 + 8c + e
-0x2000+  STEERING            tbl   --         512 words, address 0x2000 + 8a + e
-=======  ==================  ====  =========  =========================================
+=======  ==================  ====  ==========  =========================================
+Address  Register            Type  Reset       Content
+=======  ==================  ====  ==========  =========================================
+0x0000   ID                  ro    0x41544C45  block identifier
+0x0001   CONTROL             rw    0           0: enable; 4:1 parity inversion for
+                                               buffer, calibration, steering, track
+0x0002   INTAKE              rw    0x4         2:0 shift s; 12:3 subcarrier period P;
+                                               13 line code (0 FM0, 1 Miller)
+0x0003   TIMEOUT             rw    0x10000     23:0 cycles from window close to release
+0x0004   TRACKER             rw    0x2080      7:0 alpha; 15:8 beta
+0x0008   STATUS              w1c   0           see below
+0x0009   COUNT_OVERFLOW      rc    0           15:0 half-symbols not stored
+0x000A   COUNT_DISCARDED     rc    0           15:0 replies discarded
+0x000B   COUNT_ERROR         rc    0           15:0 error replies and empty correlations
+0x000C   COUNT_DROPPED       rc    0           15:0 reports dropped in host reset
+0x000D   COUNT_REPORTS       rc    0           15:0 reports written to the FIFO
+0x000E   COUNT_TIMEOUT       rc    0           15:0 buffers released by the time-out
+0x1000+  CALIBRATION         tbl   --          512 words, address 0x1000 + 8c + e
+0x2000+  STEERING            tbl   --          512 words, address 0x2000 + 8a + e
+=======  ==================  ====  ==========  =========================================
 
 Counters saturate at 0xFFFF, except COUNT_REPORTS, which wraps. A write of any
 value clears a counter (type rc), and it wins over an event in the same cycle.

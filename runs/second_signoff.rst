@@ -41,7 +41,8 @@ The project's clock-tree check on the second run's parasitics gave the
 arrivals below, late rising edge with derates, in ns.
 
 ============  =====  =====  =====  =====  =====  =====  =====  =====
-Branch        ss min ss avg ss max skew   ff min ff avg ff max skew
+Branch        ss     ss     ss     ss     ff     ff     ff     ff
+              min    avg    max    skew   min    avg    max    skew
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 sample        2.616  2.933  3.069  0.454  0.959  1.074  1.118  0.159
 correlator    2.784  2.908  3.236  0.452  1.038  1.072  1.208  0.169

@@ -51,6 +51,21 @@ lassign [split $routing_layers -] bottom_layer top_layer
 # ----------------------------------------------------------------------------
 # Extraction and figures
 # ----------------------------------------------------------------------------
+# Nets named in a detailed route violation report
+proc drc_nets {report} {
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $name
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $nets]
+}
+
 # The timer sees a new extraction only once it is written and read back
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::env(LAYOUT_RC_RULES)
@@ -339,6 +354,30 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
         -bridge_antennas \
         -output_drc $out/eco_drc.rpt \
         -verbose 1
+
+    # A reroute in the crowded tracker column can end with an open, whose
+    # net then has guides and no wire. The nets of each violation lose their
+    # wires and are routed again, at most twice.
+    set retries 0
+    while {[file size $out/eco_drc.rpt] > 0 && [incr retries] <= $eco_route_retries} {
+        set nets [drc_nets $out/eco_drc.rpt]
+        puts "eco: round $round, detailed route left violations, [llength $nets] nets routed again"
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer \
+            -bridge_antennas \
+            -output_drc $out/eco_drc.rpt \
+            -verbose 1
+    }
 
     # Rerouted nets can break the antenna rules again, and a plain pass of
     # the router cures them with diodes

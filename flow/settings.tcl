@@ -216,6 +216,7 @@ set eco_rounds           8
 # extraction of the last
 set eco_clock_rounds     3
 set eco_antenna_passes   3
+set eco_route_retries    2
 
 # Hold ends that the repair leaves get this delay cell, where setup slack
 # exceeds its late delay at ss with some load

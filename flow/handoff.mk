@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off views of the block and their load checks
 # ============================================================================
 
-.PHONY: views views-from views-check views-check-faults FORCE
+.PHONY: views views-from views-check views-check-faults views-compare FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -187,6 +187,29 @@ views-check:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Models against flat timing
+# ----------------------------------------------------------------------------
+# Each corner is timed twice, flat on the netlist and SPEF and through its
+# func model in a wrapper, and every port's setup and hold slack must agree.
+# The release views agreed within -6.7 to +4.0 ps. The tolerance leaves room
+# for the model's table interpolation on another layout, and a model that
+# lacks the parent's derate is off by 126 ps and more at ss.
+VIEW_COMPARE_DIR        = $(HANDOFF_DIR)/compare
+VIEW_COMPARE_MODE      ?= func
+VIEW_COMPARE_CORNERS   ?= ss_100C_1v60 ff_n40C_1v95
+VIEW_COMPARE_TOLERANCE ?= 10
+
+# $(call compare_models,MODEL_DIR,WORK)
+compare_models = $(PYTHON) flow/handoff_compare.py compare --top $(TOP) --work $(2) --sta $(STA) \
+	--threads $(VIEWS_THREADS) --netlist $(VIEW_NETLIST) --sdc $(VIEWS_DIR)/$(TOP)_$(VIEW_COMPARE_MODE).sdc \
+	--mode $(VIEW_COMPARE_MODE) --models $(1) --tolerance $(VIEW_COMPARE_TOLERANCE) \
+	$(foreach corner,$(VIEW_COMPARE_CORNERS),--corner $(corner) \
+	    $(VIEWS_DIR)/$(TOP)_$(VIEW_RC_$(corner)).spef $(VIEW_LIB_$(corner)) $(MACRO_LIBS))
+
+views-compare: $(MACRO_LIBS)
+	@$(call compare_models,$(VIEWS_DIR),$(VIEW_COMPARE_DIR))
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 # Each check runs once on a copy of its view with one fault and must fail
@@ -200,7 +223,8 @@ view_fault = log=$(VIEW_FAULT_DIR)/$(1).log; \
 break_view = $(VIEWS_PYTHON) flow/handoff_check.py break $(1) $(2) $(3) $(4)
 
 VIEW_FAULTS := views-fault-gds views-fault-lef views-fault-netlist views-fault-liberty-corner \
-               views-fault-liberty-arcs views-fault-spef views-fault-sdc
+               views-fault-liberty-arcs views-fault-spef views-fault-sdc views-fault-compare-delay \
+               views-fault-compare-arcs
 
 .PHONY: $(VIEW_FAULTS)
 
@@ -242,6 +266,25 @@ views-fault-sdc: $(MACRO_LIBS)
 	@mkdir -p $(VIEW_FAULT_DIR)
 	@$(call break_view,sdc,$(firstword $(VIEW_SDCS)),$(VIEW_FAULT_DIR)/$(TOP)_func.sdc)
 	@$(call view_fault,sdc,^FAIL  sdc  .*_port,$(call check_sdc,$(VIEW_FAULT_DIR)/$(TOP)_func.sdc,$(VIEW_FAULT_DIR)/sdc))
+
+# The models to compare are copied, and the slow one is broken
+VIEW_COMPARE_MODELS = $(foreach corner,$(VIEW_COMPARE_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEW_COMPARE_MODE)_$(corner).lib)
+VIEW_COMPARE_BROKEN = $(TOP)_$(VIEW_COMPARE_MODE)_$(firstword $(VIEW_COMPARE_CORNERS)).lib
+
+# smp_ready leaves 20 ps later at every load and slew, twice the tolerance
+views-fault-compare-delay: $(MACRO_LIBS)
+	@mkdir -p $(VIEW_FAULT_DIR)/compare_delay
+	@cp $(VIEW_COMPARE_MODELS) $(VIEW_FAULT_DIR)/compare_delay/
+	@$(PYTHON) flow/handoff_compare.py break $(VIEWS_DIR)/$(VIEW_COMPARE_BROKEN) \
+		$(VIEW_FAULT_DIR)/compare_delay/$(VIEW_COMPARE_BROKEN) --pin smp_ready --related clk_smp --add 0.020
+	@$(call view_fault,compare-delay,^FAIL  compare  .*smp_ready differs by,$(call compare_models,$(VIEW_FAULT_DIR)/compare_delay,$(VIEW_FAULT_DIR)/compare_delay_check))
+
+# The ring ports lose their model arcs, so they are timed flat only
+views-fault-compare-arcs: $(MACRO_LIBS)
+	@mkdir -p $(VIEW_FAULT_DIR)/compare_arcs
+	@cp $(VIEW_COMPARE_MODELS) $(VIEW_FAULT_DIR)/compare_arcs/
+	@$(call break_view,liberty-arcs,$(VIEWS_DIR)/$(VIEW_COMPARE_BROKEN),$(VIEW_FAULT_DIR)/compare_arcs/$(VIEW_COMPARE_BROKEN),--clock clk_ring)
+	@$(call view_fault,compare-arcs,^FAIL  compare  .*ring_\S+ has a \S+ slack in the flat timing only,$(call compare_models,$(VIEW_FAULT_DIR)/compare_arcs,$(VIEW_FAULT_DIR)/compare_arcs_check))
 
 views-check-faults:
 	@passed=0; failed=0; \

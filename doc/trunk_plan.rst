@@ -127,19 +127,21 @@ its load is 0.51 pF extracted.
 4 Balance
 =========
 
-The taps are balanced twice. The clock tree stage pads early taps with clock
-buffers and delay cells on the global routes of the tree, and trims the cells
-of padded taps by size. The repair stage on the routed database then measures
-every tap on the extracted wires. In its first two rounds it swaps the cells
-of a tap that stands later than its aim without padding for stronger ones,
-one at a time and kept only where the tap's latest pin comes earlier, and
-adds, removes or resizes padding cells so that every tap comes within 0.03 ns
-of a common aim. The common aim is the latest tap as it stands without
-padding, but no later than 2.90 ns and no later than the port registers'
-window allows. The port taps aim at 2.55 ns in those rounds, and once every
-other check of the stage is met they move in a round of their own to 2.65 ns.
-In every round the stage also holds the register clock pins under 0.22 ns of
-slew at ss.
+The taps are balanced on global routes and then on extracted wires. The clock
+tree stage pads early taps with clock buffers and delay cells on the global
+routes of the tree, and trims the cells of padded taps by size. The repair
+stage on the routed database then measures every tap on the extracted wires.
+In its first three rounds it swaps the cells of a tap whose latest pin stands
+later than its aim without padding for stronger ones, one at a time and kept
+only where the tap's latest pin comes earlier, and adds, removes or resizes
+padding cells so that every tap comes within 0.03 ns of a common aim. A
+padding cell's delay is read from the timer, and the table's figure for a cell
+that replaces it is scaled by the same ratio. The common aim is the latest tap
+as it stands without padding, but no later than 2.90 ns and no later than the
+port registers' window allows. The port taps aim at 2.55 ns in those rounds,
+and once every other check of the stage is met they move in a round of their
+own to 2.65 ns. In every round the stage also holds the register clock pins
+under 0.22 ns of slew at ss.
 
 5 Arrivals
 ==========

@@ -45,6 +45,12 @@ r18   fifth_signoff.rst            full sign-off    +0.085    0         +0.043  
 r19   fifth_signoff.rst            clean checkout   +0.085    0         +0.043    --        0      6.00       PASS (29), as r18
 r20   extraction_compare.rst       extraction only  +0.085    0         --        --        --     6.00       sign-off +10.5 % on
                                                                                                                 net3984: diagonal coupling
+r21   clock_redesign.rst           full sign-off    +0.142    0         +0.123    --        0      6.00       FAIL: record (area, power
+                                                                                                                moved); own clock tree 3.071
+r22   clock_redesign.rst           repair stage     +0.191    --        --        --        0      6.00       retries clear the opens;
+                                                                                                                flow extraction 3.008 ns
+r23   clock_redesign.rst           clean checkout   +0.143    0         +0.123    --        0      6.00       PASS (29); own clock tree
+                                                                                                                3.071 ns, skew 0.502 ns
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -19,21 +19,29 @@ edge, the register ring passes the north edge and the test port sits on the
 south edge. The behaviour of the ports is given in the interface
 specification, and the clocking and floorplan in the design specification.
 
-The block is not signed off (Section `Open items`_). Figures that depend on the
-layout are taken from run r14, the release build of commit c53c435, either from
-its sign-off or from the hand-off views built from its layout (GDS sha256
-13afe220...). The layout of r14 is the release layout. These notes describe
-release 1.0 only. The layout on main has changed since in its clock tree and
-repair (run r18 of commit 7235654, which ended in SIGNOFF PASS); the outline,
-pins, supply straps, port budgets, resets and scan chains are unchanged, but
-the clock arrivals, port slacks and view figures below were not measured
-again for it.
+The sign-off command passes the block (SIGNOFF PASS in run r23 and in the
+release bars), but the project's own clock-tree check misses the clk_smp
+insertion and port-register targets at ss (Section `Open items`_). These notes
+describe release 1.1, the layout that a clean checkout of commit 4a6b0a1 built
+in sign-off run r23. Figures that depend on the layout are taken from r23,
+either from its sign-off or from the hand-off views built from its final
+database (GDS sha256 c9fa3019...).
+
+Since release 1.0 (run r14, commit c53c435) the clk_smp port buffer has been
+removed, so the test clock mux takes the pin directly. The clk_smp tree below
+each trunk now has four levels (spine, distribution, tap and leaf), as given
+in the design specification (Clock structure) and the trunk plan, and the
+repair stage has changed. The outline, pins, supply straps and scan chains
+were read again from the DEF and the abstract of r23 and are the same as in
+release 1.0. The port budgets and reset bounds of the integration constraints
+are also unchanged.
 
 Outline
 -------
 
-The outline below was read from the final DEF and agrees with the abstract.
-Coordinates are in um from the block origin, the lower-left corner of the die.
+The outline below was read from the final DEF of r23 and agrees with the
+abstract. Coordinates are in um from the block origin, the lower-left corner
+of the die.
 
 ======  ==============  ======================  =====================  =====
 Area    Lower left      Upper right             Size (um)              mm2
@@ -52,9 +60,9 @@ Pins and power
 Signal pins
 -----------
 
-The signal pins are listed below by edge. Positions are pin centres along the
-edge, y for the west and east edges and x for the north and south edges. For a
-bus the bit at each end is given in parentheses.
+The signal pins of the r23 abstract are listed below by edge. Positions are
+pin centres along the edge, y for the west and east edges and x for the north
+and south edges. For a bus the bit at each end is given in parentheses.
 
 ==================  ===  =====  =====  =============================
 Pin or bus          Dir  Edge   Layer  Position (um)
@@ -137,10 +145,10 @@ overlap, or the chip must read an abstract that leaves the strap positions open
 in the margin. No chip grid has been built against this abstract, so the
 connection has not been checked.
 
-The block's static IR drop in run r14 is 0.071 % on VDD (1.28 mV) and 0.078 %
+The block's static IR drop in run r23 is 0.071 % on VDD (1.28 mV) and 0.078 %
 on VSS (1.41 mV), with 6 mW taken for each SRAM. The chip grid's drop to the
 straps adds to it, and both together must stay within the 3 % per rail of the
-specification. The workload run gives 91.5 mW for the block at tt (r14).
+specification. The workload run gives 93.6 mW for the block at tt (r23).
 
 Keep-outs
 =========
@@ -151,7 +159,7 @@ block. Signal pins are reached from outside the die edge on the pin's layer,
 and the supply straps at the west and east edges. The block holds its taps,
 decoupling cells and fill up to the core edge, and its GDS already contains the
 ten SRAM layouts as the kit provides them, so nothing is added inside the
-outline. The sign-off DRC of run r14 found no violation in the block's GDS.
+outline. The sign-off DRC of run r23 found no violation in the block's GDS.
 It treats the ten SRAMs as black boxes and does not check density.
 
 Clocks
@@ -169,33 +177,42 @@ clk_ring  north, x = 1,215.09  50.0 ns    1.5 / 0.05 ns          ring node
 clk_scan  south, x = 70.15     40.0 ns    1.2 / 0.05 ns          all registers, shift mode
 ========  ===================  =========  =====================  ==============================
 
-clk_smp enters at mid-height of the west edge through a clkbuf_8 port buffer
-and the clock mux u_clocks.u_mux_smp (mux2_8), which passes clk_scan while
-test_mode is high. The mux drives the four regional gates (sdlclkp_4 for the
-sample, correlator, beam and tracker regions) and an ungated branch. In r14
-the mux and the gates stand within 34 um of the pin. The gates take scan_en as
-their test enable, so all four are open while shifting. clk_host and clk_ring
-each pass a clkbuf_8 and a mux2_4 (u_clocks.u_mux_host, u_clocks.u_mux_ring).
-In r14 the antenna repair also placed a buf_8 between the clkbuf_8 and the mux
-of clk_ring. clk_scan passes an input buffer and reaches the three muxes. Its
-three trees are not balanced against each other.
+clk_smp enters at mid-height of the west edge and drives the clock mux
+u_clocks.u_mux_smp (mux2_8) directly, without a port buffer. The mux passes
+clk_scan while test_mode is high, and it drives the four regional gates
+(sdlclkp_4 for the sample, correlator, beam and tracker regions) and the
+ungated branch. In r23 the mux stands 19 um and the gates at most 34 um from
+the pin. Below each trunk every clock pin sits under a spine, a distribution
+cell, a tap and a leaf. The gates take scan_en as their test enable, so all
+four are open while shifting. clk_host and clk_ring each pass a clkbuf_8 and a
+mux2_4 (u_clocks.u_mux_host, u_clocks.u_mux_ring). In r23 the antenna repair
+again placed a buf_8 between the clkbuf_8 and the mux of clk_ring. clk_scan
+passes an input buffer and the repair stage's buffers and inverters to reach
+the three muxes. Its three trees are not balanced against each other.
 
 A port budget counts from the clock edge at the block's clock pin, so the
-block's insertion delay is inside it. The insertion delays of run r14 are
+block's insertion delay is inside it. The insertion delays of run r23 are
 given below in ns. The rows for clk_smp, clk_host and clk_ring come from the
-project's clock-tree check (late rising edge, derated, extracted). The
-clk_scan row was read from the views of the same layout and spans its early
-and late arrivals.
+project's clock-tree check (late rising edge, derated, extracted), which
+drives each clock pin with a sky130_fd_sc_hd__buf_4 as the block's
+constraints do. The clk_scan row was timed on the views of the same layout
+with the integration constraints, so with an ideal edge at the pin, and spans
+its early and late arrivals.
 
 =====================================  ======  ======  ======  ======
 Clock pins                             ss min  ss max  ff min  ff max
 =====================================  ======  ======  ======  ======
-clk_smp, sample and decoder port regs  2.558   2.865   0.917   1.049
-clk_smp, all clock pins                2.558   3.639   0.917   1.288
-clk_host                               1.430   1.443   0.521   0.530
-clk_ring                               2.040   2.058   0.711   0.717
-clk_scan                               3.31    4.84    1.16    1.64
+clk_smp, sample and decoder port regs  2.569   2.864   0.968   1.084
+clk_smp, all clock pins                2.569   3.071   0.968   1.195
+clk_host                               1.419   1.429   0.516   0.523
+clk_ring                               2.023   2.043   0.708   0.716
+clk_scan                               3.42    5.07    1.23    1.69
 =====================================  ======  ======  ======  ======
+
+These figures include the driver at the clock pin. On the views at ss, a
+buf_4 at the pin delays the latest arrival by 0.07 ns on clk_smp, 0.05 ns on
+clk_host, 0.23 ns on clk_ring and 0.14 ns on clk_scan against an ideal edge,
+so the insertion that the chip sees depends on its own clock drivers.
 
 Port budgets
 ============
@@ -224,7 +241,7 @@ sky130_fd_sc_hd__buf_4 (pin X) and the outputs loaded with 20 fF. The
 integration constraints leave that environment out, so that the chip's drivers
 and loads take its place.
 
-The worst port slack of the r14 views is given below in ns, timed flat on the
+The worst port slack of the r23 views is given below in ns, timed flat on the
 netlist and SPEF with the integration constraints and no port driver or load.
 Setup is at ss with the max extraction, hold at ff with the min extraction,
 and the test row is in shift mode.
@@ -232,16 +249,18 @@ and the test row is in shift mode.
 =========  ==========  ===========  =========  ==========
 Interface  Setup, in   Setup, out   Hold, in   Hold, out
 =========  ==========  ===========  =========  ==========
-sample     +1.128      +0.201       +0.087     +1.105
-decoder    +0.297      +2.540       +0.241     +1.105
-report     +1.804      +5.423       +0.207     +0.754
-ring       +21.540     +23.856      +0.150     +0.883
-test       +19.243     +14.973      +0.161     +1.762
+sample     +0.839      +0.296       +0.209     +1.072
+decoder    +0.718      +2.181       +0.346     +1.239
+report     +1.780      +5.356       +0.405     +0.753
+ring       +21.044     +23.576      +0.341     +0.879
+test       +17.998     +14.819      +0.500     +1.819
 =========  ==========  ===========  =========  ==========
 
-smp_ready is the tightest output. At ss it arrives 3.701 ns after the edge at
+smp_ready is the tightest output. At ss it arrives 3.606 ns after the edge at
 the clk_smp pin, against the 3.902 ns that the 65 % budget and the setup
-uncertainty leave.
+uncertainty leave. With the port environment of the block's constraints (a
+buf_4 at each input and 20 fF on each output), sign-off run r23 gives
+smp_ready +0.143 ns at ss, the worst setup slack of the run.
 
 Resets
 ======
@@ -275,7 +294,7 @@ Scan
 Every register is a scan register. The 16 chains are stitched by placement,
 each within one clock domain, and each begins and ends at the south edge.
 Chain i runs from scan_in[i] to scan_out[i] without inversion. The chains of
-run r14 are listed below, from the flow's scan chain report, with the pin
+run r23 are listed below, from the flow's scan chain report, with the pin
 positions of the abstract.
 
 =====  ========  =========  ===================  ====================
@@ -322,8 +341,9 @@ build/aosta_tle/views, together with NOTES.txt, which gives the sha256 of
 each view and of the database and GDS that they were built from, and lists
 the constraint lines left out of the integration copies. ``make views-check``
 reads each view once and fails on any message of the tools that read it, but
-for a few that it lets pass with their reason. All five checks pass on the
-views of r14.
+for a few that it lets pass with their reason. The views of release 1.1 were
+written by ``make views-from`` from the final database of r23, and all five
+checks of ``make views-check`` pass on them.
 
 ===========================  ==============================================================
 File                         Content
@@ -353,8 +373,9 @@ ff_n40C_1v95  sky130_fd_sc_hd__ff_n40C_1v95  aosta_tle_min.spef  TT_1p8V_25C
 The integration constraints are the block's constraints, with
 ``set_propagated_clock [all_clocks]`` added and the port environment left out.
 The models hold the block's insertion delays, and a parent times them with
-propagated clocks. The SPEF files leave 356 drivers without a load
-unannotated (262 outputs whose net has no load and 94 outputs left open).
+propagated clocks. Each SPEF file of release 1.1 leaves 342 drivers without
+a load unannotated (262 outputs whose net has no load and 80 outputs left
+open).
 
 Timing models
 -------------
@@ -368,23 +389,31 @@ therefore apply the block's cell derates to the model's library cell:
    set_timing_derate -early -cell_delay 0.95 [get_lib_cells */aosta_tle]
    set_timing_derate -late  -cell_delay 1.05 [get_lib_cells */aosta_tle]
 
+In OpenSTA 3.1.0 a derate on the library cell takes precedence over a
+design-wide one, so these two lines hold the block's 5 % whatever derate the
+parent applies elsewhere. Under the integration constraints they change no
+slack, because the constraints' design-wide 5 % cell derate already reaches
+the model's arcs. A parent without a design-wide derate does need them, since
+without any derate the outputs come out 124 to 226 ps optimistic in setup at
+ss.
+
 With these derates the port slacks of the func models differ from flat timing
-of the r14 netlist and SPEF by the amounts below (model minus flat, ps).
-Without them the outputs come out 126 to 215 ps optimistic at ss.
+of the r23 netlist and SPEF by the amounts below (model minus flat, ps), as
+``make views-compare`` measures them on the views of release 1.1.
 
 ======================  ===============  ===============
 Ports                   ss               ff
 ======================  ===============  ===============
-outputs, setup          -6.7 to +0.1     -1.3 to -0.3
-outputs, hold           +1.3 to +4.0     -0.1 to +0.3
-inputs, setup           +0.2 to +3.7     -0.4 to +0.1
-inputs, hold            -0.5 to +2.5     -0.1 to +0.7
+outputs, setup          -9.2 to -0.1     -2.0 to +0.0
+outputs, hold           +1.8 to +4.1     -0.2 to +0.3
+inputs, setup           -0.4 to +4.1     -0.5 to +0.0
+inputs, hold            -0.6 to +2.6     -0.1 to +1.0
 ======================  ===============  ===============
 
 The reset ports are bounded with ``set_max_delay -ignore_clock_latency``, which
 the models cannot hold. Their checks in the models include the capture clock's
-latency and are optimistic by 1.25 ns (rst_smp_n), 2.72 ns (rst_host_n) and
-2.03 ns (rst_ring_n) at ss. The reset bounds are therefore checked on the
+latency and are optimistic by 1.24 ns (rst_smp_n), 2.76 ns (rst_host_n) and
+1.92 ns (rst_ring_n) at ss. The reset bounds are therefore checked on the
 netlist and SPEF, not on the models.
 
 Basis of the figures
@@ -404,30 +433,35 @@ limit of 0.5 ns. The flow's copies of the views hold all SRAM inputs to that
 Open items
 ==========
 
-The open items below stand in signoff/pending under the keys
-``aosta_tle:clocks:slew/*`` and ``own-clock-tree``. They come from run r14, the
-release sign-off of commit c53c435. The sign-off command ended in SIGNOFF FAIL
-with 28 checks passed and the clocks check failed. Of the project's own checks
-8 passed and the clock-tree check failed. The misses are listed below under
-their checks, each with its figure.
+The open item below stands in signoff/pending under the key
+``own-clock-tree``. It comes from run r23, the sign-off of commit 4a6b0a1
+that built release 1.1. The sign-off command ended in SIGNOFF PASS with 29
+checks passed. Of the project's own checks 8 passed and the clock-tree check
+failed. Its misses are listed below, each with its figure.
 
 ==============  ===============================  ==============================================
 Check           Item                             Figure
 ==============  ===============================  ==============================================
-clocks          slew/func/tt_025C_1v80           154.2 ps against 150 ps at
-                                                 u_correlator.y_i[11], 23 of 5913 clock pins
-                                                 over
-clocks          slew/shift/tt_025C_1v80          154.2 ps against 150 ps at
-                                                 u_correlator.y_i[11], 23 of 5913 clock pins
-                                                 over
-own-clock-tree  ss_100C_1v60 clk_smp insertion   3.639 ns against 3.0 ns
-own-clock-tree  ss_100C_1v60 clk_smp skew        1.082 ns against 0.6 ns
-own-clock-tree  ss_100C_1v60 port registers      2.558 to 2.865 ns against a window of 2.501
+own-clock-tree  ss_100C_1v60 clk_smp insertion   3.071 ns against 3.0 ns
+own-clock-tree  ss_100C_1v60 port registers      2.569 to 2.864 ns against a window of 2.332
                                                  to 2.8 ns, 52 registers
 ==============  ===============================  ==============================================
 
-Every other check of the run that applies passes, among them electrical
+At ss the clk_smp skew of 0.502 ns meets its 0.6 ns limit. At ff the
+clock-tree check passes, with a clk_smp insertion of 1.195 ns and a skew of
+0.227 ns. Every check of the sign-off command that applies passes, among them
+clocks (clock-pin slew at most 102.4 ps against 150 ps at tt), electrical
 (slew, capacitance, fanout and port buffers), DRC, LVS and IR drop. The other
-eight own checks pass, scan shift through all 16 chains among them. At ff the
-clock-tree check passes, with a clk_smp insertion of 1.288 ns and a skew of
-0.371 ns.
+eight own checks pass, scan shift through all 16 chains among them.
+
+The release bars (``signoff run signoff/aosta_tle.toml --release``) were run
+on the same layout and ended with the line below. No check failed, and the
+record check found every figure within its tolerance of the r23 figures in
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS aosta_tle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars do not run the project's own checks, so the clock-tree misses
+above stay open in release 1.1.

@@ -49,8 +49,9 @@ r21   clock_redesign.rst           full sign-off    +0.142    0         +0.123  
                                                                                                                 moved); own clock tree 3.071
 r22   clock_redesign.rst           repair stage     +0.191    --        --        --        0      6.00       retries clear the opens;
                                                                                                                 flow extraction 3.008 ns
-r23   clock_redesign.rst           clean checkout   +0.143    0         +0.123    --        0      6.00       PASS (29); own clock tree
+r23   release_1_1.rst              clean checkout   +0.143    0         +0.123    --        0      6.00       PASS (29); own clock tree
                                                                                                                 3.071 ns, skew 0.502 ns
+r24   release_1_1.rst              release bars     +0.143    0         +0.123    --        0      6.00       PASS (30), release 1.1
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is

@@ -119,7 +119,8 @@ tracker     corr_start to tracker done, the track clear
 ==========  ========================================================================
 
 smp_window reaches the sample gate through one OR gate in the same cycle,
-because the first sample of a window must be captured on the first edge.
+because the first sample of a window must be captured on the first edge. The
+gate's own OR with scan_en follows it, ahead of the gate's latch.
 
 Unit interfaces
 ---------------
@@ -379,15 +380,21 @@ Clock structure
 ===============
 
 clk_smp enters at mid-height of the west edge straight into the test clock
-mux, which stands at the pin. The mux feeds four regional gates
-(sky130_fd_sc_hd__sdlclkp_4, test enable on scan_en) and one ungated branch,
-all within 100 um of the root. Each branch runs east on a trunk on met5 at
-minimum width and spacing, in a gap of its own between the straps, to its
-region. Below the trunk every clock pin sits under four levels of clock cells
-(a spine, a distribution cell, a tap and a leaf), each at the centre of what
-it drives. The trunk plan gives the structure, its stage budget and its
-measured arrivals. The ungated branch serves u_control, the reset
-synchronizers and the clk_smp side of the crossings.
+mux, which stands at the pin. The mux feeds four regional gates and one
+ungated branch, all within 100 um of the root. Each regional gate is built in
+the ``clock_gate`` wrapper from kit cells: a latch (sky130_fd_sc_hd__dlxtn_1),
+open while the clock is low, holds the enable ORed with scan_en; a NAND passes
+the clock while the latch holds a one; and a clock inverter after the NAND
+restores the polarity and drives the region's trunk. The enable must reach the
+latch before the clock's rising edge at the gate, and the latch output must
+settle at the NAND before that edge, which sign-off times as the NAND's clock
+gating check. Each branch runs east on a trunk on met5 at minimum width and
+spacing, in a gap of its own between the straps, to its region. Below the
+trunk every clock pin sits under four levels of clock cells (a spine, a
+distribution cell, a tap and a leaf), each at the centre of what it drives.
+The trunk plan gives the structure, its stage budget and its measured
+arrivals. The ungated branch serves u_control, the reset synchronizers and the
+clk_smp side of the crossings.
 
 The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
 = 3.90 ns covers the port register's clock arrival, its clock-to-output and the
@@ -401,14 +408,14 @@ budgeted stage by stage at ss for the farthest region as follows.
 =========================================================  ========
 Stage                                                      Budget
 =========================================================  ========
-test clock mux at the pin                                  0.34 ns
-regional gate                                              0.47 ns
-trunk to the tracker column, 2.4 mm on met5                0.55 ns
-spine, distribution, tap and leaf                          1.53 ns
-total, with 0.03 ns at the port                            2.93 ns
+test clock mux at the pin                                  0.41 ns
+regional gate NAND                                         0.20 ns
+gate inverter and trunk to the tracker column, 2.4 mm      0.61 ns
+spine, distribution, tap and leaf                          1.40 ns
+total, with 0.03 ns at the port                            2.65 ns
 =========================================================  ========
 
-The budget leaves 0.07 ns against the limit for the difference between the
+The budget leaves 0.35 ns against the limit for the difference between the
 budget and the extracted layout (trunk plan, section 2). Nearer regions get
 padding at their taps to come within the skew limit. Register clock pins are
 held under 0.22 ns of slew at ss, which keeps them within the clock-pin limit
@@ -427,11 +434,13 @@ within 3 % on each rail, with 6 mW for each SRAM.
 Test
 ====
 
-Every register is a scan register and every chain stays in one clock domain:
+Every flip-flop is a scan register and every chain stays in one clock domain:
 14 chains on clk_smp, one on clk_host and one on clk_ring, each of at most 600
 registers, stitched by placement. Chains begin and end at the south edge. Scan
 outputs are gated by test_mode, so they are constant in func mode. SRAM chip
-selects are forced off while scan_en is high.
+selects are forced off while scan_en is high. The four enable latches of the regional
+gates are not scanned: in shift, scan_en holds each latch input high, so
+its gate passes clk_scan.
 
 Crossings
 =========

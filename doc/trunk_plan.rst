@@ -12,17 +12,36 @@ Trunk plan
 clk_smp enters at mid-height of the west edge, 1,010.8 um above the die's
 lower edge, and goes straight into the test clock mux (mux2_8, clk_scan on
 its other input), which stands at the pin. The port has no buffer of its own.
-The mux drives the four regional gates (sdlclkp_4, test enable on scan_en),
-which stand beside it, and the ungated branch through a clkbuf_16, whose small
-input keeps the mux fast. The sample gate must stay at the root, because the
-reply-window input opens it in the same cycle. The other gates stay there too:
-moved to the head of their region, each would sit behind the same trunk
-stages and drive the same spines, so the path gains nothing (section 2), and
-their enables would still have to be timed against the later gate clock.
+The mux drives the four regional gates, which stand beside it, and the
+ungated branch through a clkbuf_8, whose small input keeps the mux fast.
 
-Every gate drives a trunk head (clkinv_16) beside it, which drives a trunk
-wire east on met5. Every register and SRAM clock pin then sits under the same
-four levels of clock cells below the trunk:
+Each regional gate is built from kit cells in its wrapper: an OR of the
+enable and scan_en, a latch (dlxtn_1) that is open while the clock is low, a
+NAND whose inputs are the clock and the latch output, and the gate's own
+clock inverter (clkinv_16), which restores the polarity and is the first
+stage of the region's trunk. The NAND replaces the integrated gate cell of
+the first structure (sdlclkp_4, 0.47 ns at ss behind the mux) with a stage of
+0.20 to 0.26 ns, though its larger input makes the mux 0.07 ns slower, and
+its inversion gives the tracker and sample regions the polarity that lets
+every cell below the trunk be an inverter. The wrapper instantiates a
+nand2_8; the clock tree stage keeps it for the tracker and sizes the other
+three gates' NANDs down to nand2_4, which loads the mux less, as it sizes the
+mux itself.
+Sign-off times the clock gating check on each NAND: the latch output must
+settle before the clock rises at the NAND and must hold until it falls. The
+latch and its NAND stand side by side, so that the latch's own delay covers
+that hold. The sample and correlator gates must stay at the root, because the
+reply-window and decoder-valid inputs open them in the same cycle. The other gates stay there too: moved to the head of their
+region, each would sit behind the same trunk stages and drive the same
+spines, so the path gains nothing (section 2), and their enables would still
+have to be timed against the later gate clock.
+
+The tracker and sample gates' inverters drive their trunk wires east on
+met5. The correlator and beam gates' inverters drive a trunk head
+(clkinv_16) beside them, whose output has the polarity that their trunk
+nodes need. The ungated branch's head is the clkbuf_8 and a clkinv_16. Every
+register and SRAM clock pin then sits under the same four levels of clock
+cells below the trunk:
 
 =============  =========  ==========================================  =============
 Level          Cell       Drives                                      Fanout
@@ -53,10 +72,11 @@ that no repeater with a slow input edge stands between the long wire and the
 spines.
 
 The clock pins must see the rising edge of clk_smp through an even number of
-inverters. A spine on a node whose output has the wrong polarity is fed from
-the trunk wire into that node. A spine fed from the head or from the last
-trunk wire with the wrong polarity is a clkbuf_16, which also loads that wire
-least.
+inversions, the gate's NAND counted. A spine on a node whose output has the
+wrong polarity is fed from the trunk wire into that node. A spine fed from the
+head or from the last trunk wire with the wrong polarity is a clkbuf_16, which
+also loads that wire least; with the NAND gates none is needed on the
+tracker and sample trunks.
 
 The trunk, node and spine nets are routed on met4 and met5, the distribution,
 tap and leaf nets on the clock layers (met3 to met5 for the upper parts). Each
@@ -80,26 +100,27 @@ between the budget and the extracted layout.
 
 .. include:: trunk_budget_table.rst
 
-The tracker region misses the target: its latest sink is budgeted at
-2.93 ns, 0.18 ns over 2.75 ns, which leaves 0.07 ns for the difference to
-extraction against the limit of 3.0 ns, and each 0.1 pF more on its trunk wire
-costs about 0.13 ns. Its trunk wire is 2.2 mm long to the tracker column and
-carries the six spines of that column, and the spines there need a buffer for
-polarity, which takes 0.77 ns behind the slow edge at the end of the wire. The
-alternatives were worked through the same tables: inverter spines on the wire
-behind a trunk node, a buffer at the distribution or the tap level,
-non-inverting leaves, a buffer node halfway along the trunk and two trunk
-heads. All of them are 0.02 to 0.25 ns later. Moving the gate to the tracker
-column keeps the same cells on the path, with the gate's weak output driving
-the spines. The front (mux and gate, 0.85 ns) meets the 0.9 ns asked of it.
-Every cell on the tracker path is already the strongest clock cell of its
+Every region meets the 2.75 ns target. The tracker, the latest, is budgeted
+at 2.65 ns: its trunk wire is 2.4 mm long to the tracker column and carries
+the six spines of that column, which are inverters hanging on the trunk wire's
+end. The first structure (an integrated gate cell and a trunk head inverter)
+was budgeted at 2.93 ns there, since its gate took 0.47 ns and its tracker
+spines needed a buffer for polarity, which took 0.77 ns behind the slow edge
+at the end of the wire. The alternatives were worked through the same tables:
+inverter spines on the wire behind a trunk node, a buffer at the distribution
+or the tap level, non-inverting leaves, a buffer node halfway along the trunk,
+two trunk heads, and the gate inverter moved east along the trunk (2.82 ns at
+300 um, 3.12 ns at 1.15 mm, as the NAND then drives the wire). All of them are
+later. The front (mux and NAND, 0.64 ns at the tracker) meets the 0.9 ns asked
+of it. Every cell on the tracker path is the strongest clock cell of its
 function, so the repair stage has nothing to speed up there.
 
 The falling edge of clk_smp is 0.30 ns slower through the mux than the rising
-edge at ss (0.655 against 0.341 ns), so the clock pins see the falling edge
-about 0.3 ns later than the budget's rising edge. The SRAMs launch their read
-data on it. Sign-off times those paths with both edges, and the limits of the
-clock table apply to the rising edge that clocks the registers.
+edge at ss (0.71 against 0.41 ns at the mux's load), so the clock pins see the
+falling edge about 0.3 to 0.4 ns later than the budget's rising edge. The
+SRAMs launch their read data on it. Sign-off times those paths with both
+edges, and the limits of the clock table apply to the rising edge that clocks
+the registers.
 
 3 Trunk routing
 ===============

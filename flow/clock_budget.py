@@ -40,7 +40,9 @@ SLEW_FACTOR = math.log(9.0)
 
 ARCS = {
     "mux2_8": ("X", "A0", False),
-    "sdlclkp_4": ("GCLK", "CLK", False),
+    "nand2_8": ("Y", "A", True),
+    "nand2_4": ("Y", "A", True),
+    "dlxtn_1": ("Q", "GATE_N", False),
     "clkinv_16": ("Y", "A", True),
     "clkinv_8": ("Y", "A", True),
     "clkinv_4": ("Y", "A", True),
@@ -136,47 +138,52 @@ class Library:
 # tree plan places it: each stage's cell, the wire it drives by layer in um,
 # the cells whose inputs it drives, and the clock pins.
 
+# The clk_smp mux drives the four gates' NANDs and latches and the ungated
+# head buffer. Each gate is a latch, a NAND and the gate's own inverter,
+# which drives the region's trunk wire: the tracker keeps the strongest
+# NAND, the other regions a smaller one.
 FRONT = [
-    ("test clock mux", "mux2_8", {"met1": 40}, {"sdlclkp_4": 4, "clkbuf_16": 1}, 0),
+    ("test clock mux", "mux2_8", {"met1": 60}, {"nand2_4": 3, "nand2_8": 1, "dlxtn_1": 4, "clkbuf_8": 1}, 0),
 ]
 
 
-def gated(head_wire, head_loads):
-    return FRONT + [
-        ("regional gate", "sdlclkp_4", {"met1": 20}, {"clkinv_16": 1}, 0),
-        ("trunk head", "clkinv_16", head_wire, head_loads, 0),
-    ]
+def gated(nand, head_wire, head_loads, head_cells=()):
+    stages = FRONT + [("regional gate NAND", nand, {"met1": 20}, {"clkinv_16": 1}, 0)]
+    if not head_cells:
+        return stages + [("gate inverter", "clkinv_16", head_wire, head_loads, 0)]
+    stages.append(("gate inverter", "clkinv_16", {"met1": 20}, {head_cells[0]: 1}, 0))
+    return stages + [("trunk head", head_cells[0], head_wire, head_loads, 0)]
 
 
 PLAN = {
-    "tracker": gated({"met5": 2240, "met4": 120}, {"clkbuf_16": 6}) + [
-        ("spine at the trunk end", "clkbuf_16", {"met4": 690, "met5": 330}, {"clkinv_16": 3}, 0),
+    "tracker": gated("nand2_8", {"met5": 2240, "met4": 120}, {"clkinv_16": 6}) + [
+        ("spine at the trunk end", "clkinv_16", {"met4": 690, "met5": 330}, {"clkinv_16": 3}, 0),
         ("distribution", "clkinv_16", {"met3": 160, "met4": 170}, {"clkinv_16": 3}, 0),
         ("tap", "clkinv_16", {"met3": 100}, {"clkinv_8": 4}, 0),
         ("leaf", "clkinv_8", {"met1": 130, "met3": 90}, {}, 24),
     ],
-    "beam": gated({"met5": 1500, "met4": 70}, {"clkinv_16": 6}) + [
+    "beam": gated("nand2_4", {"met5": 1500, "met4": 70}, {"clkinv_16": 6}, ("clkinv_16",)) + [
         ("node companion", "clkinv_16", {"met4": 45}, {"clkinv_16": 3}, 0),
         ("spine", "clkinv_16", {"met4": 350, "met5": 90}, {"clkinv_16": 2}, 0),
         ("distribution", "clkinv_16", {"met3": 70}, {"clkinv_16": 2}, 0),
         ("tap", "clkinv_16", {"met3": 125}, {"clkinv_8": 4}, 0),
         ("leaf", "clkinv_8", {"met1": 200}, {}, 24),
     ],
-    "correlator": gated({"met5": 770, "met4": 30}, {"clkinv_16": 5}) + [
+    "correlator": gated("nand2_4", {"met5": 770, "met4": 30}, {"clkinv_16": 5}, ("clkinv_16",)) + [
         ("trunk node", "clkinv_16", {"met5": 1500, "met4": 60}, {"clkinv_16": 1}, 0),
         ("spine at the trunk end", "clkinv_16", {"met4": 55}, {"clkinv_16": 1}, 0),
         ("distribution", "clkinv_16", {"met3": 45}, {"clkinv_16": 2}, 0),
         ("tap", "clkinv_16", {"met3": 35}, {"clkinv_8": 2}, 0),
         ("leaf", "clkinv_8", {"met1": 140}, {}, 24),
     ],
-    "sample": gated({"met5": 870, "met4": 60}, {"clkbuf_16": 6}) + [
-        ("spine at the head", "clkbuf_16", {"met4": 950, "met5": 270}, {"clkinv_16": 3}, 0),
+    "sample": gated("nand2_4", {"met5": 870, "met4": 60}, {"clkinv_16": 6}) + [
+        ("spine at the head", "clkinv_16", {"met4": 950, "met5": 270}, {"clkinv_16": 3}, 0),
         ("distribution", "clkinv_16", {"met1": 10}, {"clkinv_16": 1}, 0),
         ("tap", "clkinv_16", {"met1": 10}, {"clkinv_8": 1}, 0),
         ("leaf", "clkinv_8", {"met3": 140}, {}, 24),
     ],
     "ungated": FRONT + [
-        ("head buffer", "clkbuf_16", {"met1": 20}, {"clkinv_16": 1}, 0),
+        ("head buffer", "clkbuf_8", {"met1": 20}, {"clkinv_16": 1}, 0),
         ("trunk head", "clkinv_16", {"met5": 1530, "met4": 80}, {"clkinv_16": 4}, 0),
         ("node companion", "clkinv_16", {"met4": 20}, {"clkinv_16": 2}, 0),
         ("spine", "clkinv_16", {"met4": 245, "met5": 705}, {"clkinv_16": 2}, 0),

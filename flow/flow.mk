@@ -60,7 +60,8 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 	sky130_fd_sc_hd__macro_sparecell
 
 # Synthesis also leaves out scan registers, which scan insertion places,
-# latches and plain clock gates, which the design has none of, and delay
+# latches and plain clock gates, which the design instantiates only inside
+# its regional clock gate wrapper, and delay
 # cells, which only hold repair needs.
 SYNTH_DONT_USE := $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
 	sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \

@@ -45,6 +45,15 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement; functional mode holds test_mode and scan_en low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["u_clocks.u_gate_sample.u_latch", "u_clocks.u_gate_correlator.u_latch", "u_clocks.u_gate_beam.u_latch", "u_clocks.u_gate_tracker.u_latch"]
+reason = "each regional clock gate holds its enable in a latch that is open while clk_smp is low, ahead of the NAND that passes the clock; sign-off times the NAND's clock gating check"
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 

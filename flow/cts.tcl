@@ -59,6 +59,9 @@ foreach port {clk_host clk_ring} {
 # sized up here
 set mux [$block findInst u_clocks.u_mux_smp.u_cell]
 $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+foreach {branch nand} $gate_nand_cells {
+    [$block findInst u_clocks.u_gate_$branch.u_nand] swapMaster [[ord::get_db] findMaster $nand]
+}
 
 # ----------------------------------------------------------------------------
 # Trunks and taps of clk_smp
@@ -81,7 +84,7 @@ foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell
             lappend others $iterm
         }
     }
-    set head_cells [expr {$branch eq "ungated" ? $ungated_head_cells : [list $trunk_head_cell]}]
+    set head_cells [expr {$branch eq "ungated" ? $ungated_head_cells : [dict get $gate_head_cells $branch]}]
     set box [$inst getBBox]
     lassign [build_branch $branch [driven_net $inst] $head_cells [microns [$box xMax]] [microns [$box yMin]] \
         $others $port_pins] nets ports
@@ -110,17 +113,22 @@ proc net_reach {net} {
     return [expr {$span * (1.0 + $trunk_detour) + 50.0}]
 }
 
-# The trunk and spine wires go on the upper layers at twice the spacing.
-# Their resistance is small at the minimum width, and a wider wire only
-# adds capacitance that the cells must drive. The short distribution and
-# tap nets keep the clock layers, so that they leave met5 to the trunks.
+# The trunk and spine wires, each gate's own trunk wire among them, go on
+# the upper layers under a rule of their own at the minimum width and
+# spacing: their resistance is small, and a wider wire only adds
+# capacitance that the cells must drive. The short distribution and tap
+# nets keep the clock layers, so that they leave met5 to the trunks.
 create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met5 *1}
+set trunk_drivers [lmap {branch driver} $region_gates {$block findInst $driver}]
 foreach inst $trunk_cells {
     if {[regexp {_(trunk|spine)_} [$inst getName]]} {
-        set net [driven_net $inst]
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        set_net_routing -layers met4-met5 -max_length [net_reach $net] [get_nets [$net getName]]
+        lappend trunk_drivers $inst
     }
+}
+foreach inst $trunk_drivers {
+    set net [driven_net $inst]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers met4-met5 -max_length [net_reach $net] [get_nets [$net getName]]
 }
 detailed_placement
 
@@ -170,7 +178,7 @@ set_propagated_clock [all_clocks]
 foreach {branch driver} $clock_branches {
     set_dont_touch [get_cells [clock_tree_cells [branch_net $driver]]]
 }
-set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
+set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
 
 # The setup margin covers what hold repair and legalization take back
 estimate_parasitics -placement
@@ -200,7 +208,7 @@ report_design_area
 
 # The gates and muxes are kept from this stage's repairs alone. Their enable
 # and select pins are signal loads, which antenna repair may still buffer.
-unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}]
+unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
 
 source $env(FLOW_DIR)/checks.tcl
 check_supplies

@@ -6,8 +6,8 @@
 # Clock branches
 # ----------------------------------------------------------------------------
 # The branch roots of clk_smp, clk_host and clk_ring, by the cell that drives
-# each one. The ungated branch is what the clk_smp mux drives besides the
-# four gates.
+# each one: for a region, the inverter that ends its gate. The ungated
+# branch is what the clk_smp mux drives besides the four gates.
 set clock_branches {
     sample      u_clocks.u_gate_sample.u_cell
     correlator  u_clocks.u_gate_correlator.u_cell
@@ -23,8 +23,12 @@ proc clock_repeater {inst} {
     return [regexp {__(clk)?(buf|inv|dlygate|clkdlybuf|dlymetal|bufbuf)} [[$inst getMaster] getName]]
 }
 
+# A regional gate is a latch and a NAND ahead of its own inverter, which
+# drives the region's trunk wire; the latch and the NAND end the ungated
+# branch
 proc clock_gate {inst} {
-    return [regexp {__sdlclkp} [[$inst getMaster] getName]]
+    return [expr {[regexp {__sdlclkp} [[$inst getMaster] getName]]
+        || [regexp {^u_clocks\.u_gate_\w+\.u_(latch|nand|enable)$} [$inst getName]]}]
 }
 
 proc driven_net {inst} {
@@ -565,7 +569,7 @@ proc input_loads {net} {
     return $loads
 }
 
-# Inverters from the branch root down to a net, and from the net down to
+# Inversions from the branch root down to a net, and from the net down to
 # its first clock pin
 proc inversions_above {net} {
     set count 0
@@ -573,6 +577,10 @@ proc inversions_above {net} {
     while {$driver ne "NULL" && [clock_repeater $driver]} {
         incr count [inverting $driver]
         set driver [net_driver [input_net $driver]]
+    }
+    # The NAND of a regional gate inverts the clock that it passes
+    if {$driver ne "NULL" && [clock_gate $driver] && [regexp {__nand} [[$driver getMaster] getName]]} {
+        incr count
     }
     return $count
 }

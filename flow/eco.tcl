@@ -45,7 +45,7 @@ source $env(FLOW_DIR)/clock_balance.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 
 set block [ord::get_db_block]
-set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_cell}
+set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # ----------------------------------------------------------------------------
@@ -180,6 +180,46 @@ proc spread {values} {
         return {1.0 1.0}
     }
     return [list [lindex $values [expr {$count / 2}]] [lindex $values [expr {int(0.9 * ($count - 1))}]]]
+}
+
+# Signal nets routed far longer than their pins' half perimeter, as
+# {name length span} in microns
+proc detoured_nets {} {
+    global eco_detour_ratio eco_detour_least
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set length [expr {double([$wire getLength]) / $dbu}]
+        if {$length > $eco_detour_least && $length > $eco_detour_ratio * $span} {
+            lappend found [list [$net getName] $length $span]
+        }
+    }
+    return $found
 }
 
 proc terminals {net} {
@@ -371,6 +411,27 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        detailed_route \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer \
+            -bridge_antennas \
+            -output_drc $out/eco_drc.rpt \
+            -verbose 1
+    }
+
+    # A net that the router took far round the crowded tracker column (3 mm
+    # for 0.25 mm of pin span) is routed again under a length bound, which
+    # makes the router take it first
+    set detours [detoured_nets]
+    if {[llength $detours] > 0} {
+        global_route -start_incremental
+        foreach entry $detours {
+            lassign $entry name length span
+            puts [format "eco: round %d, net %s routed %.0f um for %.0f um of pin span, routed again" $round $name $length $span]
+            set_net_routing -max_length [expr {$span * (1.0 + $trunk_detour) + 50.0}] [get_nets $name]
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        global_route -end_incremental
         detailed_route \
             -bottom_routing_layer $bottom_layer \
             -top_routing_layer $top_layer \

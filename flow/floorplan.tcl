@@ -93,13 +93,23 @@ tapcell \
 # The clk_smp mux and the four regional gates are fixed beside the clk_smp
 # pin before placement, which would otherwise pull each gate toward the
 # middle of its region. Each cell takes the first free sites of its row,
-# counted in rows from the pin's row and in microns from the core edge.
+# counted in rows from the pin's row and in microns from the core edge, so
+# that a gate's latch, NAND and inverter stand in this order east of the
+# mux.
 set root_cells {
-    u_clocks.u_mux_smp.u_cell           0  4.0
-    u_clocks.u_gate_sample.u_cell       2 14.0
-    u_clocks.u_gate_correlator.u_cell   1 14.0
-    u_clocks.u_gate_beam.u_cell        -1 14.0
-    u_clocks.u_gate_tracker.u_cell     -2 14.0
+    u_clocks.u_mux_smp.u_cell              0  4.0
+    u_clocks.u_gate_sample.u_latch         2  4.0
+    u_clocks.u_gate_sample.u_nand          2  4.0
+    u_clocks.u_gate_sample.u_cell          2  4.0
+    u_clocks.u_gate_correlator.u_latch     1  4.0
+    u_clocks.u_gate_correlator.u_nand      1  4.0
+    u_clocks.u_gate_correlator.u_cell      1  4.0
+    u_clocks.u_gate_beam.u_latch          -1  4.0
+    u_clocks.u_gate_beam.u_nand           -1  4.0
+    u_clocks.u_gate_beam.u_cell           -1  4.0
+    u_clocks.u_gate_tracker.u_latch       -2  4.0
+    u_clocks.u_gate_tracker.u_nand        -2  4.0
+    u_clocks.u_gate_tracker.u_cell        -2  4.0
 }
 
 set clock_pin [lindex [[$block findBTerm clk_smp] getBPins] 0]

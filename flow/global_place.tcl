@@ -50,7 +50,8 @@ foreach cell [concat \
     [get_fanout -from [get_ports -filter "direction == input" {smp_* dec_*}] -endpoints_only -only_cells] \
     [get_fanin -to [get_ports -filter "direction == output" {smp_* dec_*}] -startpoints_only -only_cells]] {
     if {[get_full_name $cell] ne "" && [get_property $cell is_sequential]
-        && ![string match *sdlclkp* [get_property $cell ref_name]]} {
+        && ![string match *sdlclkp* [get_property $cell ref_name]]
+        && ![string match u_clocks.u_gate_* [get_full_name $cell]]} {
         lappend port_registers $cell
     }
 }

@@ -41,6 +41,9 @@ proc clock_port {net} {
             set port [clock_port [dict get $inputs CLK]]
         } elseif {[dict exists $inputs A0]} {
             set port [clock_port [dict get $inputs A0]]
+        } elseif {[regexp {^u_clocks\.u_gate_\w+\.u_nand$} [$inst getName]] && [dict exists $inputs A]} {
+            # The NAND of a regional gate takes the clock on A
+            set port [clock_port [dict get $inputs A]]
         } elseif {[dict size $inputs] == 1} {
             set port [clock_port [lindex [dict values $inputs] 0]]
         } else {

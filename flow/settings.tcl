@@ -85,13 +85,21 @@ set slew_margin          20
 # ----------------------------------------------------------------------------
 set clock_port_buffer    sky130_fd_sc_hd__clkbuf_8
 set clock_mux_cell       sky130_fd_sc_hd__mux2_8
-set trunk_head_cell      sky130_fd_sc_hd__clkinv_16
 set trunk_cell           sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell    sky130_fd_sc_hd__clkinv_16
 set trunk_branch_buffer  sky130_fd_sc_hd__clkbuf_16
-# The ungated head is a buffer, which loads the clk_smp mux little, ahead
-# of an inverter that drives the trunk wire
-set ungated_head_cells   {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+# The ungated head is a small buffer, which loads the clk_smp mux little,
+# ahead of an inverter that drives the trunk wire
+set ungated_head_cells   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_16}
+# Each gate's own inverter drives its trunk wire. A region named here takes
+# these cells after it: the correlator and beam trunks have a node before
+# their spines, and with one more inverter at the head their spines hang on
+# the nodes rather than load the head's wire
+set gate_head_cells      {sample {} correlator {sky130_fd_sc_hd__clkinv_16} beam {sky130_fd_sc_hd__clkinv_16} tracker {}}
+# The clk_smp mux drives the four gate NANDs. Only the tracker, whose trunk
+# is the longest, keeps the strongest NAND; the others take a smaller one,
+# which loads the mux less
+set gate_nand_cells      {sample sky130_fd_sc_hd__nand2_4 correlator sky130_fd_sc_hd__nand2_4 beam sky130_fd_sc_hd__nand2_4 tracker sky130_fd_sc_hd__nand2_8}
 set spine_pre_cell       ""
 
 # By the placement estimate a clkinv_16 stage costs least per millimetre
@@ -217,6 +225,10 @@ set eco_rounds           8
 set eco_clock_rounds     3
 set eco_antenna_passes   3
 set eco_route_retries    2
+# A signal net routed longer than this many times its pins' half perimeter,
+# and longer than this in um, has gone round a crowded channel
+set eco_detour_ratio     4.0
+set eco_detour_least     1000.0
 
 # Hold ends that the repair leaves get this delay cell, where setup slack
 # exceeds its late delay at ss with some load

@@ -135,9 +135,21 @@ proc clock_branch {net} {
 # ----------------------------------------------------------------------------
 # Register and SRAM clock pins
 # ----------------------------------------------------------------------------
-proc arrival {pin key} {
-    set value [get_property $pin $key]
-    return [expr {$value eq "" ? "none" : [format %.4f $value]}]
+# Rising clock edge at a clock pin, late or early, from the clock's own
+# paths. The latch of a regional gate passes its enable into the tree as
+# data, and the pin's arrival properties count that data too.
+proc arrival {pin side} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> clock]} {
+            set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+            set found [expr {$found eq "" ? $time : ($side eq "max" ? max($found, $time) : min($found, $time))}]
+        }
+    }
+    $paths finish
+    return [expr {$found eq "" ? "none" : [format %.4f $found]}]
 }
 
 set sram_clock_pins {}
@@ -146,7 +158,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [$iterm getInst]
     lassign [clock_branch [$iterm getNet]] source tap
     puts $out [join [list clock [get_full_name $pin] [[$inst getMaster] getName] [centre $inst] \
-        $source $tap [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise]] "\t"]
+        $source $tap [arrival $pin max] [arrival $pin min]] "\t"]
     if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
         lappend sram_clock_pins $pin
     }
@@ -247,10 +259,13 @@ if {$port ne "NULL"} {
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^u_clocks\.u_(mux|gate)_\w+\.} $name]} {
+    # A gate built from a latch and a NAND takes the clock on the latch's
+    # GATE_N and the NAND's A; its inverter is fed by the NAND, and its
+    # enable OR is logic, not clock
+    if {[regexp {^u_clocks\.u_(mux|gate)_\w+\.} $name] && ![regexp {\.u_enable$} $name]} {
         set feed "NULL"
         foreach iterm [$inst getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {A0 CLK}} {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {A0 CLK GATE_N A}} {
                 set feed [$iterm getNet]
             }
         }

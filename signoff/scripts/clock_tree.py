@@ -208,8 +208,13 @@ def judge_gates(records, result):
             found.add(match.group(1))
         if distance > GATE_DISTANCE:
             far.append(f"{name} {distance:.0f} um")
-        if match and match.group(1).startswith("gate") and not fed_by.startswith("u_clocks.u_mux_smp."):
-            far.append(f"{name} fed by {fed_by}")
+        # A gate's clock cells take the mux's output, and the inverter that
+        # ends a gate built from a latch and a NAND takes that NAND's
+        if match and match.group(1).startswith("gate"):
+            own_nand = name.endswith(".u_cell") and "sdlclkp" not in master
+            feed = name[:-len("u_cell")] + "u_nand" if own_nand else "u_clocks.u_mux_smp."
+            if fed_by != feed and not (feed.endswith(".") and fed_by.startswith(feed)):
+                far.append(f"{name} fed by {fed_by}")
     print()
     expected = {"mux_smp", "gate_sample", "gate_correlator", "gate_beam", "gate_tracker"}
     missing = sorted(expected - found)

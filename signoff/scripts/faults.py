@@ -112,11 +112,11 @@ def undriven_output(arguments):
 
 def open_gate(arguments):
     """The correlator region's gate held open by its test enable tied high."""
-    gate = "u_clocks.u_gate_correlator.u_cell"
+    gate = "u_clocks.u_gate_correlator.u_enable"
     text = open(arguments.source).read()
-    if not re.search(rf"\bsky130_fd_sc_hd__sdlclkp_\d+\s+\\{re.escape(gate)}\s", text):
-        raise ValueError(f"no sdlclkp cell {gate}")
-    rewrite_instances(arguments.source, arguments.target, {gate: {"SCE": "1'b1"}})
+    if not re.search(rf"\bsky130_fd_sc_hd__or2_\d+\s+\\{re.escape(gate)}\s", text):
+        raise ValueError(f"no test enable OR cell {gate}")
+    rewrite_instances(arguments.source, arguments.target, {gate: {"B": "1'b1"}})
     print("opened correlator")
 
 

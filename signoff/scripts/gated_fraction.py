@@ -17,15 +17,21 @@ REGIONS = ("sample", "correlator", "beam", "tracker")
 
 
 def branch_of(design, instance, cell):
-    """The gate or clock mux that drives a register's clock pin, by name."""
+    """The gate or clock mux that drives a register's clock pin, by name,
+    and the clock mux behind it."""
     owner, pin = design.source(design.net_of.get((instance, cell.clock_pins[0])))
     if owner in (None, "PORT", "CONST"):
         return f"{owner or 'undriven'} {pin}", None
     gate = GATE.match(owner)
-    if gate and design.cell(owner).clock_gate:
-        root, _ = design.source(design.net_of.get((owner, "CLK")))
-        mux = MUX.match(root or "")
-        return gate.group(1), mux.group(1) if mux else f"gate fed by {root}"
+    if gate and (design.cell(owner).clock_gate or owner.endswith(".u_nand")):
+        # An integrated gate takes the clock on CLK; the NAND of a gate built
+        # from a latch takes it on the input that a clock mux drives
+        roots = [design.source(design.net_of.get((owner, pin)))[0] or ""
+                 for pin in (["CLK"] if design.cell(owner).clock_gate else design.cell(owner).inputs())]
+        muxes = [MUX.match(root) for root in roots if MUX.match(root)]
+        if len(muxes) == 1:
+            return gate.group(1), muxes[0].group(1)
+        return gate.group(1), f"gate fed by {', '.join(roots)}"
     mux = MUX.match(owner)
     if mux:
         return "ungated", mux.group(1)

@@ -106,3 +106,37 @@ C8    No arrival table of the new structure, no      low       Arrival table reg
       clk_scan feed in the plan                                clk_scan enters at the south edge and reaches
                                                                the mux through its port buffer
 ====  =============================================  ========  =================================================  ==============================
+
+Clock gate review
+=================
+
+The regional gates built from a latch, a NAND and a clock inverter were
+reviewed against the specification, the trunk plan and the gate wrapper
+alone, by working the Liberty tables and by timing a small netlist of one
+gate and its tracker path. The findings are given in the table below with
+the fix taken and what covers it.
+
+====  =============================================  ========  =================================================  ==============================
+ID    Failing case                                   Severity  Fix                                                Cover
+====  =============================================  ========  =================================================  ==============================
+G1    The latch's output reaches the clock pins as   medium    The tree stage, the repair stage and the own       own clock-tree check at ss
+      data, and the timer's pin arrivals count it:             clock-tree check read arrivals from the clock's    and ff
+      11.4 ns at a tracker flop against 2.6 ns                 own paths only
+G2    The gate latches are registers to the timer,   medium    The own checks take edge-triggered registers only; sign-off clocks (port skew)
+      so a skew or port check sees a sink at                   the sample gate's latch is listed as clocked
+      0.4 ns                                                   apart for port timing, with its reason
+G3    smp_window and dec_valid reach the latch       medium    None in the design: hold at the latch inputs is    sign-off hold at ff
+      input in the same cycle, with an estimated               timed and repaired like any other hold end
+      hold slack of -0.03 ns at ff
+G4    The NAND's gating hold rests on the latch's    low       Each gate's latch, NAND and inverter are fixed     sign-off gating hold at ff
+      own delay, so a latch placed away from its               side by side beside the mux before placement
+      NAND loses it
+G5    The plan's mux figures were those of its old   low       Plan text brought in line with the generated       --
+      load, and the NAND's larger input was not                budget table
+      counted
+G6    The wrapper instantiates nand2_8 for every     low       Not changed: the tree stage sizes three NANDs      equivalence of the final
+      gate while the layout uses nand2_4 for three             down, as it sizes the mux; the plan says so        netlist against the RTL
+G7    The plan of record still names the             low       The departure is recorded here and in the          --
+      integrated gate cell, and the specification              specification's clock structure; the OR wording
+      counted one OR on the smp_window path                    corrected
+====  =============================================  ========  =================================================  ==============================

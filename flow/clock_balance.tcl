@@ -87,8 +87,8 @@ proc table_delay {inst} {
 # timed ones behind the slow edges at the ends of trunk wires.
 proc pad_delay {inst} {
     set name [$inst getName]
-    set input [get_property -quiet [get_pins -quiet $name/A] arrival_max_rise]
-    set output [get_property -quiet [get_pins -quiet $name/X] arrival_max_rise]
+    set input [clock_arrival [get_pins $name/A]]
+    set output [clock_arrival [get_pins $name/X]]
     if {[string is double -strict $input] && [string is double -strict $output]} {
         return [expr {$output - $input}]
     }

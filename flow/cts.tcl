@@ -55,6 +55,70 @@ foreach port {clk_host clk_ring} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# ----------------------------------------------------------------------------
+# clk_scan feed
+# ----------------------------------------------------------------------------
+# clk_scan enters at the south-west corner and reaches the three clock muxes
+# in shift mode only. Functional repairs treat it as an unconstrained net and
+# had strung small buffers and inverters along it, which put the clk_host
+# mux 3.8 ns behind the clk_smp mux. The feed is built again here from clock
+# buffers along the muxes' path, the clk_host mux last, since the clk_smp
+# tree below its mux is the longest.
+proc feed_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [clock_repeater $inst]} {
+            lappend cells $inst {*}[feed_cells [driven_net $inst]]
+        }
+    }
+    return $cells
+}
+
+proc feed_chain {net from to name} {
+    global scan_feed_cell scan_feed_stage
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($length / $scan_feed_stage)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        # Along the path, north first, then east or west
+        set reach [expr {$length * $stage / $stages}]
+        set rise [expr {min($reach, abs($y1 - $y0))}]
+        set y [expr {$y0 + ($y1 > $y0 ? $rise : -$rise)}]
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($reach - $rise)}]
+        set net [trunk_cell $net $scan_feed_cell $x $y ${name}_$stage]
+    }
+    return $net
+}
+
+set scan_port [$block findBTerm clk_scan]
+set scan_net [$scan_port getNet]
+set scan_muxes {}
+foreach domain {smp host ring} {
+    set mux [$block findInst u_clocks.u_mux_$domain.u_cell]
+    dict set scan_muxes $domain [list [$mux findITerm A1] {*}[sink_location [$mux findITerm A1]]]
+}
+foreach inst [lsort -unique [feed_cells $scan_net]] {
+    set output [driven_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+foreach {domain entry} $scan_muxes {
+    [lindex $entry 0] disconnect
+}
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set pin_y [microns [expr {max([$box yMin], [$core yMin])}]]
+set feed [trunk_cell $scan_net $scan_feed_cell $pin_x $pin_y scan_trunk_0]
+set from [list $pin_x $pin_y]
+foreach domain {smp ring host} {
+    lassign [dict get $scan_muxes $domain] iterm x y
+    set feed [feed_chain $feed $from [list $x $y] scan_trunk_$domain]
+    $iterm connect $feed
+    set from [list $x $y]
+}
+
 # The clk_smp mux drives the four gates and the ungated branch, so it is
 # sized up here
 set mux [$block findInst u_clocks.u_mux_smp.u_cell]
@@ -178,12 +242,28 @@ set_propagated_clock [all_clocks]
 foreach {branch driver} $clock_branches {
     set_dont_touch [get_cells [clock_tree_cells [branch_net $driver]]]
 }
-set_dont_touch [get_cells {*_port_buffer* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
+set_dont_touch [get_cells {*_port_buffer* scan_trunk_* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
+
+# An input port net that feeds only its port buffer is kept while setup and
+# limits are repaired: a removed buffer had hung the rst_host_n synchronizer
+# on the port net. Hold repair pads the scan inputs' own nets.
+set input_port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL"
+        && [llength [lmap iterm [$net getITerms] {expr {[clock_repeater [$iterm getInst]] ? [continue] : 1}}]] == 0} {
+        lappend input_port_nets $net
+        $net setDoNotTouch 1
+    }
+}
 
 # The setup margin covers what hold repair and legalization take back
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+foreach net $input_port_nets {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------

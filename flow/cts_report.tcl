@@ -92,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {[llength $captures] == 0} {
             continue
         }
-        set arrival [get_property [get_pins "[$inst getName]/$clock"] arrival_max_rise]
+        set arrival [clock_arrival [get_pins "[$inst getName]/$clock"]]
         lassign [statistics [late_arrivals $captures]] count low mean high
         puts $handle [format "%-40s %8.3f %8.3f %+8.3f" "[$inst getName]/$clock" $arrival $low \
             [expr {$low - $arrival}]]

@@ -96,11 +96,28 @@ proc sink_location {iterm} {
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-# Late rising arrival at each clock pin, derated, as the timer gives it
+# Late rising arrival of a clock at a pin, derated, from the clock's own
+# paths. The latch of a regional gate passes its enable into the tree as
+# data, which the pin's arrival properties count too, and in the repair
+# stage clk_scan reaches the same pins in the shift scenes.
+proc clock_arrival {pin} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock ne "clk_scan"} {
+            set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+            set found [expr {$found eq "" ? $time : max($found, $time)}]
+        }
+    }
+    $paths finish
+    return $found
+}
+
 proc late_arrivals {sinks} {
     set arrivals {}
     foreach iterm $sinks {
-        lappend arrivals [get_property [get_pins [sink_name $iterm]] arrival_max_rise]
+        lappend arrivals [clock_arrival [get_pins [sink_name $iterm]]]
     }
     return $arrivals
 }

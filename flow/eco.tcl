@@ -45,8 +45,19 @@ source $env(FLOW_DIR)/clock_balance.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 
 set block [ord::get_db_block]
-set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}
+set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_* scan_trunk_*}
 lassign [split $routing_layers -] bottom_layer top_layer
+
+# Input port nets that feed only their port buffer keep it through setup
+# and limit repair
+set input_port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL"
+        && [llength [lmap iterm [$net getITerms] {expr {[clock_repeater [$iterm getInst]] ? [continue] : 1}}]] == 0} {
+        lappend input_port_nets $net
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Extraction and figures
@@ -291,6 +302,9 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
         set port_round $round
     }
     set_dont_touch [get_cells $clock_cells]
+    foreach net $input_port_nets {
+        $net setDoNotTouch 1
+    }
     if {[limit_violations] > 0} {
         lifted {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin}
     }
@@ -299,6 +313,9 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
     if {[llength [lmap end $late {expr {$end in $late_tried ? [continue] : $end}}]] > 0} {
         repair_timing -setup -setup_margin $eco_setup_margin
         set late_tried [lsort -unique [concat $late_tried $late]]
+    }
+    foreach net $input_port_nets {
+        $net setDoNotTouch 0
     }
     if {[worst -min {ss ff}] < 0} {
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

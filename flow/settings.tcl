@@ -84,6 +84,9 @@ set slew_margin          20
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_port_buffer    sky130_fd_sc_hd__clkbuf_8
+# clk_scan feed to the three clock muxes: a clock buffer every 1.3 mm at most
+set scan_feed_cell       sky130_fd_sc_hd__clkbuf_16
+set scan_feed_stage      1300.0
 set clock_mux_cell       sky130_fd_sc_hd__mux2_8
 set trunk_cell           sky130_fd_sc_hd__clkinv_16
 set trunk_branch_cell    sky130_fd_sc_hd__clkinv_16

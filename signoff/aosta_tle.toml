@@ -57,6 +57,10 @@ reason = "each regional clock gate holds its enable in a latch that is open whil
 # Timing
 # ----------------------------------------------------------------------------
 
+[[timing.offset]]
+name   = ["u_clocks.u_gate_sample.u_latch"]
+reason = "the sample gate's enable latch takes the reply-window input in the same cycle and is clocked at the clk_smp root, ahead of the trunk, so that it closes before the gated clock rises; its input is timed against that early clock and its output by the NAND's clock gating check"
+
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views limit the slew at their address and mask pins to 0.04 ns, where their tables end and which no cell drives; sign-off holds them to the design limit of 1.5 ns, while the flow holds every SRAM input to the views' default_max_transition of 0.5 ns and the project's own check measures them against it"

@@ -99,9 +99,18 @@ proc lifted {script} {
     return $result
 }
 
+# Slew is counted against the design limit less a guard, because sign-off's
+# extraction gives long nets up to a tenth more capacitance than the flow's:
+# four report FIFO inputs at 1.49 ns here came out at 1.515 ns there
 proc limit_violations {} {
-    return [lifted {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    global design_max_slew eco_slew_guard
+    set_mode func
+    set_max_transition [expr {$design_max_slew * (1.0 - $eco_slew_guard / 100.0)}] [current_design]
+    set count [lifted {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
         + [sta::max_fanout_violation_count]}}]
+    set_mode func
+    set_max_transition $design_max_slew [current_design]
+    return $count
 }
 
 # Prints slack and limits of every scene, and returns 1 when all are met

@@ -248,4 +248,8 @@ set eco_hold_cell_delay  0.50
 # on their extracted wires in the next round.
 set eco_cap_margin       20
 set eco_slew_margin      15
+# The constraints' slew limit, and the share of it that the repair stage
+# keeps free on its own extraction
+set design_max_slew      1.5
+set eco_slew_guard       10
 set eco_growth_least     10.0

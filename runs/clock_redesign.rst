@@ -191,3 +191,48 @@ clkdlybuf4s25_2 in the place of ungated_tap_10, so both padded misses remain.
 Both are changes to the repair stage that were not run. The tracker's latest
 tap has no stronger cell left on its path. Only one structure of the three
 that the bound allows has been built.
+
+Redesign 2: gates from a latch and a NAND
+=========================================
+
+Cause
+-----
+
+With the integrated gate cell (sdlclkp_4, 0.47 ns behind the mux) the budget
+gave the tracker 2.93 ns, and every cell on its path was already the
+strongest of its function. The gate's output also left the tracker and
+sample spines needing a buffer for polarity, 0.77 ns behind the slow edge at
+the end of the tracker trunk.
+
+Fix
+---
+
+Each regional gate is now built in its wrapper from kit cells: an OR of the
+enable and scan_en, a latch open while the clock is low, a NAND and a
+clkinv_16 that drives the trunk (trunk plan, section 1). The NAND is 0.20 to
+0.26 ns, and its inversion lets every tracker and sample cell below the trunk
+be an inverter. The budget gives the tracker 2.65 ns. Sign-off times the
+clock gating check on each NAND. RTL bench, idle-clock runs and the
+equivalence of the synthesized netlist were run again and pass.
+
+Global routes
+-------------
+
+Three settings of the new structure were judged on global routes before
+routing. The figures are the latest tap's mean before padding.
+
+=======  ===================================================  =======  =======  ==========  =======
+Attempt  Structure                                            Tracker  Beam     Correlator  Latest
+=======  ===================================================  =======  =======  ==========  =======
+A        gate inverters drive every trunk; nand2_8 at every   2.810    3.004    2.813       3.004
+         gate
+B        A with a head inverter after the correlator and      2.814    2.752    2.662       2.814
+         beam gates, so that their spines hang on nodes
+C        B with three NANDs sized down to nand2_4 and the     2.718    2.741    2.645       2.741
+         ungated head buffer to clkbuf_8
+=======  ===================================================  =======  =======  ==========  =======
+
+In A the beam and correlator spines hung on their gate inverter's wire
+(0.94 pF on the beam head) because the NAND changed their polarity. The mux
+carried four nand2_8 inputs and was 0.44 ns; in C it is 0.07 ns faster. C met
+the 2.75 ns target on global routes and was routed.

@@ -122,7 +122,7 @@ ID    Failing case                                   Severity  Fix              
 G1    The latch's output reaches the clock pins as   medium    The tree stage, the repair stage and the own       own clock-tree check at ss
       data, and the timer's pin arrivals count it:             clock-tree check read arrivals from the clock's    and ff
       11.4 ns at a tracker flop against 2.6 ns                 own paths only
-G2    The gate latches are registers to the timer,   medium    The own checks take edge-triggered registers only; sign-off clocks (port skew)
+G2    The gate latches are registers to the timer,   medium    Own checks take edge-triggered registers only;     sign-off clocks (port skew)
       so a skew or port check sees a sink at                   the sample gate's latch is listed as clocked
       0.4 ns                                                   apart for port timing, with its reason
 G3    smp_window and dec_valid reach the latch       medium    None in the design: hold at the latch inputs is    sign-off hold at ff

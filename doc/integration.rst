@@ -465,3 +465,37 @@ runs/signoff.csv.
 
 The release bars do not run the project's own checks, so the clock-tree misses
 above stay open in release 1.1.
+
+Layout of run r27
+=================
+
+The layout of commit 7987b79 (run r27, SIGNOFF PASS with 29 checks, own
+checks 9 of 9) keeps the outline, pins, power grid and port budgets of
+release 1.1 and changes the clock distribution as follows.
+
+- Each regional gate is an OR of its enable and scan_en, a latch open while
+  clk_smp is low (dlxtn_1), a NAND and a clkinv_16 (``u_clocks.u_gate_*``,
+  cells ``u_enable``, ``u_latch``, ``u_nand`` and ``u_cell``). Sign-off times
+  the clock gating check on each NAND: +1.80 ns setup and +0.51 ns hold at
+  ss, +0.13 ns hold at ff.
+- smp_window reaches the sample gate's latch while it is open, so a parent's
+  timer reports that input's setup slack as 0 with time borrowed; the margin
+  of the path is the NAND's gating setup above. The sample gate's latch is
+  clocked at the root and is listed in the sign-off configuration as clocked
+  apart for port timing.
+- The latches' data reaches the clock pins in the timer, so a clock
+  arrival read from a pin's arrival property can be the data's (up to 11 ns).
+  Read clock arrivals from the clock's own paths.
+- clk_scan reaches the three clock muxes through clkbuf_16 cells at most
+  1.3 mm apart; the shift port skew is 0.982 ns against 1.2 ns at ss.
+
+The clock arrivals of the trunk plan, section 5, are those of r27. The mean
+clk_smp arrival at the port registers is 2.610 ns at ss (sign-off's port
+skew check), against 2.695 ns in release 1.1.
+
+The hand-off views were built from the r27 layout in the run's own checkout.
+``make views-check`` passed on all five kinds of view. ``make views-compare``
+failed on one port: smp_window's setup slack is +0.462 ns at ss and +2.961 ns
+at ff in the func models, against 0 in flat timing, where the latch borrows;
+every other port agrees within 10 ps. The comparison's tolerance was not
+changed, and the miss stands as an open item of these views.

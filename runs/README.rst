@@ -52,7 +52,19 @@ r22   clock_redesign.rst           repair stage     +0.191    --        --      
 r23   release_1_1.rst              clean checkout   +0.143    0         +0.123    --        0      6.00       PASS (29); own clock tree
                                                                                                                 3.071 ns, skew 0.502 ns
 r24   release_1_1.rst              release bars     +0.143    0         +0.123    --        0      6.00       PASS (30), release 1.1
+r25   clock_redesign.rst           full sign-off    0         0         +0.102    --        0      6.00       FAIL: clocks, electrical;
+                                                                                                                own clock tree skew 0.834
+r26   clock_redesign.rst           full sign-off    0         0         +0.096    --        0      6.00       FAIL: electrical (slew
+                                                                                                                1.515 ns); own checks 9/9
+r27   clock_redesign.rst           clean checkout   0         0         +0.095    --        0      6.00       PASS (29); own checks 9/9,
+                                                                                                                clk_smp 2.925, skew 0.413
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
+
+From r25 on, the WNS that sign-off reports is 0 at the sample
+gate's latch, which the reply-window input passes while it is open (time
+borrowing); the margin of that path is the NAND's clock gating check (+1.80
+ns in r27), and the worst register or port end is smp_ready (+0.052 ns in
+r26 and r27).
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks. Hold is
 first timed after the clock tree.

@@ -236,3 +236,115 @@ In A the beam and correlator spines hung on their gate inverter's wire
 (0.94 pF on the beam head) because the NAND changed their polarity. The mux
 carried four nand2_8 inputs and was 0.44 ns; in C it is 0.07 ns faster. C met
 the 2.75 ns target on global routes and was routed.
+
+Run r25 (working tree, layout of attempt C)
+-------------------------------------------
+
+The first repair stage on the new layout stopped after eight rounds with one
+slew miss (-1.03 ns): a two-pin net in the tracker column between two repair
+buffers 250 um apart was routed 3.0 mm round the column. The repair stage now
+routes again, under a length bound, every signal net routed over four times
+its pins' half perimeter and over 1 mm; it found six such nets in its first
+round (up to 2.97 mm for 0.20 mm) and ended clean in four rounds.
+
+``make signoff`` then gave the clk_smp insertion within its limit for the
+first time, but the skew and three sign-off checks missed:
+
+.. code-block:: text
+
+   PASS  ss_100C_1v60 clk_smp insertion     2.910 ns at most (limit 3.0 ns)
+   FAIL  ss_100C_1v60 clk_smp skew          0.834 ns (limit 0.6 ns)
+   fail  port_skew/func/ss_100C_1v60/clk_smp: 1.7341 ns (at most 0.5), u_clocks.u_gate_sample.u_latch/GATE_N at 0.7027
+   fail  port_skew/shift/ss_100C_1v60/clk_scan: 2.4733 ns (at most 1.2), u_clocks.u_reset_host.stage1$_DFF_PN0_/CLK at 6.614
+   fail  port_buffers: 1 ports meet logic with no buffer or pad between: rst_host_n
+
+Each had its own cause. The repair stage times both modes at both corners in
+one session, and there the timer's arrival at a clock pin took in the gate
+latches' data (3.31 ns read for a tap at 2.80 ns): the stage removed 61
+padding cells and left taps up to 0.8 ns early. The tree and repair stages
+and the own check now read the arrival of the clock's own paths. Sign-off
+took the sample gate's latch for a port register, which it is not; it is now
+listed as clocked apart for port timing, with its reason. Functional repairs
+had strung small inverters and buffers along clk_scan, which put the clk_host
+mux 3.8 ns behind the clk_smp mux in shift; the clock tree stage now builds
+the clk_scan feed from clkbuf_16 cells at most 1.3 mm apart and keeps it from
+the repairs. Setup repair had removed a buffer onto the rst_host_n port net;
+a port net that feeds only its buffer is now kept during setup and limit
+repair.
+
+Run r26 (working tree, commit a8790ab)
+--------------------------------------
+
+Every own check passed, 9 of 9, and sign-off passed 29 checks but failed
+electrical on four report FIFO inputs at 1.515 ns against 1.5 ns at ss. The
+repair stage's extraction had put them just under the limit, so it repaired
+nothing there. It now counts slew against the limit less 10 %, and repairs
+with its 15 % margin.
+
+.. code-block:: text
+
+   PASS  ss_100C_1v60 clk_smp insertion     2.925 ns at most (limit 3.0 ns)
+   PASS  ss_100C_1v60 clk_smp skew          0.413 ns (limit 0.6 ns)
+   PASS  ss_100C_1v60 port registers        2.623 to 2.654 ns, window 2.244 to 2.8 ns, 52 registers
+   PASS  ff_n40C_1v95 clk_smp insertion     1.118 ns at most (limit 3.0 ns)
+   PASS  ff_n40C_1v95 clk_smp skew          0.166 ns (limit 0.6 ns)
+   fail  slew/func/ss_100C_1v60: 4 pins over; worst u_report.first_word[1][11]$_DFFE_PP_/D 1.515 ns (at most 1.5)
+
+Run r27 (clean checkout of commit 7987b79)
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record RUN=r27`` in a clean clone of commit
+7987b79, rebuilt from synthesis, ended in SIGNOFF PASS with 29 checks passed
+and recorded its figures in runs/signoff.csv, and the project's own checks
+passed 9 of 9. The clock tree came out as in r26; the repair stage's slew
+guard cleared the four FIFO inputs.
+
+.. code-block:: text
+
+   SIGNOFF PASS aosta_tle: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  ss_100C_1v60 clk_smp insertion     2.925 ns at most (limit 3.0 ns)
+   PASS  ss_100C_1v60 clk_smp skew          0.413 ns (limit 0.6 ns)
+   PASS  ss_100C_1v60 port registers        2.623 to 2.654 ns, window 2.244 to 2.8 ns, 52 registers
+   PASS  ff_n40C_1v95 clk_smp insertion     1.118 ns at most (limit 3.0 ns)
+   PASS  ff_n40C_1v95 clk_smp skew          0.166 ns (limit 0.6 ns)
+   PASS  ff_n40C_1v95 port registers        0.993 to 1.008 ns, window 0.548 to 2.8 ns, 52 registers
+   gating_setup/func/ss_100C_1v60 1.7981 ns (at least 0), u_clocks.u_gate_sample.u_latch/Q to u_clocks.u_gate_sample.u_nand/B
+   gating_hold/func/ff_n40C_1v95 0.13065 ns (at least 0), u_clocks.u_gate_beam.u_latch/Q to u_clocks.u_gate_beam.u_nand/B
+   port_skew/shift/ss_100C_1v60/clk_scan 0.98192 ns (at most 1.2)
+
+The table below compares each region's budget with r27 at ss. The built
+maximum includes padded taps, which the repair stage balances to a common
+aim of 2.84 ns on its own extraction.
+
+==========  ===========  ==============  ===================
+Region      Budget (ns)  Built max (ns)  Latest unpadded tap
+==========  ===========  ==============  ===================
+sample      2.136        2.899           all padded
+correlator  2.310        2.908           2.769
+beam        2.567        2.827           2.817
+tracker     2.653        2.905           2.815
+ungated     2.443        2.925           2.708
+==========  ===========  ==============  ===================
+
+Against r23 the insertion fell from 3.071 to 2.925 ns, the skew from 0.502
+to 0.413 ns and the port registers' spread from 0.295 to 0.031 ns. The
+tracker's latest unpadded tap is 0.16 ns over its budget (r23: 0.12 ns).
+
+Other figures moved as follows. Sign-off's worst setup slack is now 0 at the
+sample gate's latch, which the reply-window input passes while it is open;
+the margin on that path is the NAND's gating check, +1.80 ns at ss. The worst
+register or port end is smp_ready at +0.052 ns (r23: +0.143 ns), since the
+mean clock arrival that its output budget counts from moved. Hold is +0.095
+ns at ff (r23: +0.123 ns), the clock-pin slew at tt 128.9 ps (r23: 102.4 ps;
+the worst pin is the sample latch's GATE_N on the mux's net), the shift port
+skew 0.982 ns against 1.2 ns, and the power 93.1 mW.
+
+Not checked: the clk_scan feed was built for shift-mode port skew only and is
+not balanced further; no run measured the gating hold margin under a latch
+placed away from its NAND.
+
+``make views-from`` in the same checkout built the hand-off views of this
+layout, and ``make views-check`` passed on all five kinds of view. ``make
+views-compare`` failed on smp_window alone: the func models give its setup
+slack as +0.462 ns at ss and +2.961 ns at ff, flat timing 0 at the sample
+gate's latch, which borrows. Every other port agreed within 10 ps.

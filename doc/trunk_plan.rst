@@ -162,7 +162,9 @@ as it stands without padding, but no later than 2.90 ns and no later than the
 port registers' window allows. The port taps aim at 2.55 ns in those rounds,
 and once every other check of the stage is met they move in a round of their
 own to 2.65 ns. In every round the stage also holds the register clock pins
-under 0.22 ns of slew at ss.
+under 0.22 ns of slew at ss. Every arrival that the stages balance on is read from
+the clock's own paths: the gate latches' data reaches the clock pins in the
+timer, and read from a pin's arrival it made taps look up to 0.5 ns late.
 
 5 Arrivals
 ==========

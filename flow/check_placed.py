@@ -231,8 +231,10 @@ class Netlist:
                 port = self.driver[net][1]
             else:
                 inputs = self.inputs(owner)
+                # A regional gate's NAND takes the clock on A
+                nand = re.match(r"u_clocks\.u_gate_\w+\.u_nand$", owner) and "A" in inputs
                 follow = "CLK" if "CLK" in inputs else "A0" if "A0" in inputs else \
-                    inputs[0] if len(inputs) == 1 else None
+                    "A" if nand else inputs[0] if len(inputs) == 1 else None
                 if follow:
                     port = self.clock_port(self.net_of[(owner, follow)])
         memo[net] = port

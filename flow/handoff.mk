@@ -224,7 +224,7 @@ break_view = $(VIEWS_PYTHON) flow/handoff_check.py break $(1) $(2) $(3) $(4)
 
 VIEW_FAULTS := views-fault-gds views-fault-lef views-fault-netlist views-fault-liberty-corner \
                views-fault-liberty-arcs views-fault-spef views-fault-sdc views-fault-compare-delay \
-               views-fault-compare-arcs
+               views-fault-compare-window views-fault-compare-arcs
 
 .PHONY: $(VIEW_FAULTS)
 
@@ -278,6 +278,15 @@ views-fault-compare-delay: $(MACRO_LIBS)
 	@$(PYTHON) flow/handoff_compare.py break $(VIEWS_DIR)/$(VIEW_COMPARE_BROKEN) \
 		$(VIEW_FAULT_DIR)/compare_delay/$(VIEW_COMPARE_BROKEN) --pin smp_ready --related clk_smp --add 0.020
 	@$(call view_fault,compare-delay,^FAIL  compare  .*smp_ready differs by,$(call compare_models,$(VIEW_FAULT_DIR)/compare_delay,$(VIEW_FAULT_DIR)/compare_delay_check))
+
+# smp_window's setup moves 50 ps in the model. Flat timing gives it its
+# margin at the sample gate's latch, where it borrows, or at its registers.
+views-fault-compare-window: $(MACRO_LIBS)
+	@mkdir -p $(VIEW_FAULT_DIR)/compare_window
+	@cp $(VIEW_COMPARE_MODELS) $(VIEW_FAULT_DIR)/compare_window/
+	@$(PYTHON) flow/handoff_compare.py break $(VIEWS_DIR)/$(VIEW_COMPARE_BROKEN) \
+		$(VIEW_FAULT_DIR)/compare_window/$(VIEW_COMPARE_BROKEN) --pin smp_window --related clk_smp --add 0.050
+	@$(call view_fault,compare-window,^FAIL  compare  .*smp_window differs by,$(call compare_models,$(VIEW_FAULT_DIR)/compare_window,$(VIEW_FAULT_DIR)/compare_window_check))
 
 # The ring ports lose their model arcs, so they are timed flat only
 views-fault-compare-arcs: $(MACRO_LIBS)

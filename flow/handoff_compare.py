@@ -45,13 +45,18 @@ def run_side(arguments, corner, side, environment):
     return facts, time.time() - start
 
 
-def read_slacks(facts, name, ports):
+def read_slacks(facts, name, ports, latches=None):
     """Setup and hold slack of every port but the clocks, None where untimed."""
     slacks = {}
     clocks = set()
     for fact in facts:
         if fact[0] == "clock" and len(fact) == 2:
             clocks.add(fact[1])
+        elif fact[0] == "latch" and len(fact) == 6 and latches is not None:
+            try:
+                latches.append((fact[1], fact[2]) + tuple(float(value) for value in fact[3:]))
+            except ValueError:
+                raise Failure(f"{name}: unread line 'fact {' '.join(fact)}'")
         elif fact[0] == "port" and len(fact) == 5 and fact[1] not in slacks:
             values = [None if value == "none" else float(value) for value in fact[3:]]
             if any(value is not None and not math.isfinite(value) for value in values):
@@ -166,7 +171,7 @@ def paragraph(text):
     return textwrap.wrap(text, 96) + [""]
 
 
-def write_report(path, arguments, inputs, dropped, results, sessions, failures):
+def write_report(path, arguments, inputs, dropped, results, borrowing, sessions, failures):
     title = f"{arguments.top} timing models against flat timing"
     lines = [title, "=" * len(title), ""]
     lines += paragraph(f"Mode {arguments.mode}. Every corner was timed in two sessions with only its own "
@@ -190,6 +195,17 @@ def write_report(path, arguments, inputs, dropped, results, sessions, failures):
     for corner, (compared, _resets, _untimed, _flat, _model) in results.items():
         rows += summary_rows(corner, compared)
     lines += table(rows) + [""]
+
+    lines += ["Latches", "-------", ""]
+    lines += paragraph("An input that reaches a latch while it is open borrows time, and the timer gives it "
+                       "a setup slack of 0 there. Its flat figure at the latch is the borrow still allowed or "
+                       "the worst slack of the paths that the latch passes it on to, whichever is less, and "
+                       "the port's setup figure is the least of that and its other ends.")
+    rows = [["Corner", "Port", "Latch pin", "Borrow (ns)", "Borrow left (ns)", "Passed on (ns)", "Margin (ns)"]]
+    for corner, latches in borrowing.items():
+        rows += [[corner, port, pin, f"{borrow / 1000:.3f}", nanoseconds(left), nanoseconds(passed),
+                  nanoseconds(min(left, passed))] for port, pin, borrow, left, passed in latches]
+    lines += (table(rows) if len(rows) > 1 else ["No input borrows at a latch."]) + [""]
 
     lines += ["Resets", "------", ""]
     lines += paragraph("The reset checks below are left out of the tolerance. Their model figures include the "
@@ -254,6 +270,7 @@ def compare(arguments):
 
     inputs = [arguments.netlist, arguments.sdc]
     results = {}
+    borrowing = {}
     sessions = []
     failures = []
     for corner, spef, *libs in arguments.corner:
@@ -268,7 +285,8 @@ def compare(arguments):
         facts, seconds = run_side(arguments, corner, "flat", dict(common, COMPARE_SIDE="flat", VIEW_SDC=arguments.sdc,
                                                                   VIEW_NETLIST=arguments.netlist, VIEW_SPEF=spef))
         sessions.append((f"flat {corner}", f"flat_{corner}.log", seconds))
-        flat, flat_clocks = read_slacks(facts, f"flat {corner}", ports)
+        latches = []
+        flat, flat_clocks = read_slacks(facts, f"flat {corner}", ports, latches)
 
         facts, seconds = run_side(arguments, corner, "model", dict(common, COMPARE_SIDE="model", VIEW_SDC=model_sdc,
                                                                    VIEW_MODEL=model, COMPARE_WRAPPER=wrapper))
@@ -283,17 +301,21 @@ def compare(arguments):
 
         compared, resets, untimed, corner_failures = compare_corner(corner, flat, model_slacks, arguments.tolerance)
         results[corner] = (compared, resets, untimed, flat, model_slacks)
+        borrowing[corner] = latches
         failures += corner_failures
 
         for row in summary_rows(corner, compared):
             print(f"       {row[0]}  {row[1]:15s} {row[2]:>4s} ports, worst {row[3]} ns flat, {row[4]} ns model, "
                   f"model - flat {row[5]} ps")
+        for port, pin, borrow, left, passed in latches:
+            print(f"       {corner}  {port} borrows {borrow / 1000:.3f} ns at {pin}, margin "
+                  f"{min(left, passed) / 1000:+.3f} ns (borrow left {left / 1000:+.3f}, passed on {passed / 1000:+.3f})")
         for port, check, flat_slack, model_slack, difference in resets:
             print(f"       {corner}  {port} {check} {flat_slack / 1000:+.3f} ns flat, "
                   f"{model_slack / 1000:+.3f} ns model (reset, not held to the tolerance)")
 
     report = os.path.join(arguments.work, "compare.txt")
-    write_report(report, arguments, inputs, dropped, results, sessions, failures)
+    write_report(report, arguments, inputs, dropped, results, borrowing, sessions, failures)
     if failures:
         more = f" (and {len(failures) - 1} more, {report})" if len(failures) > 1 else f" ({report})"
         raise Failure(failures[0] + more)
@@ -325,7 +347,7 @@ TIMING_GROUP = re.compile(r"^\s*timing\s*\(\s*\)\s*\{", re.M)
 
 
 def break_arc(arguments):
-    """Adds a fixed delay to every clock-to-output table of one pin and clock."""
+    """Adds a fixed time to every clock-to-output or setup table of one pin and clock."""
     with open(arguments.source) as handle:
         text = handle.read()
     pin = re.search(rf'^\s*pin\s*\("?{re.escape(arguments.pin)}"?\)\s*\{{', text, re.M)
@@ -339,19 +361,21 @@ def break_arc(arguments):
     for timing in TIMING_GROUP.finditer(text, pin.start(), pin_end):
         end = group_end(text, timing.start())
         group = text[timing.start():end]
-        if re.search(rf'related_pin\s*:\s*"{re.escape(arguments.related)}"', group) and \
-                re.search(r"timing_type\s*:\s*(rising|falling)_edge", group):
-            group, count = re.subn(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)(\))",
-                                   lambda match: shift_values(match, arguments.add), group)
+        kind = re.search(r"timing_type\s*:\s*(rising_edge|falling_edge|setup_rising|setup_falling)\b", group)
+        if re.search(rf'related_pin\s*:\s*"{re.escape(arguments.related)}"', group) and kind:
+            table = "cell" if kind.group(1).endswith("edge") else "constraint"
+            pattern = (r"(cell_(?:rise|fall)" if table == "cell" else r"((?:rise|fall)_constraint") + \
+                r"\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)(\))"
+            group, count = re.subn(pattern, lambda match: shift_values(match, arguments.add), group)
             tables += count
         pieces += [text[position:timing.start()], group]
         position = end
     if tables == 0:
-        raise Failure(f"pin {arguments.pin} has no delay arc from {arguments.related}")
+        raise Failure(f"pin {arguments.pin} has no delay or setup arc from {arguments.related}")
 
     with open(arguments.output, "w") as handle:
         handle.write(text[:pin.start()] + "".join(pieces) + text[position:])
-    print(f"{arguments.pin}: {tables} delay tables from {arguments.related} moved by {arguments.add:+g} ns")
+    print(f"{arguments.pin}: {tables} delay or setup tables from {arguments.related} moved by {arguments.add:+g} ns")
 
 
 # ----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ SIGNOFF_CONFIG := signoff/aosta_tle.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
-CI_STEPS := ci-function ci-model ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault
+CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault
 
 .PHONY: ci $(CI_STEPS)
 
@@ -54,6 +54,9 @@ ci-function:
 
 ci-model:
 	$(MAKE) --no-print-directory model-test
+
+ci-lanes1:
+	$(MAKE) --no-print-directory sim-lanes1
 
 ci-flow:
 	$(MAKE) --no-print-directory place placed_report THREADS=$(THREADS)

@@ -190,7 +190,7 @@ Each run is one plusargs entry of the bench. Every run ends with BENCH PASS or
 BENCH FAIL and has a watchdog.
 
 The bench has the runs below. Each run reads the case file of its name from
-tests/cases/.
+tests/cases/, with the top built for two lanes and again for one.
 
 ===================  ============================================================
 Run                  Content
@@ -198,7 +198,8 @@ Run                  Content
 workload             sustained replies at the fastest legal rate, windows longer
                      than their replies, two 128-bit replies that fill all 256
                      half-symbols; prints samples_per_cycle and
-                     report_latency_cycles; activity for power
+                     report_latency_cycles; activity for power; at one lane,
+                     fails a report beyond the bound
 miller               Miller replies with a real subcarrier, shortest and longest
                      half-symbols at full scale, integrator saturation
 tracking             tags over channel hops, a repeated channel, first replies,
@@ -227,3 +228,24 @@ backpressure         rpt_ready held low, FIFO full, windows overrun meanwhile;
                      four successive clk_host edges
 scan                 the scan test, then replies after the reset that ends it
 ===================  ============================================================
+
+One MAC lane
+============
+
+``make sim-lanes1`` (the ci-lanes1 step of ``make ci``) builds the bench in
+build/bench_lanes1 with the top's ``LANES`` parameter set to 1 and runs every
+run of the table above on the same cases, four at a time. The report words and
+register values do not depend on the lane count, because every scan sum is
+exact in any order and powers reach the peak search in angle order. The case
+timing allows for the longer report bound, so one set of cases serves both
+builds. The workload run also fails any report whose first word is presented
+more than 1,500 cycles after its t0, which is the bound for one lane in the
+design specification (Reply timeline). The bench takes that figure from the
+model (``gen_cases.py --report-bound 1``). A run passes only if the bench also
+reads a lane count of 1 from the design, so that a build without the
+parameter cannot pass.
+
+The C++ of this build is compiled without optimization, because the bench's
+main process becomes one very large function whose optimized compile takes
+about eight minutes. The step takes about 80 s from an empty folder, of which
+the build is about 30 s and the reset_sweep run another 30 s.

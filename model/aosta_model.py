@@ -75,11 +75,21 @@ CLK_SMP_NS = 1e3 / 81.92
 # Reply timing is not modelled; outcomes are accepted only when they hold with
 # this many cycles to spare on either side.
 TIMING_MARGIN = 300
-REPORT_BOUND = 1500
+
+# Report bound after t0 by MAC lane count. Cases are timed against the longer
+# bound, so that the same cases serve both builds.
+REPORT_BOUNDS = {1: 1500, 2: 1200}
+REPORT_BOUND = max(REPORT_BOUNDS.values())
 
 
 class ModelError(Exception):
     pass
+
+
+def report_bound(lanes):
+    if lanes not in REPORT_BOUNDS:
+        raise ModelError("LANES must be 1 or 2, not %s" % lanes)
+    return REPORT_BOUNDS[lanes]
 
 
 # ----------------------------------------------------------------------------

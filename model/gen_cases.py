@@ -17,6 +17,7 @@ from aosta_model import (  # noqa: E402
     ADDR_STATUS, ADDR_STEERING, ADDR_TIMEOUT, ADDR_TRACKER, BUFFER_HALF_SYMBOLS, CLK_SMP_NS,
     CONTROL_ENABLE, ELEMENTS, PLANT_BUFFER, PLANT_CALIBRATION, PLANT_STEERING, PLANT_TRACK,
     REPORT_BOUND, STATUS_OVERRUN, STATUS_REFUSED, TIMING_MARGIN, Engine, ModelError,
+    report_bound,
 )
 from scenario import (  # noqa: E402
     ArrayErrors, Replies, collision_partner, distinct_bits, steering_words, tag_at,
@@ -875,7 +876,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--report-bound", type=int, metavar="LANES",
+                        help="print the report bound in cycles for LANES and write nothing")
     args = parser.parse_args()
+
+    if args.report_bound is not None:
+        print(report_bound(args.report_bound))
+        return
 
     os.makedirs(args.out, exist_ok=True)
     for case in build_all():

@@ -345,6 +345,17 @@ def test_workload_fills_the_buffer():
     assert max(stored) == m.BUFFER_HALF_SYMBOLS
 
 
+def test_report_bounds():
+    assert m.report_bound(1) == 1500
+    assert m.report_bound(2) == 1200
+    assert m.REPORT_BOUND >= max(m.report_bound(lanes) for lanes in (1, 2))
+    try:
+        m.report_bound(4)
+    except m.ModelError:
+        return
+    raise AssertionError("a lane count of 4 was accepted")
+
+
 def test_generator_is_deterministic():
     first = [case.text() for case in gen_cases.build_all()]
     second = [case.text() for case in gen_cases.build_all()]

@@ -10,18 +10,20 @@ The mutant run after the first answers caught 29 of 30 mutants in the draw over
 all modules and 16 of 20 in control logic. Each of the five survivors was traced
 to the inputs that show it, or to the reason that no input can. One of them
 (107) is now caught by the bench, one (3) by a separate top that watches the
-regional clocks, and three (96, 98, 111) change no port and no register of the
-interface specification in any reachable state.
+regional clocks, and three (96, 98, 111) are equivalent. A proof for each shows
+that the mutated unit's ports never differ from those of the design, for 96 in
+functional mode. Its test-mode difference, one write into the reply buffer, is
+argued never to be read.
 
-===  ================================================  ==========================================
+===  ================================================  ============================================
 No.  Survivor                                          Answer
-===  ================================================  ==========================================
+===  ================================================  ============================================
 3    correlator gate's test enable stuck at 1          idle clock top, every run
-96   intake's s1_emit without its reset                equivalent, argued below
+96   intake's s1_emit without its reset                equivalent in functional mode, proved below
 98   DECIDE match stuck at 0 for range_waiting         equivalent, argued and proved below
 107  flush term stuck at 1 in the output stage load    flush rule per clk_host edge, backpressure
-111  beam phase_busy not set by the beam phase start   equivalent, argued below
-===  ================================================  ==========================================
+111  beam phase_busy high only after doppler_result    equivalent, argued and proved below
+===  ================================================  ============================================
 
 Report load during a flush (107)
 ================================
@@ -91,6 +93,30 @@ the next stored window writes that word. The correlator reads a half-symbol
 only once hs_stored covers it, and element 0 of a half-symbol is written before
 element 7, so the stray word is never read.
 
+``make prove-mutant96`` proves the functional-mode part. It writes the intake
+with s1_emit in the register block without reset from rtl/intake.sv into the
+build folder. Each side of the miter is an intake behind the clock mux, reset
+synchronizer and sample gate of u_clocks, with the kit cells of the clock path
+modelled by their logic functions. Of the gate enable only sample_hold is
+kept, set by the reset as in u_control, and its next value and the window
+terms are free. clk_smp, clk_scan and rst_smp_n are free signals that may
+change in any solver step (multiclock mode), so a reset can be asserted at any
+time and for any length, and clk_smp can stop. A reset released on a clock
+edge takes effect after that edge, as the removal check of sign-off timing
+ensures. test_mode is held low. From a start of zeros, every output and every
+register of the two must agree, except s1_emit, which must agree once the
+synchronizer has taken a clk_smp edge after the reset. Sby proves this by
+k-induction at depth 6 with Z3 in 7 s. A step is half a clock period here, and
+one strengthening assertion closes the induction: stage2 of the synchronizer
+is never set while stage1 is clear.
+
+The same miter with test_mode held high, comparing the intake's ports alone,
+fails in the base case at step 7. A half-symbol start sets s1_emit, rst_smp_n
+is asserted and released while clk_scan stands, and the next two clk_scan
+edges raise wr_en with wr_hs 0 and wr_element 0 in the mutated copy alone.
+This is the test-mode write described above. That the stray word is never
+read rests on the argument and was not proved.
+
 Mutant 98 removes the clear of range_waiting in state DECIDE. range_waiting is
 set only by range_done and read only in state RANGE. DECIDE starts the range
 unit and sets the flag that sends the sequencer from ANGLE to RANGE with the
@@ -114,16 +140,74 @@ fails in the base case at step 6 (step 0 is the start), where range_waiting is
 1 in ANGLE in both copies. The target fails unless the first passes and the
 second fails so; a time-out or an unknown is a failure.
 
-Mutant 111 leaves phase_busy low after the beam phase starts, instead of high
-until ph_done. phase_busy is read only in beam_start, together with
-beam_pending. beam_pending is set by peak_found and cleared by beam_start.
-peak_found comes once in each job, with the 64th power of the scan, because the
-peak search counts powers modulo 64 and each scan gives exactly 64. The next
-job's scan cannot begin before beam_done, which waits for the beam phase. So
-beam_pending stays 0 from beam_start to the end of the job, and the value of
-phase_busy is never read while the two designs differ. The Doppler phase, the
-only other user of the CORDIC, ends early in the scan. No proof was run for
-111.
+Mutant 111 loads phase_busy with 0 in every cycle without doppler_result. The
+sign-off run names it as the value after 'end else if (beam_start) begin'
+stuck at 0, which drops both the set by beam_start and the hold until ph_done.
+phase_busy is therefore high only in the cycle after doppler_result, and low
+for the rest of the Doppler phase and for the whole beam phase. It is read only
+in beam_start, together with beam_pending, so the two designs can differ only
+if beam_pending is high while a phase runs. beam_pending is set by peak_found
+and cleared by beam_start. peak_found comes once in each job, with the 64th
+power of the scan, because the peak search counts powers modulo 64 and each
+scan gives exactly 64. The Doppler phase starts at step 4 of the scan and ends
+with ph_done at step 22, and the 64th power arrives only after the scan. The
+beam phase starts in the cycle after peak_found, and no power is owed from then
+until the next scan, which cannot begin before beam_done. beam_done in turn
+waits for the beam phase.
+
+``make prove-mutant111`` proves it. It writes the beam with mutant 111 from
+rtl/beam.sv into the build folder and builds a miter of the beam, phase and
+calibration units against the same three with that copy. The three share one
+clock, as they do during a job, because the beam and correlator gates open
+together with the job and close after beam_done, and outside a job the phase
+unit and the calibration reads are idle. The steering and calibration SRAMs are
+cut out, so their read data are free. The one assumption is on the
+correlator's results, which arrive as sixteen consecutive cycles of y_valid in
+a burst that begins only while the beam is idle. It holds because the
+correlator raises y_valid for the sixteen cycles after beat_last, and u_control
+starts a job only after the track_done of the previous one, which the tracker
+gives only after beam_done. The 22 product registers of the lane and power
+square multipliers take a free value, the same in both copies, in place of the
+product. Their operands are registers that the miter compares, so this only
+widens what the products can be, and it keeps the solver away from the
+multipliers. From a start of zeros, with the reset free, every output, SRAM pin
+and register but phase_busy must agree in every cycle. 26 assertions, which
+must hold in both copies, strengthen the induction. They count the 16
+calibration products of a job and the 64 powers of a scan (the powers owed
+plus the angle of the peak search), tie the Doppler phase to the scan step,
+and confine beam_pending to RESOLVE with no power owed and no phase running. Sby
+proves this by k-induction at depth 16 with Z3 in 2 min 24 s, and the
+induction closes with a window of 10 steps.
+
+The same miter in which both copies also raise beam_pending with every
+correlator result, so that a beam phase is requested while another runs, fails
+in the base case at step 4. The original copy waits for ph_done, while the
+mutated copy raises ph_start again. That variant keeps the assumption, drops
+the 26 assertions and compares the outputs alone.
+
+The three targets are listed below with their run times. A run time is the
+wall-clock time of the target with at most four solver processes, and a step
+of mutant 96 is half a clock period. ``make prove-mutants`` runs the three in
+turn, in 5 min 25 s and 6 min 51 s in two runs. Each target fails unless its
+proof passes by k-induction and its variant fails in the base case, so a
+time-out, an unknown or an error is a failure.
+
+====  ===============  =====  ======================  =========================================  ========
+No.   Target           Depth  Run time                Failing variant                            Fails at
+====  ===============  =====  ======================  =========================================  ========
+96    prove-mutant96   6      7 s, 11 s               test_mode held high                        step 7
+98    prove-mutant98   30     3 min 47 s              range unit answering after one cycle       step 6
+111   prove-mutant111  16     2 min 24 s, 2 min 39 s  beam request with every correlator result  step 4
+====  ===============  =====  ======================  =========================================  ========
+
+The sign-off command's own proof gives up on each of the three within its time
+limit, so a mutant run on the current tree still lists them as survivors:
+
+.. code-block:: text
+
+   note: survivor 96 (control): rtl/intake.sv:239: u_intake.s1_emit is never reset
+   note: survivor 98 (control): rtl/tracker.sv:344: the case match for 'DECIDE: begin' stuck at 0, in the logic of u_tracker.range_waiting
+   note: survivor 111 (control): rtl/beam.sv:538: the value after 'end else if (beam_start) begin' stuck at 0 in 'if (doppler_result) begin', in the logic of u_beam.phase_busy
 
 Figures
 =======

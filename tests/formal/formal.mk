@@ -2,11 +2,45 @@
 # formal.mk    Formal proofs of the project's own
 # ============================================================================
 
-.PHONY: prove-mutant98
+.PHONY: prove-mutants prove-mutant96 prove-mutant98 prove-mutant111
 
-FORMAL_DIR := tests/formal
-M98_DIR    ?= $(BUILD)/formal/mutant98
-M98_SBY    ?= $(FORMAL_DIR)/mutant98.sby
+FORMAL_DIR  := tests/formal
+FORMAL_JOBS ?= 4
+M96_DIR     ?= $(BUILD)/formal/mutant96
+M96_SBY     ?= $(FORMAL_DIR)/mutant96.sby
+M98_DIR     ?= $(BUILD)/formal/mutant98
+M98_SBY     ?= $(FORMAL_DIR)/mutant98.sby
+M111_DIR    ?= $(BUILD)/formal/mutant111
+M111_SBY    ?= $(FORMAL_DIR)/mutant111.sby
+
+prove-mutants: prove-mutant96 prove-mutant98 prove-mutant111
+
+# ----------------------------------------------------------------------------
+# Mutant 96 of the sign-off mutant run (runs/second_mutants.rst)
+# ----------------------------------------------------------------------------
+# The intake with the lost reset of s1_emit is written from rtl/ into
+# $(M96_DIR)/src. Task proof must pass and task testmode must fail in its
+# base case on the miter; a time-out, an unknown or an error fails the
+# target.
+prove-mutant96:
+	@rm -rf $(M96_DIR) && mkdir -p $(M96_DIR)/src
+	$(PYTHON) $(FORMAL_DIR)/edit_rtl.py mutant96 rtl/intake.sv $(M96_DIR)/src/intake_m96.sv
+	M96_SRC=$(abspath $(M96_DIR)/src) sby -j $(FORMAL_JOBS) --prefix $(M96_DIR)/mutant96 $(M96_SBY) \
+	    > $(M96_DIR)/sby.log 2>&1 || true
+	@grep -h "summary:\|DONE" $(M96_DIR)/mutant96_proof/logfile.txt $(M96_DIR)/mutant96_testmode/logfile.txt \
+	    2>/dev/null | sed 's/^SBY [0-9:]* //'
+	@proof=$$(cut -d' ' -f1 $(M96_DIR)/mutant96_proof/status 2>/dev/null); \
+	variant=$$(cut -d' ' -f1 $(M96_DIR)/mutant96_testmode/status 2>/dev/null); \
+	ok=1; \
+	if [ "$$proof" = PASS ] && grep -q "successful proof by k-induction" $(M96_DIR)/mutant96_proof/logfile.txt; \
+	then echo "prove-mutant96: proof PASS"; \
+	else echo "prove-mutant96: proof $${proof:-did not run}, not PASS"; ok=0; fi; \
+	if [ "$$variant" = FAIL ] && grep -q "returned FAIL for basecase" $(M96_DIR)/mutant96_testmode/logfile.txt \
+	    && grep -q "failed assertion miter._witness_.assert_auto_miter" $(M96_DIR)/mutant96_testmode/logfile.txt; \
+	then echo "prove-mutant96: testmode FAIL as it must, at $$(grep -o 'assert_auto_miter.* step [0-9]*' \
+	    $(M96_DIR)/mutant96_testmode/logfile.txt | grep -o 'step [0-9]*$$')"; \
+	else echo "prove-mutant96: testmode $${variant:-did not run}, not a base-case FAIL on the miter"; ok=0; fi; \
+	test $$ok = 1
 
 # ----------------------------------------------------------------------------
 # Mutant 98 of the sign-off mutant run (runs/second_mutants.rst)
@@ -34,4 +68,33 @@ prove-mutant98:
 	then echo "prove-mutant98: early FAIL as it must, at $$(grep -o 'gold.range_waiting_low.* step [0-9]*' \
 	    $(M98_DIR)/mutant98_early/logfile.txt | grep -o 'step [0-9]*$$')"; \
 	else echo "prove-mutant98: early $${early:-did not run}, not a base-case FAIL on range_waiting"; ok=0; fi; \
+	test $$ok = 1
+
+# ----------------------------------------------------------------------------
+# Mutant 111 of the sign-off mutant run (runs/second_mutants.rst)
+# ----------------------------------------------------------------------------
+# The beam with mutant 111, and both beams with the request from each
+# correlator result, are written from rtl/ into $(M111_DIR)/src. Task proof
+# must pass and task overlap must fail in its base case on the miter; a
+# time-out, an unknown or an error fails the target.
+prove-mutant111:
+	@rm -rf $(M111_DIR) && mkdir -p $(M111_DIR)/src
+	$(PYTHON) $(FORMAL_DIR)/edit_rtl.py mutant111 rtl/beam.sv $(M111_DIR)/src/beam_m111.sv
+	$(PYTHON) $(FORMAL_DIR)/edit_rtl.py overlap_request rtl/beam.sv $(M111_DIR)/src/beam_overlap.sv
+	$(PYTHON) $(FORMAL_DIR)/edit_rtl.py overlap_request $(M111_DIR)/src/beam_m111.sv $(M111_DIR)/src/beam_m111_overlap.sv
+	M111_SRC=$(abspath $(M111_DIR)/src) sby -j $(FORMAL_JOBS) --prefix $(M111_DIR)/mutant111 $(M111_SBY) \
+	    > $(M111_DIR)/sby.log 2>&1 || true
+	@grep -h "summary:\|DONE" $(M111_DIR)/mutant111_proof/logfile.txt $(M111_DIR)/mutant111_overlap/logfile.txt \
+	    2>/dev/null | sed 's/^SBY [0-9:]* //'
+	@proof=$$(cut -d' ' -f1 $(M111_DIR)/mutant111_proof/status 2>/dev/null); \
+	variant=$$(cut -d' ' -f1 $(M111_DIR)/mutant111_overlap/status 2>/dev/null); \
+	ok=1; \
+	if [ "$$proof" = PASS ] && grep -q "successful proof by k-induction" $(M111_DIR)/mutant111_proof/logfile.txt; \
+	then echo "prove-mutant111: proof PASS"; \
+	else echo "prove-mutant111: proof $${proof:-did not run}, not PASS"; ok=0; fi; \
+	if [ "$$variant" = FAIL ] && grep -q "returned FAIL for basecase" $(M111_DIR)/mutant111_overlap/logfile.txt \
+	    && grep -q "failed assertion miter._witness_.assert_auto_miter" $(M111_DIR)/mutant111_overlap/logfile.txt; \
+	then echo "prove-mutant111: overlap FAIL as it must, at $$(grep -o 'assert_auto_miter.* step [0-9]*' \
+	    $(M111_DIR)/mutant111_overlap/logfile.txt | grep -o 'step [0-9]*$$')"; \
+	else echo "prove-mutant111: overlap $${variant:-did not run}, not a base-case FAIL on the miter"; ok=0; fi; \
 	test $$ok = 1

@@ -19,39 +19,38 @@ edge, the register ring passes the north edge and the test port sits on the
 south edge. The behaviour of the ports is given in the interface
 specification, and the clocking and floorplan in the design specification.
 
-The sign-off command passes the block (SIGNOFF PASS in run r23 and in the
-release bars), but the project's own clock-tree check misses the clk_smp
-insertion and port-register targets at ss (Section `Open items`_). These notes
-describe release 1.1, the layout that a clean checkout of commit 4a6b0a1 built
-in sign-off run r23. Figures that depend on the layout are taken from r23,
-either from its sign-off or from the hand-off views built from its final
-database (GDS sha256 c9fa3019...).
+These notes describe release 1.2, the layout that a clean checkout of commit
+510ada9 builds. Its sign-off run r29 ended in SIGNOFF PASS with 29 checks, the
+project's own checks passed 9 of 9, and the release bars (run r30) passed on
+the same layout. Figures that depend on the layout are taken from r29, from
+its sign-off, from the project's own checks on its parasitics, or from the
+hand-off views built from its final database (DEF sha256 7988bdb9..., the same
+as that of run r27).
 
-Since release 1.0 (run r14, commit c53c435) the clk_smp port buffer has been
-removed, so the test clock mux takes the pin directly. The clk_smp tree below
-each trunk now has four levels (spine, distribution, tap and leaf), as given
-in the design specification (Clock structure) and the trunk plan, and the
-repair stage has changed. The outline, pins, supply straps and scan chains
-were read again from the DEF and the abstract of r23 and are the same as in
-release 1.0. The port budgets and reset bounds of the integration constraints
-are also unchanged.
+Release 1.2 replaces each regional clock gate cell of release 1.1 with a gate
+built from kit cells (Section `Regional clock gates`_), which brings the
+clk_smp tree within its insertion and skew targets at ss. The pins, supply
+straps, port budgets, reset bounds and scan chains are those of release 1.1.
+The die is 0.085 um wider and 0.060 um taller, because the floorplan sizes the
+die from the synthesized cell area at a fixed starting utilization, and the
+gate change altered that area.
 
 Outline
 -------
 
-The outline below was read from the final DEF of r23 and agrees with the
+The outline below was read from the final DEF of r29 and agrees with the
 abstract. Coordinates are in um from the block origin, the lower-left corner
 of the die.
 
 ======  ==============  ======================  =====================  =====
 Area    Lower left      Upper right             Size (um)              mm2
 ======  ==============  ======================  =====================  =====
-die     (0, 0)          (3,020.835, 2,022.155)  3,020.835 x 2,022.155  6.109
+die     (0, 0)          (3,020.920, 2,022.215)  3,020.920 x 2,022.215  6.109
 core    (10.12, 10.88)  (3,010.70, 2,010.08)    3,000.58 x 1,999.20    5.999
 ======  ==============  ======================  =====================  =====
 
 The core is inset 10.12 um from the west edge, 10.88 um from the south edge,
-10.135 um from the east edge and 12.075 um from the north edge. Its rows use
+10.22 um from the east edge and 12.135 um from the north edge. Its rows use
 the unithd site (0.46 x 2.72 um).
 
 Pins and power
@@ -60,7 +59,7 @@ Pins and power
 Signal pins
 -----------
 
-The signal pins of the r23 abstract are listed below by edge. Positions are
+The signal pins of the r29 abstract are listed below by edge. Positions are
 pin centres along the edge, y for the west and east edges and x for the north
 and south edges. For a bus the bit at each end is given in parentheses.
 
@@ -109,7 +108,8 @@ south pins are met2 rectangles 0.14 um wide and 0.49 um deep, each touching
 the die edge. All pin centres lie on kit tracks relative to the block origin
 (met3 at 0.34 + 0.68 k um, met2 at 0.23 + 0.46 k um), so the pins stay on the
 chip's tracks when the origin is placed on a multiple of 0.46 um in x and
-0.68 um in y. The abstract gives the antenna gate area of each input pin and
+0.68 um in y. The east pins stand 0.40 um inside the east edge, which moved
+with the die. The abstract gives the antenna gate area of each input pin and
 the antenna diffusion area of each output pin.
 
 Supply pins
@@ -139,16 +139,17 @@ outline, so no chip strap can cross the block and no via can land on its
 straps from above. The chip's met5 straps must meet the block's straps end to
 end at the west and east edges, at the y positions above. Note that the met5
 blockage also covers the margin between the die edge and the strap ends
-(10.12 um on the west, 10.135 um on the east), so a chip strap that reaches a
+(10.12 um on the west, 10.22 um on the east), so a chip strap that reaches a
 strap end overlaps the blockage there. The chip's grid builder must accept that
 overlap, or the chip must read an abstract that leaves the strap positions open
 in the margin. No chip grid has been built against this abstract, so the
 connection has not been checked.
 
-The block's static IR drop in run r23 is 0.071 % on VDD (1.28 mV) and 0.078 %
-on VSS (1.41 mV), with 6 mW taken for each SRAM. The chip grid's drop to the
-straps adds to it, and both together must stay within the 3 % per rail of the
-specification. The workload run gives 93.6 mW for the block at tt (r23).
+The block's static IR drop in run r29 is 0.078 % (1.41 mV) on the worse rail,
+with 6 mW taken for each SRAM. The chip grid's drop to the straps adds to it,
+and both together must stay within the 3 % per rail of the specification. The
+workload run gives 93.1 mW for the block at tt (r29), of which 76.8 mW is the
+SRAMs' estimate.
 
 Keep-outs
 =========
@@ -159,7 +160,7 @@ block. Signal pins are reached from outside the die edge on the pin's layer,
 and the supply straps at the west and east edges. The block holds its taps,
 decoupling cells and fill up to the core edge, and its GDS already contains the
 ten SRAM layouts as the kit provides them, so nothing is added inside the
-outline. The sign-off DRC of run r23 found no violation in the block's GDS.
+outline. The sign-off DRC of run r29 found no violation in the block's GDS.
 It treats the ten SRAMs as black boxes and does not check density.
 
 Clocks
@@ -177,42 +178,127 @@ clk_ring  north, x = 1,215.09  50.0 ns    1.5 / 0.05 ns          ring node
 clk_scan  south, x = 70.15     40.0 ns    1.2 / 0.05 ns          all registers, shift mode
 ========  ===================  =========  =====================  ==============================
 
+Distribution
+------------
+
 clk_smp enters at mid-height of the west edge and drives the clock mux
-u_clocks.u_mux_smp (mux2_8) directly, without a port buffer. The mux passes
-clk_scan while test_mode is high, and it drives the four regional gates
-(sdlclkp_4 for the sample, correlator, beam and tracker regions) and the
-ungated branch. In r23 the mux stands 19 um and the gates at most 34 um from
-the pin. Below each trunk every clock pin sits under a spine, a distribution
-cell, a tap and a leaf. The gates take scan_en as their test enable, so all
-four are open while shifting. clk_host and clk_ring each pass a clkbuf_8 and a
-mux2_4 (u_clocks.u_mux_host, u_clocks.u_mux_ring). In r23 the antenna repair
-again placed a buf_8 between the clkbuf_8 and the mux of clk_ring. clk_scan
-passes an input buffer and the repair stage's buffers and inverters to reach
-the three muxes. Its three trees are not balanced against each other.
+u_clocks.u_mux_smp (mux2_8) directly, without a port buffer. The mux stands
+14 um from the pin. It passes clk_scan while test_mode is high, and it drives
+the four regional gates and the ungated branch. Each gate drives its region's
+trunk, and below each trunk every clock pin sits under a spine, a distribution
+cell, a tap and a leaf, as the design specification (Clock structure) and the
+trunk plan give them. clk_host and clk_ring each pass a clkbuf_8 and a mux2_4
+(u_clocks.u_mux_host, u_clocks.u_mux_ring). clk_scan passes an input buffer
+and then clkbuf_16 feed cells at most 1.3 mm apart to reach the three muxes.
+Its three trees are not balanced against each other beyond the shift port
+skew of the sign-off clocks check (0.982 ns against 1.2 ns in r29).
+
+Regional clock gates
+--------------------
+
+Each regional gate is built in its wrapper (``u_clocks.u_gate_*``) from the
+kit cells below. The latch, NAND and inverter of the four gates stand beside
+the clk_smp pin, within 50 um of the west edge, and each OR stands near the
+logic that drives its enable.
+
+=========  ============================  ============================================
+Cell       Kit cell                      Function
+=========  ============================  ============================================
+u_enable   or2 (sized by the flow)       enable OR scan_en
+u_latch    dlxtn_1                       holds the enable; open while clk_smp is low
+u_nand     nand2_4, nand2_8 (tracker)    passes the clock while the latch holds a one
+u_cell     clkinv_16                     restores the polarity, drives the trunk
+=========  ============================  ============================================
+
+The latch's GATE_N and the NAND's clock input both take the mux output, so the
+enable can change only while the clock is low, and the NAND passes whole high
+phases. Sign-off times the clock gating check on each NAND. In r29 the gating
+setup slack is +1.80 ns at ss and the gating hold slack +0.131 ns at ff. The
+gating hold rests on the latch's own delay from GATE_N to Q, which holds only
+while each latch stands beside its NAND, as the floorplan fixes them. The
+latches are the only latches of the block.
+
+Insertion delays
+----------------
 
 A port budget counts from the clock edge at the block's clock pin, so the
-block's insertion delay is inside it. The insertion delays of run r23 are
+block's insertion delay is inside it. The insertion delays of run r29 are
 given below in ns. The rows for clk_smp, clk_host and clk_ring come from the
 project's clock-tree check (late rising edge, derated, extracted), which
 drives each clock pin with a sky130_fd_sc_hd__buf_4 as the block's
 constraints do. The clk_scan row was timed on the views of the same layout
-with the integration constraints, so with an ideal edge at the pin, and spans
-its early and late arrivals.
+with the shift integration constraints, so with an ideal edge at the pin, and
+spans the early and late arrivals at the register and SRAM clock pins.
 
 =====================================  ======  ======  ======  ======
 Clock pins                             ss min  ss max  ff min  ff max
 =====================================  ======  ======  ======  ======
-clk_smp, sample and decoder port regs  2.569   2.864   0.968   1.084
-clk_smp, all clock pins                2.569   3.071   0.968   1.195
-clk_host                               1.419   1.429   0.516   0.523
-clk_ring                               2.023   2.043   0.708   0.716
-clk_scan                               3.42    5.07    1.23    1.69
+clk_smp, sample and decoder port regs  2.623   2.654   0.993   1.008
+clk_smp, all clock pins                2.511   2.925   0.952   1.118
+clk_host                               1.443   1.455   0.504   0.514
+clk_ring                               1.939   1.948   0.676   0.680
+clk_scan                               2.508   4.031   0.908   1.524
 =====================================  ======  ======  ======  ======
 
-These figures include the driver at the clock pin. On the views at ss, a
-buf_4 at the pin delays the latest arrival by 0.07 ns on clk_smp, 0.05 ns on
-clk_host, 0.23 ns on clk_ring and 0.14 ns on clk_scan against an ideal edge,
-so the insertion that the chip sees depends on its own clock drivers.
+At ss the clk_smp skew is 0.413 ns against the 0.6 ns target and the latest
+arrival 2.925 ns against 3.0 ns. The port registers lie inside their window
+of 2.244 to 2.8 ns. The figures for each region are given in the trunk plan
+(section 5), whose table is generated from r29. The clk_scan arrivals are
+earlier than in release 1.1 (3.42 to 5.07 ns at ss), because of the feed
+cells.
+
+The clk_smp figures include the driver at the clock pin and hold for the input
+edge that it gives (0.06 ns), because the pin has no buffer. The chip's own
+driver must give a comparable edge, or the insertion delay moves with it.
+
+Latches in a parent's timer
+---------------------------
+
+The enables reach the latches' D pins as data, and through each latch's
+output and its NAND they reach the clock pins of its region. A timer that
+reads a clock pin's arrival property can therefore return the arrival of that
+data (up to 11 ns in the block's own checks) instead of the clock's. Clock
+arrivals must be read from the clock's own paths.
+
+Sample gate and smp_window
+==========================
+
+smp_window opens the sample gate in the cycle in which it rises, so that the
+first sample of a window is captured on the next edge. It reaches the sample
+gate's latch (u_clocks.u_gate_sample.u_latch) through the input buffer, an OR
+in u_control and the gate's own OR. The latch is open while clk_smp is low and
+closes on its rising edge, and smp_window arrives while the latch is open, so a
+timer borrows time at the latch and reports the input's setup slack there as
+0. The sign-off run reports its worst setup slack as 0 for this reason.
+
+The checks on smp_window are listed below, with the margin that each leaves, as
+timed flat on the r29 views with the integration constraints (func mode, ss
+with the max extraction and ff with the min extraction). A margin is how much
+later smp_window may arrive with the check still met.
+
+==============================================  ==========  ==========
+Check                                           ss (ns)     ff (ns)
+==============================================  ==========  ==========
+setup at u_control.window_q                     +0.461      +2.961
+gating setup at the sample gate's NAND          +1.817      +3.253
+latch borrow left (max 5.603 / 5.976 ns)        +2.107      +3.344
+setup at u_control.smp_ready                    +1.061      +3.150
+setup at u_intake.window_q                      +1.602      +3.340
+==============================================  ==========  ==========
+
+smp_window borrows 3.496 ns at ss and 2.633 ns at ff. Past the latch, the
+path's limit is the NAND's gating setup, which binds before the borrow limit
+at both corners. The register u_control.window_q binds before either, so a
+parent has 0.461 ns of setup margin on smp_window at ss and 2.961 ns at ff.
+The input's hold is checked at u_intake.window_q (+0.981 ns at ss, +0.221 ns
+at ff).
+
+The func timing models carry the window_q setup as smp_window's setup
+constraint, +0.462 ns at ss and +2.961 ns at ff, and carry no latch. That
+bound is no kinder than the latch and the gating check, by 1.36 ns at ss and
+0.29 ns at ff, so a parent timing the model holds both. ``make
+views-compare`` times the same check in flat timing (Section `Timing
+models`_), so a layout on which the latch path came to bind would fail it.
 
 Port budgets
 ============
@@ -241,26 +327,26 @@ sky130_fd_sc_hd__buf_4 (pin X) and the outputs loaded with 20 fF. The
 integration constraints leave that environment out, so that the chip's drivers
 and loads take its place.
 
-The worst port slack of the r23 views is given below in ns, timed flat on the
-netlist and SPEF with the integration constraints and no port driver or load.
+The worst port slack of the r29 views is given below in ns, timed flat on the
+netlist and SPEF with the integration constraints and no port driver or load,
+with smp_window's margin taken as in Section `Sample gate and smp_window`_.
 Setup is at ss with the max extraction, hold at ff with the min extraction,
 and the test row is in shift mode.
 
 =========  ==========  ===========  =========  ==========
 Interface  Setup, in   Setup, out   Hold, in   Hold, out
 =========  ==========  ===========  =========  ==========
-sample     +0.839      +0.296       +0.209     +1.072
-decoder    +0.718      +2.181       +0.346     +1.239
-report     +1.780      +5.356       +0.405     +0.753
-ring       +21.044     +23.576      +0.341     +0.879
-test       +17.998     +14.819      +0.500     +1.819
+sample     +0.372      +0.173       +0.221     +1.125
+decoder    +0.829      +2.569       +0.365     +1.156
+report     +1.312      +5.534       +0.558     +0.730
+ring       +22.807     +23.282      +0.268     +1.093
+test       +18.174     +15.172      +0.358     +1.739
 =========  ==========  ===========  =========  ==========
 
-smp_ready is the tightest output. At ss it arrives 3.606 ns after the edge at
-the clk_smp pin, against the 3.902 ns that the 65 % budget and the setup
-uncertainty leave. With the port environment of the block's constraints (a
-buf_4 at each input and 20 fF on each output), sign-off run r23 gives
-smp_ready +0.143 ns at ss, the worst setup slack of the run.
+smp_ready is the tightest output and smp_tag[1] the tightest input. With the
+port environment of the block's constraints (a buf_4 at each input and 20 fF on
+each output), sign-off run r29 gives smp_ready +0.052 ns at ss, the worst
+setup slack of the run at a register or port.
 
 Resets
 ======
@@ -294,7 +380,7 @@ Scan
 Every register is a scan register. The 16 chains are stitched by placement,
 each within one clock domain, and each begins and ends at the south edge.
 Chain i runs from scan_in[i] to scan_out[i] without inversion. The chains of
-run r23 are listed below, from the flow's scan chain report, with the pin
+run r29 are listed below, from the flow's scan chain report, with the pin
 positions of the abstract.
 
 =====  ========  =========  ===================  ====================
@@ -330,8 +416,9 @@ shift    1          1        high    clk_scan through each domain's clock mux
 scan_out is held low while test_mode is low, because each bit leaves through an
 AND gate with test_mode. Each gate drives its scan_out pin through a
 sky130_fd_sc_hd__buf_4 port buffer. While scan_en is high the SRAM chip selects
-are forced off. Capture cycles (test_mode high, scan_en low) are timed by
-neither mode.
+are forced off and the four regional gates are open, because scan_en enters
+each gate's OR. The gate latches are not on a chain. Capture cycles
+(test_mode high, scan_en low) are timed by neither mode.
 
 Hand-off views
 ==============
@@ -341,9 +428,9 @@ build/aosta_tle/views, together with NOTES.txt, which gives the sha256 of
 each view and of the database and GDS that they were built from, and lists
 the constraint lines left out of the integration copies. ``make views-check``
 reads each view once and fails on any message of the tools that read it, but
-for a few that it lets pass with their reason. The views of release 1.1 were
-written by ``make views-from`` from the final database of r23, and all five
-checks of ``make views-check`` pass on them.
+for a few that it lets pass with their reason. The views of release 1.2 were
+written by ``make views-from`` from the final database of r29 in the run's own
+checkout, and all five checks of ``make views-check`` pass on them.
 
 ===========================  ==============================================================
 File                         Content
@@ -373,9 +460,7 @@ ff_n40C_1v95  sky130_fd_sc_hd__ff_n40C_1v95  aosta_tle_min.spef  TT_1p8V_25C
 The integration constraints are the block's constraints, with
 ``set_propagated_clock [all_clocks]`` added and the port environment left out.
 The models hold the block's insertion delays, and a parent times them with
-propagated clocks. Each SPEF file of release 1.1 leaves 342 drivers without
-a load unannotated (262 outputs whose net has no load and 80 outputs left
-open).
+propagated clocks.
 
 Timing models
 -------------
@@ -397,23 +482,37 @@ the model's arcs. A parent without a design-wide derate does need them, since
 without any derate the outputs come out 124 to 226 ps optimistic in setup at
 ss.
 
-With these derates the port slacks of the func models differ from flat timing
-of the r23 netlist and SPEF by the amounts below (model minus flat, ps), as
-``make views-compare`` measures them on the views of release 1.1.
+The model writer leaves the gate latches out of the models. The only input
+that reaches a latch is smp_window, whose model constraint is set by a
+register and is no kinder than the latch path (Section `Sample gate and
+smp_window`_).
+
+``make views-compare`` times every port twice at ss and at ff, flat on the
+netlist and SPEF and through the func model in a wrapper, and fails if a
+port's setup or hold slack differs by more than 10 ps. Where an input borrows
+at a latch, its flat figure at that latch is the borrow still allowed or the
+worst slack of the paths that the latch passes on, whichever is less, so both
+sides time the input's real margin. With the derates above the func models of
+release 1.2 differ from flat timing by the amounts below (model minus flat,
+ps).
 
 ======================  ===============  ===============
 Ports                   ss               ff
 ======================  ===============  ===============
-outputs, setup          -9.2 to -0.1     -2.0 to +0.0
-outputs, hold           +1.8 to +4.1     -0.2 to +0.3
-inputs, setup           -0.4 to +4.1     -0.5 to +0.0
-inputs, hold            -0.6 to +2.6     -0.1 to +1.0
+inputs, setup           -0.3 to +3.5     -0.4 to +0.3
+inputs, hold            -0.5 to +1.4     -0.4 to +0.4
+outputs, setup          -5.5 to -0.4     -1.4 to -0.5
+outputs, hold           +0.2 to +2.7     +0.0 to +0.4
 ======================  ===============  ===============
+
+The comparison is shown failing on three broken copies of the models: one
+whose smp_ready delay is 20 ps longer, one whose smp_window setup is 50 ps
+larger, and one without the clk_ring arcs (``make views-check-faults``).
 
 The reset ports are bounded with ``set_max_delay -ignore_clock_latency``, which
 the models cannot hold. Their checks in the models include the capture clock's
-latency and are optimistic by 1.24 ns (rst_smp_n), 2.76 ns (rst_host_n) and
-1.92 ns (rst_ring_n) at ss. The reset bounds are therefore checked on the
+latency and are optimistic by 1.23 ns (rst_smp_n), 1.55 ns (rst_host_n) and
+1.91 ns (rst_ring_n) at ss. The reset bounds are therefore checked on the
 netlist and SPEF, not on the models.
 
 Basis of the figures
@@ -433,69 +532,23 @@ limit of 0.5 ns. The flow's copies of the views hold all SRAM inputs to that
 Open items
 ==========
 
-The open item below stands in signoff/pending under the key
-``own-clock-tree``. It comes from run r23, the sign-off of commit 4a6b0a1
-that built release 1.1. The sign-off command ended in SIGNOFF PASS with 29
-checks passed. Of the project's own checks 8 passed and the clock-tree check
-failed. Its misses are listed below, each with its figure.
+Release 1.2 has no failing check. The items below are weaknesses that a chip
+integrator should know of, each with its figure from r29.
 
-==============  ===============================  ==============================================
-Check           Item                             Figure
-==============  ===============================  ==============================================
-own-clock-tree  ss_100C_1v60 clk_smp insertion   3.071 ns against 3.0 ns
-own-clock-tree  ss_100C_1v60 port registers      2.569 to 2.864 ns against a window of 2.332
-                                                 to 2.8 ns, 52 registers
-==============  ===============================  ==============================================
+==========================================  ==========================================
+Item                                        Figure
+==========================================  ==========================================
+gating hold at the gate NANDs rests on the  +0.131 ns at ff
+latch's own delay beside its NAND
+clk_scan trees not balanced beyond the      shift port skew 0.982 ns against 1.2 ns
+shift port skew
+tightest register or port end, smp_ready    +0.052 ns at ss with the port environment
+smp_window margin at ff against its latch   model bound 0.29 ns tighter than the
+path                                        gating check
+reset ports in the models                   optimistic by 1.23 to 1.91 ns at ss
+no chip grid built against the abstract     strap connection unchecked
+==========================================  ==========================================
 
-At ss the clk_smp skew of 0.502 ns meets its 0.6 ns limit. At ff the
-clock-tree check passes, with a clk_smp insertion of 1.195 ns and a skew of
-0.227 ns. Every check of the sign-off command that applies passes, among them
-clocks (clock-pin slew at most 102.4 ps against 150 ps at tt), electrical
-(slew, capacitance, fanout and port buffers), DRC, LVS and IR drop. The other
-eight own checks pass, scan shift through all 16 chains among them.
-
-The release bars (``signoff run signoff/aosta_tle.toml --release``) were run
-on the same layout and ended with the line below. No check failed, and the
-record check found every figure within its tolerance of the r23 figures in
-runs/signoff.csv.
-
-.. code-block:: text
-
-   SIGNOFF PASS aosta_tle: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The release bars do not run the project's own checks, so the clock-tree misses
-above stay open in release 1.1.
-
-Layout of run r27
-=================
-
-The layout of commit 7987b79 (run r27, SIGNOFF PASS with 29 checks, own
-checks 9 of 9) keeps the outline, pins, power grid and port budgets of
-release 1.1 and changes the clock distribution as follows.
-
-- Each regional gate is an OR of its enable and scan_en, a latch open while
-  clk_smp is low (dlxtn_1), a NAND and a clkinv_16 (``u_clocks.u_gate_*``,
-  cells ``u_enable``, ``u_latch``, ``u_nand`` and ``u_cell``). Sign-off times
-  the clock gating check on each NAND: +1.80 ns setup and +0.51 ns hold at
-  ss, +0.13 ns hold at ff.
-- smp_window reaches the sample gate's latch while it is open, so a parent's
-  timer reports that input's setup slack as 0 with time borrowed; the margin
-  of the path is the NAND's gating setup above. The sample gate's latch is
-  clocked at the root and is listed in the sign-off configuration as clocked
-  apart for port timing.
-- The latches' data reaches the clock pins in the timer, so a clock
-  arrival read from a pin's arrival property can be the data's (up to 11 ns).
-  Read clock arrivals from the clock's own paths.
-- clk_scan reaches the three clock muxes through clkbuf_16 cells at most
-  1.3 mm apart; the shift port skew is 0.982 ns against 1.2 ns at ss.
-
-The clock arrivals of the trunk plan, section 5, are those of r27. The mean
-clk_smp arrival at the port registers is 2.610 ns at ss (sign-off's port
-skew check), against 2.695 ns in release 1.1.
-
-The hand-off views were built from the r27 layout in the run's own checkout.
-``make views-check`` passed on all five kinds of view. ``make views-compare``
-failed on one port: smp_window's setup slack is +0.462 ns at ss and +2.961 ns
-at ff in the func models, against 0 in flat timing, where the latch borrows;
-every other port agrees within 10 ps. The comparison's tolerance was not
-changed, and the miss stands as an open item of these views.
+The release bars (``signoff run signoff/aosta_tle.toml --release``, run r30)
+and the project's own checks were both run on the r29 layout. The records of
+release 1.1 and of the runs before it are kept in runs/.

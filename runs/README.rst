@@ -58,6 +58,12 @@ r26   clock_redesign.rst           full sign-off    0         0         +0.096  
                                                                                                                 1.515 ns); own checks 9/9
 r27   clock_redesign.rst           clean checkout   0         0         +0.095    --        0      6.00       PASS (29); own checks 9/9,
                                                                                                                 clk_smp 2.925, skew 0.413
+r28   release_1_2.rst              clean checkout   0         0         +0.095    --        0      6.00       PASS (29); own checks 9/9;
+                                                                                                                DEF as r27 (rehearsal)
+r29   release_1_2.rst              clean checkout   0         0         +0.095    --        0      6.00       PASS (29); own checks 9/9;
+                                                                                                                release 1.2 at 510ada9
+r30   release_1_2.rst              release bars     0         0         +0.095    --        0      6.00       PASS (30), record 18/18,
+                                                                                                                release 1.2
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

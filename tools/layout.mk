@@ -25,11 +25,15 @@ PNR_CHECKS_scan_swap    := power_grid
 PNR_CHECKS_global_place := clocked timed
 PNR_CHECKS_detail_place := placement power_grid clocked timed
 PNR_CHECKS_eco          := placement power_grid routed route_violations antennas
+PNR_CHECKS_change       := placement power_grid routed route_violations antennas
 
 # The repair stage reads the SRAM views at both corners and times two modes
 # (STA-1140, STA-1556). A diode that it joins to an extracted clock net
 # leaves that net estimated until the round's own extraction (STA-3192).
 PNR_ALLOW_eco           := STA-1140,STA-1556,STA-3192,DRT-9890
+
+# The change stage reads the same views and modes as the repair stage
+PNR_ALLOW_change        := STA-1140,STA-1556,STA-3192,DRT-9890
 
 # ----------------------------------------------------------------------------
 # Sessions

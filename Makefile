@@ -9,6 +9,10 @@ PYTHON      ?= python3
 
 export BUILD THREADS
 
+# Release whose routed database the functional change starts from. Left
+# empty, the layout is built from synthesis.
+ECO_BASE_COMMIT ?= 510ada9
+
 .PHONY: all ci signoff clean
 all: ci
 
@@ -20,6 +24,7 @@ include tools/tools.mk
 -include flow/cts.mk
 -include flow/route.mk
 -include flow/eco.mk
+-include flow/change.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include tests/formal/formal.mk
@@ -80,8 +85,13 @@ ci-floorplan-fault: ci-flow
 
 # The repair stage on the routed database rewrites the final views, so the
 # GDS is streamed after it
+ifeq ($(ECO_BASE_COMMIT),)
 $(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
 gds: eco
+else
+$(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/10_change.odb
+gds: change
+endif
 
 .PHONY: signoff
 

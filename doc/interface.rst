@@ -455,7 +455,8 @@ Word      Bits    Field
 0         63:56   record index, crc[7:0]
 0         55:40   identity, crc[23:8]
 0         39:34   channel
-0         33:32   zero
+0         33      zero
+0         32      overrun_since_last
 0         31:16   beam phase phi_B
 0         15:0    Doppler phase phi_D
 1         63:48   range, record bits 59:44 (cm)
@@ -475,6 +476,22 @@ Word      Bits    Field
 The parity flags are those seen while this reply was processed. rpt_last is
 high with word 1. rpt_valid stays high with the same data until rpt_ready is
 high.
+
+overrun_since_last is 1 when at least one window has opened while smp_ready
+was low, the event that sets STATUS bit overrun, since the previous report was
+written into the report FIFO. The engine takes the event in the clk_smp cycle
+after the window opens. An event taken in the cycle in which a report is
+written into the FIFO is carried by the next report written. The write cycle
+is internal, so seen from the ports an overrun taken within a cycle of a
+write can be carried by either of the two reports, and by exactly one of
+them.
+
+rst_smp_n clears the flag. A window that is still open when rst_smp_n is
+released counts as an overrun, as it does for STATUS. A track clear leaves the
+flag as it is, and a write of 1 to STATUS bit overrun does not clear it. A
+report dropped while clk_host is in reset is not written into the FIFO, so it
+leaves the flag for the next report that is. A report that rst_host_n empties
+from the FIFO has already been written, so its flag is lost with it.
 
 Report FIFO
 -----------
@@ -639,7 +656,10 @@ Case                                      Outcome
 ========================================  ===========================================
 ring table access and engine table read   the access is refused unless idle
 ring setting write during a reply         applies from the next window
-window opens while the buffer is busy     not stored, overrun set
+window opens while the buffer is busy     not stored, overrun set, next report's
+                                          overrun_since_last set
+overrun in the cycle of a report write    carried by the next report written
+                                          (either of the two, seen from the ports)
 decoder beat while no window matches      reply discarded and counted
 decoder beat during rst_smp_n             not accepted (dec_ready low)
 rst_smp_n during a paired reply           reply lost; its late beats are discarded

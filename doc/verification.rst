@@ -64,7 +64,8 @@ F        addr(hex) data(hex) refused: as R, and check the fetch's response bit 4
          (1 or 0)
 T        one reply, fields below; the command ends when the window has closed,
          while the decoder's reply goes on in parallel
-E        word0(hex) word1(hex): the next report from the block must equal these
+E        word0(hex) word1(hex) [open(hex)]: the next report from the block must
+         equal these, except in the bits of word 0 that open sets
 C        n: wait n clk_smp cycles
 D        wait until every expected report has arrived and the decoder has sent
          every reply; ends any hold of rpt_ready
@@ -93,6 +94,9 @@ lines of the reports that the output stage loads before the third clk_host
 edge of the flush (interface specification, Report FIFO), and no others. With
 rpt_ready high from edge 0 the output stage is freed on every even edge, so
 1 + floor((k + 2) / 2) of the held reports arrive.
+
+The model leaves a bit open only where its value depends on timing that the
+model does not decide (Overrun flag).
 
 The T line has these fields in order:
 
@@ -124,6 +128,42 @@ The decoder offers the nbits bits as consecutive beats that end with the
 dec_last beat at the stated time, holding each beat until it is accepted. Its
 replies are offered in the order of their T lines, so a late reply can still be
 in progress when the next window opens.
+
+Overrun flag
+============
+
+Word 0 bit 32 (overrun_since_last) is compared in every report like any other
+field. The model gives each overrun to the first report written into the FIFO
+after it, and a report dropped in a clk_host reset takes none. The model does
+not time a report write to the cycle, so it fixes the flag only where the order
+of the overrun and the writes around it is certain. A window forced while the
+buffer waits for a late reply overruns before that reply's report is written,
+and a window forced between rst_smp_n and the enable overruns before every later
+report. Where the order is not certain, because the window may be stored or
+was still open when rst_smp_n ended, the report's E line leaves the bit open.
+
+The reports below check the flag. Every other report is compared with the
+flag low.
+
+============  ===============================================================  =====
+Run           Report                                                           Flag
+============  ===============================================================  =====
+errors        the late reply whose buffer the forced window finds busy         1
+errors        the next reply                                                   0
+reset_host    the first report after a clk_host reset that dropped the late    1
+              reply's report, with an overrun before the drop
+reset_smp     the first report after rst_smp_n, with an overrun and no report  0
+              before the reset
+reset_smp     the first report after a window forced in the track clear        1
+reset_smp     the first report after rst_smp_n in mid-reply                    open
+reset_sweep   the first report after all resets in mid-reply                   open
+backpressure  the report waiting in the engine when the forced windows open    open
+============  ===============================================================  =====
+
+The reset sweep repeats one report of its case at every point, and no window
+of the sweep overruns, so the bench expects the flag low there. An overrun in
+the cycle of a report write goes to the next report. No case can place the two
+in one cycle, so this rule is checked only by the model's own tests.
 
 Scan test
 =========
@@ -214,8 +254,10 @@ ring                 a whole table load in back-to-back minimum-length write
                      frames, table access while busy, a setting changed
                      mid-reply, disable during a scan, counters
 reset_smp            rst_smp_n in mid-reply and between replies, an access in
-                     the first cycle after it ends
-reset_host           rst_host_n and rst_smp_n with a report half sent
+                     the first cycle after it ends, an overrun before it and
+                     one in the track clear after it
+reset_host           rst_host_n and rst_smp_n with a report half sent, a report
+                     dropped after an overrun
 reset_ring           rst_ring_n during an issued request, frames that start on
                      the second and third clk_ring edge after the release
 reset_sweep          each reset alone and all together at the minimum length,

@@ -81,6 +81,12 @@ TIMING_MARGIN = 300
 REPORT_BOUNDS = {1: 1500, 2: 1200}
 REPORT_BOUND = max(REPORT_BOUNDS.values())
 
+# Reports that a held port takes before the engine waits: four FIFO pairs and
+# the clk_host output stage
+REPORT_SLOTS = 5
+
+OVERRUN_SINCE_LAST = 1 << 32
+
 
 class ModelError(Exception):
     pass
@@ -561,6 +567,51 @@ class JobResult:
     identity: int = 0
     flags: int = 0
     detail: dict = field(default_factory=dict)
+    # Word 0 bit 32, set by the engine; None where timing decides it
+    overrun: int = 0
+
+    def expect(self):
+        """Word 0, word 1 and the bits of word 0 that are left open."""
+        word0, word1 = self.words
+        if self.overrun is None:
+            return word0, word1, OVERRUN_SINCE_LAST
+        return word0 | (self.overrun << 32), word1, 0
+
+
+# ----------------------------------------------------------------------------
+# Overrun since the last report
+# ----------------------------------------------------------------------------
+
+def merge_overrun(value, certain):
+    return 1 if certain or value == 1 else None
+
+
+class OverrunFlag:
+    """overrun_since_last between two report writes; None when unknown."""
+
+    def __init__(self):
+        self.value = 0
+
+    def event(self, certain=True):
+        self.value = merge_overrun(self.value, certain)
+
+    def store(self, event=False):
+        # An overrun taken in the cycle of the write goes to the next report
+        carried = self.value
+        self.value = 1 if event else 0
+        return carried
+
+    def reset(self):
+        self.value = 0
+
+
+# A report not yet known to be in the FIFO. It is waiting while a held port
+# keeps it in the engine, and loose once it may have been written already.
+@dataclass
+class OpenReport:
+    result: JobResult
+    waiting: bool = False
+    loose: bool = False
 
 
 def process(job, calibration, steering, track, plant_track):
@@ -636,13 +687,15 @@ class Engine:
     """Block state as seen at the ports, driven by the commands of one case.
 
     Counters and the overrun bit may become unknown (None) where a case lets
-    the outcome depend on timing; reading them then is a case error.
+    the outcome depend on timing; reading them then is a case error. The
+    overrun flag of a report may be unknown as well, and is then left open.
     """
 
     def __init__(self):
         self.calibration = [None] * 512
         self.steering = [None] * 512
         self.delivered = True
+        self.slots = None
         self.reset_smp()
 
     # Resets
@@ -651,10 +704,16 @@ class Engine:
         self.status = 0
         self.overrun_unknown = False
         self.counters = {name: 0 for name in COUNTERS.values()}
-        self.track = [record_words(0) for _ in range(RECORDS)]
+        self.flag = OverrunFlag()
+        self.open = []
+        self.disabled_by_reset = True
         self.quiet = True
         self.previous = None
         self.discarded_tags = []
+        self.clear_tracks()
+
+    def clear_tracks(self):
+        self.track = [record_words(0) for _ in range(RECORDS)]
 
     @property
     def enabled(self):
@@ -679,6 +738,7 @@ class Engine:
     # Register access
     def write(self, addr, data):
         if addr == ADDR_CONTROL:
+            self.disabled_by_reset = False
             value = data & SETTING_MASKS[addr]
             plants = (value ^ self.settings[addr]) & ~CONTROL_ENABLE
             if plants and not self.quiet:
@@ -739,10 +799,52 @@ class Engine:
     # has also taken every report
     def settle(self):
         self.quiet = True
+        self.open = [report for report in self.open if report.waiting]
 
     def drain(self):
         self.quiet = True
         self.delivered = True
+        self.slots = None
+        self.open = []
+
+    # Report port held: the engine keeps what does not fit until the release
+    def hold(self, slots=REPORT_SLOTS):
+        self.slots = slots
+
+    def release(self):
+        self.slots = None
+        for report in self.open:
+            report.waiting = False
+
+    # Overrun flag. An overrun goes to the first report written into the FIFO
+    # after it. Reports that may have been written before it share the doubt.
+    def overrun(self, certain):
+        doubtful = False
+        for report in self.open:
+            if not report.loose:
+                hit = certain and not doubtful
+                report.result.overrun = merge_overrun(report.result.overrun, hit)
+                return
+            report.result.overrun = merge_overrun(report.result.overrun, False)
+            doubtful = True
+        self.flag.event(certain and not doubtful)
+
+    def window_passed(self, reply):
+        # A window that waited for smp_ready opened after the t0 of every open
+        # report, so a long one outlasts their report bound.
+        written = not reply.force and reply.window_cycles >= REPORT_BOUND + TIMING_MARGIN
+        if written:
+            self.open = [report for report in self.open if report.waiting]
+        for report in self.open:
+            report.loose = not report.waiting
+
+    def report_written(self, result):
+        result.overrun = self.flag.store()
+        waiting = False
+        if self.slots is not None:
+            waiting = self.slots == 0
+            self.slots = max(0, self.slots - 1)
+        self.open.append(OpenReport(result, waiting))
 
     def reset(self, domain, length_ns, when, reply=None):
         """Apply a Z command; returns the reports of reply, which is cut or not."""
@@ -773,10 +875,17 @@ class Engine:
             if reply.forced == "busy":
                 self.check_busy(previous, reply)
                 self.status |= STATUS_OVERRUN
+                self.overrun(certain=True)
+            elif reply.forced == "disabled":
+                self.check_disabled()
+                self.status |= STATUS_OVERRUN
+                self.overrun(certain=True)
             elif reply.forced == "either":
                 if not reply.error:
                     raise ModelError("a window that may or may not be stored must get an error reply")
                 self.overrun_unknown = True
+                self.overrun(certain=False)
+                self.window_passed(reply)
                 self.counters["error"] = None
                 self.counters["discarded"] = None
                 self.discarded_tags.append([reply.dtag, 2])
@@ -787,12 +896,15 @@ class Engine:
             if not self.enabled:
                 raise ModelError("a window that waits for smp_ready while the engine is disabled")
             stored = True
+        self.window_passed(reply)
 
+        # The window may still be open when the reset ends, and then overruns
         if cut:
             self.check_cut(reply, reset)
             self.reset_smp()
             self.quiet = False
             self.overrun_unknown = True
+            self.overrun(certain=False)
             self.count("discarded")
             self.discarded_tags.append([reply.dtag, 2])
             return []
@@ -850,6 +962,7 @@ class Engine:
             self.count("dropped")
             return []
         self.count("reports")
+        self.report_written(result)
         self.delivered = False
         return [result]
 
@@ -880,6 +993,12 @@ class Engine:
         before = previous[1]
         if before.last_beat - before.window_cycles < reply.gap + TIMING_MARGIN:
             raise ModelError("forced window may find the buffer free")
+
+    def check_disabled(self):
+        # After a disabling write the engine may still take a window for a while
+        if self.enabled or not self.disabled_by_reset:
+            raise ModelError("a window forced onto a disabled engine must come between "
+                             "rst_smp_n and the next CONTROL write")
 
     def check_cut(self, reply, reset):
         _, length_ns, start = reset

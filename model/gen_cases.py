@@ -16,8 +16,8 @@ from aosta_model import (  # noqa: E402
     ADDR_COUNT_OVERFLOW, ADDR_COUNT_REPORTS, ADDR_COUNT_TIMEOUT, ADDR_ID, ADDR_INTAKE,
     ADDR_STATUS, ADDR_STEERING, ADDR_TIMEOUT, ADDR_TRACKER, BUFFER_HALF_SYMBOLS, CLK_SMP_NS,
     CONTROL_ENABLE, ELEMENTS, PLANT_BUFFER, PLANT_CALIBRATION, PLANT_STEERING, PLANT_TRACK,
-    REPORT_BOUND, STATUS_OVERRUN, STATUS_REFUSED, TIMING_MARGIN, Engine, ModelError,
-    report_bound,
+    REPORT_BOUND, REPORT_SLOTS, STATUS_OVERRUN, STATUS_REFUSED, TIMING_MARGIN, Engine,
+    ModelError, report_bound,
 )
 from scenario import (  # noqa: E402
     ArrayErrors, Replies, collision_partner, distinct_bits, steering_words, tag_at,
@@ -48,6 +48,14 @@ def tracker(alpha, beta):
     return alpha | (beta << 8)
 
 
+# A third word names the bits of word 0 that the bench must not compare
+def expect_line(result):
+    word0, word1, unknown = result.expect()
+    if unknown:
+        return "E %016x %016x %016x" % (word0, word1, unknown)
+    return "E %016x %016x" % (word0, word1)
+
+
 # ----------------------------------------------------------------------------
 # Case writer
 # ----------------------------------------------------------------------------
@@ -66,6 +74,8 @@ class Case:
         self.busy = 0
         self.held = None
         self.release_ns = 0
+        self.expects = []
+        self.reset_left = 0
         self.c(CLEAR_WAIT)
 
     def comment(self, text):
@@ -119,13 +129,15 @@ class Case:
             if not self.engine.delivered:
                 raise ModelError("a held report port needs every earlier report taken")
             self.held = []
+            self.engine.hold()
         elif self.held is None:
             raise ModelError("a timed release needs a held report port")
         self.release_ns = ns
         self.lines.append("H %d" % ns)
 
-    def z(self, domain, length=RESET_NS):
+    def z(self, domain, length=RESET_NS, wait=None):
         kept = None
+        self.expects = []
         if self.held is not None:
             if domain != "smp":
                 raise ModelError("only a clk_smp reset is modelled behind a held port")
@@ -141,11 +153,19 @@ class Case:
         self.engine.reset(domain, length, "now")
         self.lines.append("Z %s %d now" % (domain, length))
         self.cycles += length / CLK_SMP_NS
-        self.c(CLEAR_WAIT if domain in ("smp", "all") else SETTLE)
+        if wait is None:
+            wait = CLEAR_WAIT if domain in ("smp", "all") else SETTLE
+        self.c(wait)
         if kept is not None:
             if self.held is not None:
                 self.held.append(len(self.lines))
             self.lines.append(kept)
+
+        # The report kept in the output stage takes one of the held slots
+        if self.held is None:
+            self.engine.release()
+        elif domain in ("smp", "all"):
+            self.engine.hold(REPORT_SLOTS - (kept is not None))
 
     def release_into_flush(self, edge, length=RESET_NS):
         """Held port released, then a clk_smp reset just after the given clk_host edge."""
@@ -160,7 +180,9 @@ class Case:
         for index in reversed(self.held):
             del self.lines[index]
         self.held = None
+        self.expects = []
         self.engine.reset("smp", length, "now")
+        self.engine.release()
         self.lines.append("P %d %d" % (length, edge))
         self.lines.extend(kept)
         self.cycles += length / CLK_SMP_NS
@@ -178,11 +200,12 @@ class Case:
         if not self.engine.delivered:
             raise ModelError("the scan test needs every report taken first")
         self.engine.reset("all", RESET_NS, "now")
+        self.expects = []
         self.lines.append("S %d" % cycles)
         self.cycles += ((cycles + SCAN_EXTRA) * SCAN_NS + RESET_NS) / CLK_SMP_NS
         self.c(CLEAR_WAIT)
 
-    def t(self, reply, reset=None):
+    def t(self, reply, reset=None, wait=True):
         self.cycles += self.wait_before(reply) + reply.gap + reply.window_cycles
         window_timeout = self.engine.settings[ADDR_TIMEOUT]
         if reset is None:
@@ -197,7 +220,9 @@ class Case:
         for result in results:
             if self.held is not None:
                 self.held.append(len(self.lines))
-            self.lines.append("E %016x %016x" % result.words)
+            self.expects.append((result, len(self.lines)))
+            self.lines.append(expect_line(result))
+        self.refresh_expects()
         self.last = reply
         self.last_timeout = window_timeout
         self.pending = max(0.0, reply.last_beat - reply.window_cycles) + 2 * BUFFER_HALF_SYMBOLS
@@ -208,9 +233,22 @@ class Case:
             if reset[0] in ("smp", "all"):
                 self.c(CLEAR_WAIT + max(0, int(remaining)))
             elif reset[0] == "host" and remaining > 0:
-                # Later reports must not finish inside this reset
-                self.c(int(remaining) + SETTLE)
+                self.reset_left = int(remaining) + SETTLE
+                if wait:
+                    self.end_host_reset()
         return results
+
+    def end_host_reset(self):
+        # Later reports must not finish inside the reset
+        self.c(self.reset_left)
+        self.reset_left = 0
+
+    def refresh_expects(self):
+        """Rewrites the E lines of reports whose overrun flag may still change."""
+        pending = {id(report.result) for report in self.engine.open}
+        for result, index in self.expects:
+            self.lines[index] = expect_line(result)
+        self.expects = [(result, index) for result, index in self.expects if id(result) in pending]
 
     def wait_before(self, reply):
         if reply.force or self.last is None:
@@ -616,6 +654,16 @@ def run_reset_smp():
     case.t(case.reply(tag, 7, rounds=4))
     case.d()
 
+    # The late error reply keeps the buffer busy, so the next window overruns
+    # and no report is written before the reset clears the flag.
+    case.comment("overrun with no report after it")
+    empty = case.reply(None, 9, rounds=4, error=1)
+    empty.delay = (empty.window - empty.length) * empty.rounds * ELEMENTS + 1500
+    case.t(empty)
+    case.t(case.reply(tag, 9, rounds=4, window=20, force=1, forced="busy"))
+    case.d()
+    case.r(ADDR_STATUS)
+
     case.comment("reset between replies")
     case.z("smp")
     for addr in (ADDR_CONTROL, ADDR_INTAKE, ADDR_TIMEOUT, ADDR_TRACKER, ADDR_STATUS,
@@ -624,6 +672,17 @@ def run_reset_smp():
     case.configure(**settings)
     case.w(ADDR_CONTROL, CONTROL_ENABLE)
     case.t(case.reply(tag, 9, rounds=4))
+    case.d()
+
+    # The engine stays disabled after the reset, so this window overruns
+    # whether or not the track clear has finished.
+    case.comment("overrun in the track clear after a reset")
+    case.z("smp", wait=40)
+    case.t(case.reply(other, 9, rounds=4, window=20, force=1, forced="disabled"))
+    case.d()
+    case.configure(**settings)
+    case.w(ADDR_CONTROL, CONTROL_ENABLE)
+    case.t(case.reply(tag, 7, rounds=4))
     case.d()
 
     case.comment("reset in mid-reply")
@@ -665,10 +724,15 @@ def run_reset_host():
     case.configure(intake(1))
     case.w(ADDR_CONTROL, CONTROL_ENABLE)
 
-    case.comment("long clk_host reset over a whole reply")
+    # The dropped reply comes late, so the window after it overruns before
+    # its report is due, and the flag passes to the next report written.
+    case.comment("long clk_host reset over a whole reply and an overrun")
     dropped = case.reply(other, 11, rounds=4)
+    dropped.delay = (dropped.window - dropped.length) * dropped.rounds * ELEMENTS + 1500
     length = int((dropped.last_beat + 3000) * CLK_SMP_NS)
-    case.t(dropped, ("host", length, 100))
+    case.t(dropped, ("host", length, 100), wait=False)
+    case.t(case.reply(tag, 11, rounds=4, window=20, force=1, forced="busy"))
+    case.end_host_reset()
     case.t(case.reply(tag, 6, rounds=4))
     case.d()
     case.r(ADDR_COUNT_DROPPED)
@@ -763,10 +827,10 @@ def run_backpressure():
     used = set()
     tags = [case.tag(32, used) for _ in range(3)]
 
-    # Four reports fill the FIFO, the fifth waits in the engine and the sixth
-    # window stays in the buffer, so a seventh waiting window would never
-    # open. The forced windows after it get error replies, which keep the
-    # report stream the same whether they overrun or not.
+    # The output stage takes the first report and the FIFO the next four, so
+    # the sixth waits in the engine. The forced windows after it get error
+    # replies, which keep the report stream the same whether they overrun or
+    # not.
     case.comment("replies into a held report port")
     case.hold()
     for step in range(6):
@@ -890,8 +954,11 @@ def main():
         with open(path, "w") as handle:
             handle.write(case.text())
         if not args.quiet:
-            reports = sum(1 for line in case.lines if line.startswith("E "))
-            print("%-14s %6d cycles  %3d reports" % (case.name, case.cycles, reports))
+            reports = [line.split() for line in case.lines if line.startswith("E ")]
+            flagged = sum(1 for words in reports if len(words) == 3 and int(words[1], 16) >> 32 & 1)
+            unknown = sum(1 for words in reports if len(words) == 4)
+            print("%-14s %6d cycles  %3d reports  %d overrun flags  %d open"
+                  % (case.name, case.cycles, len(reports), flagged, unknown))
 
 
 if __name__ == "__main__":

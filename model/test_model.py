@@ -280,6 +280,150 @@ def test_counters():
 
 
 # ----------------------------------------------------------------------------
+# Overrun since the last report
+# ----------------------------------------------------------------------------
+
+def test_overrun_flag_register():
+    flag = m.OverrunFlag()
+    assert flag.store() == 0
+    flag.event()
+    flag.event()
+    assert flag.store() == 1
+    assert flag.store() == 0
+
+    # An event in the cycle of a write goes to the next report
+    assert flag.store(event=True) == 0
+    assert flag.store() == 1
+
+    flag.event(certain=False)
+    assert flag.value is None
+    flag.event()
+    assert flag.value == 1
+    flag.event(certain=False)
+    assert flag.value == 1
+    flag.reset()
+    assert flag.value == 0
+
+
+def test_overrun_doubt_spreads_to_the_next_report():
+    engine = m.Engine()
+    first, second = m.JobResult(8), m.JobResult(8)
+    engine.open = [m.OpenReport(first, loose=True), m.OpenReport(second)]
+    engine.overrun(certain=True)
+    assert first.overrun is None and second.overrun is None
+    engine.open = [m.OpenReport(second)]
+    second.overrun = 0
+    engine.overrun(certain=True)
+    assert second.overrun == 1 and engine.flag.value == 0
+
+
+def overrun_case(channel=3):
+    case = gen_cases.Case("overrun", 1)
+    case.setup([channel], gen_cases.intake(1))
+    return case, set()
+
+
+def late(reply):
+    reply.delay = (reply.window - reply.length) * reply.rounds * m.ELEMENTS + 1500
+    return reply
+
+
+def forced(case, tag, kind):
+    return case.reply(tag, 3, rounds=4, window=20, force=1, forced=kind)
+
+
+def report_lines(case):
+    return [line for line in case.lines if line.startswith("E ")]
+
+
+def test_overrun_set_and_cleared_by_the_next_report():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    slow, = case.t(late(case.reply(tag, 3, rounds=4)))
+    assert slow.overrun == 0
+    case.t(forced(case, tag, "busy"))
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert slow.overrun == 1 and after.overrun == 0
+    first, second = report_lines(case)
+    assert (int(first.split()[1], 16) >> 32) & 3 == 1
+    assert (int(second.split()[1], 16) >> 32) & 3 == 0
+    case.d()
+    assert case.engine.read(m.ADDR_STATUS)[0] & m.STATUS_OVERRUN
+
+
+def test_overrun_passes_a_dropped_report():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    dropped = late(case.reply(tag, 3, rounds=4))
+    length = int((dropped.last_beat + 3000) * m.CLK_SMP_NS)
+    assert case.t(dropped, ("host", length, 100), wait=False) == []
+    case.t(forced(case, tag, "busy"))
+    case.end_host_reset()
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.overrun == 1
+    assert case.engine.counters["dropped"] == 1
+
+
+def test_overrun_cleared_by_reset():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.t(late(case.reply(None, 3, rounds=4, error=1)))
+    case.t(forced(case, tag, "busy"))
+    case.d()
+    assert case.engine.flag.value == 1
+    case.z("smp")
+    assert case.engine.flag.value == 0
+    case.configure(gen_cases.intake(1))
+    case.w(m.ADDR_CONTROL, m.CONTROL_ENABLE)
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.overrun == 0
+
+
+def test_overrun_kept_by_track_clear():
+    engine = m.Engine()
+    engine.flag.event()
+    engine.clear_tracks()
+    assert engine.flag.value == 1
+
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.z("smp", wait=40)
+    case.t(forced(case, tag, "disabled"))
+    case.d()
+    case.configure(gen_cases.intake(1))
+    case.w(m.ADDR_CONTROL, m.CONTROL_ENABLE)
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.overrun == 1
+
+
+def test_overrun_window_on_enabled_engine_refused():
+    case, used = overrun_case()
+    try:
+        case.t(forced(case, case.tag(32, used), "disabled"))
+    except m.ModelError:
+        return
+    raise AssertionError("a window forced onto an enabled engine was taken as an overrun")
+
+
+def test_overrun_unknown_behind_held_port():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.hold()
+    results = []
+    for _ in range(m.REPORT_SLOTS + 1):
+        results += case.t(case.reply(tag, 3, rounds=4))
+    for _ in range(2):
+        case.t(case.reply(None, 3, rounds=4, window=24, error=1, force=1, forced="either"))
+    case.d()
+    assert [result.overrun for result in results] == [0] * m.REPORT_SLOTS + [None]
+    lines = report_lines(case)
+    assert all(len(line.split()) == 3 for line in lines[:-1])
+    assert lines[-1].split()[3] == "%016x" % m.OVERRUN_SINCE_LAST
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.overrun == 0
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 

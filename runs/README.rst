@@ -64,6 +64,8 @@ r29   release_1_2.rst              clean checkout   0         0         +0.095  
                                                                                                                 release 1.2 at 510ada9
 r30   release_1_2.rst              release bars     0         0         +0.095    --        0      6.00       PASS (30), record 18/18,
                                                                                                                 release 1.2
+r31   overrun_flag.rst             RTL simulation   --        --        --        --        --     --         word 0 bit 32: release 1.2
+                                                                                                                fails 3 runs, new RTL 12/12
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

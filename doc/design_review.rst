@@ -140,3 +140,40 @@ G7    The plan of record still names the             low       The departure is 
       integrated gate cell, and the specification              specification's clock structure; the OR wording
       counted one OR on the smp_window path                    corrected
 ====  =============================================  ========  =================================================  ==============================
+
+Report word 0 review
+====================
+
+The change that gives report word 0 bit 32 the flag overrun_since_last was
+reviewed against the interface specification's Report words section and the
+changed RTL alone, by working the cases below and by simulating the control
+unit, the report FIFO and the word 0 merge on one ungated clock. The table
+gives each finding with the fix taken and what covers it.
+
+====  =============================================  ========  =================================================  ==============================
+ID    Failing case                                   Severity  Fix                                                Cover
+====  =============================================  ========  =================================================  ==============================
+V1    From the ports, the write cycle of a report    medium    Interface specification: an overrun within a       the bench leaves the bit open
+      cannot be seen, so an overrun within a cycle             cycle of a write can be carried by either of the   where the model cannot order
+      of it has no predictable carrier                         two reports, and by exactly one                    it (backpressure run)
+V2    Overrun while the tracker region's clock is    none      The flag sits in u_control on the ungated clock    errors, reset_smp, reset_host
+      stopped (buffer waiting, engine disabled)                                                                   runs (flag 1 after idle
+                                                                                                                  overruns)
+V3    Overrun and report write in one cycle          none      report_store loads the flag with that cycle's      reviewer's unit simulation
+                                                               overrun, so it goes to the next report             only: no bench case reaches
+                                                                                                                  that cycle
+V4    Report dropped while clk_host is in reset      none      store is low, so the flag is kept                  reset_host run
+V5    Reports emptied from the FIFO by rst_host_n    low       Interface specification: their flag is lost        --
+      lose their flag silently                                 with them
+V6    A window still open when rst_smp_n is          low       Interface specification: it counts, as for STATUS  reset_smp run
+      released
+V7    rst_host_n falling in the cycle of a write     low       None: the drop counter and the flag can take the   not tested (needs a gate-level
+      can count a drop while the flag clears                   two outcomes of one asynchronous edge              run with delays)
+V8    rst_smp_n falling in the cycle of a write can  low       None, and not caused by this change: the write     not tested (as V7)
+      update the FIFO's write pointer partly                   pointer is not cleared by rst_smp_n
+V9    The specification named u_report as the        low       Specification corrected: the top level merges      --
+      flag's destination, and did not say whether              the flag into word 0, and a write of 1 to STATUS
+      STATUS w1c clears it                                     overrun leaves it
+V10   Bit 32 crosses to clk_host with word 0         none      Stored with the word on the same edge and read     sign-off crossings
+                                                               after the Gray pointer, as every other bit
+====  =============================================  ========  =================================================  ==============================

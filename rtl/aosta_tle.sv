@@ -169,6 +169,9 @@ module aosta_tle #(
     logic         fifo_full;
     logic         report_dropped;
     logic         report_written;
+    logic         report_store;
+    logic         overrun_since_last;
+    logic [63:0]  report_word0;
     logic         track_done;
     logic         track_parity_err;
     logic         clear_start;
@@ -393,16 +396,20 @@ module aosta_tle #(
         .clear_done       (clear_done)
     );
 
+    // Word 0 bit 32 comes from the ungated overrun flag
+    assign report_word0 = {fifo_word0[63:33], overrun_since_last, fifo_word0[31:0]};
+
     report_fifo u_report (
         .clk             (clk_tracker),
         .rst_n           (rst_smp_sync_n),
         .rst_host_smp_n  (rst_host_smp_n),
         .fifo_write      (fifo_write),
-        .fifo_word0      (fifo_word0),
+        .fifo_word0      (report_word0),
         .fifo_word1      (fifo_word1),
         .fifo_full       (fifo_full),
         .report_dropped  (report_dropped),
         .report_written  (report_written),
+        .report_store    (report_store),
         .clk_host        (clk_host_root),
         .rst_host_sync_n (rst_host_sync_n),
         .smp_flush       (smp_flush),
@@ -459,6 +466,8 @@ module aosta_tle #(
         .track_parity_err (track_parity_err),
         .report_written   (report_written),
         .report_dropped   (report_dropped),
+        .report_store     (report_store),
+        .overrun_since_last (overrun_since_last),
         .clear_start      (clear_start),
         .clear_done       (clear_done),
         .reg_req          (reg_req),

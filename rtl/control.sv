@@ -50,6 +50,8 @@ module control (
     input  logic        track_parity_err,
     input  logic        report_written,
     input  logic        report_dropped,
+    input  logic        report_store,
+    output logic        overrun_since_last,
     output logic        clear_start,
     input  logic        clear_done,
 
@@ -221,6 +223,18 @@ module control (
     assign store = window_open & ready_seen_q;
     assign overrun = window_open & ~ready_seen_q;
     assign win_start = store;
+
+    // Overrun since the last report. An overrun in the cycle of a report
+    // write goes to the next report, and a track clear keeps the flag.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_since_last <= 1'b0;
+        end else if (report_store) begin
+            overrun_since_last <= overrun;
+        end else if (overrun) begin
+            overrun_since_last <= 1'b1;
+        end
+    end
 
     // Settings copy of the stored window
     logic [2:0]  snap_shift;

@@ -12,6 +12,7 @@ module report_fifo (
     output logic        fifo_full,
     output logic        report_dropped,
     output logic        report_written,
+    output logic        report_store,
 
     input  logic        clk_host,
     input  logic        rst_host_sync_n,
@@ -49,6 +50,7 @@ module report_fifo (
     end
 
     assign store = fifo_write & host_ready;
+    assign report_store = store;
 
     // Pair storage
     always_ff @(posedge clk) begin

@@ -45,6 +45,19 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement; functional mode holds test_mode and scan_en low"
 
 # ----------------------------------------------------------------------------
+# Functional change
+# ----------------------------------------------------------------------------
+# The layout is release 1.2's routed database with the functional change
+# applied by the change stage. The release's layout is rebuilt from its own
+# commit under build/base.
+
+[frozen]
+start  = "build/base/tree/build/aosta_tle/final/aosta_tle.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_control.overrun_since_last$_DFFE_PN0P_"]
+reason = "report word 0 bit 32 (overrun_since_last) is a functional change on the routed release database: one scan register and its gates are added in free rows and every base cell stays in place; the register is the one new sink of the clock tree, on the ungated leaf of its neighbours in u_control"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 

@@ -19,6 +19,7 @@ argued never to be read.
 No.  Survivor                                          Answer
 ===  ================================================  ============================================
 3    correlator gate's test enable stuck at 1          idle clock top, every run
+94   range unit's range_done without its reset         equivalent in functional mode, proved below
 96   intake's s1_emit without its reset                equivalent in functional mode, proved below
 98   DECIDE match stuck at 0 for range_waiting         equivalent, argued and proved below
 107  flush term stuck at 1 in the output stage load    flush rule per clk_host edge, backpressure
@@ -185,16 +186,18 @@ in the base case at step 4. The original copy waits for ph_done, while the
 mutated copy raises ph_start again. That variant keeps the assumption, drops
 the 26 assertions and compares the outputs alone.
 
-The three targets are listed below with their run times. A run time is the
+The four targets are listed below with their run times. A run time is the
 wall-clock time of the target with at most four solver processes, and a step
-of mutant 96 is half a clock period. ``make prove-mutants`` runs the three in
-turn, in 5 min 25 s and 6 min 51 s in two runs. Each target fails unless its
-proof passes by k-induction and its variant fails in the base case, so a
-time-out, an unknown or an error is a failure.
+of mutants 94 and 96 is half a clock period. ``make prove-mutants`` runs the
+four in turn. The three without 94 took 5 min 25 s and 6 min 51 s in two
+runs, and the four together have not been run. Each target fails unless its
+proof passes by k-induction and its variant fails, in the base case or for 94
+in its bounded check, so a time-out, an unknown or an error is a failure.
 
 ====  ===============  =====  ======================  =========================================  ========
 No.   Target           Depth  Run time                Failing variant                            Fails at
 ====  ===============  =====  ======================  =========================================  ========
+94    prove-mutant94   8      4 min 57 s              test_mode held high, bounded at depth 48   step 43
 96    prove-mutant96   6      7 s, 11 s               test_mode held high                        step 7
 98    prove-mutant98   30     3 min 47 s              range unit answering after one cycle       step 6
 111   prove-mutant111  16     2 min 24 s, 2 min 39 s  beam request with every correlator result  step 4
@@ -208,6 +211,59 @@ limit, so a mutant run on the current tree still lists them as survivors:
    note: survivor 96 (control): rtl/intake.sv:239: u_intake.s1_emit is never reset
    note: survivor 98 (control): rtl/tracker.sv:344: the case match for 'DECIDE: begin' stuck at 0, in the logic of u_tracker.range_waiting
    note: survivor 111 (control): rtl/beam.sv:538: the value after 'end else if (beam_start) begin' stuck at 0 in 'if (doppler_result) begin', in the logic of u_beam.phase_busy
+
+Lost reset of range_done (94)
+=============================
+
+A mutant run after the change to report word 0 (30 of 30 over all modules, 17
+of 20 in control logic) lists a new survivor beside 96 and 98. Mutant 111 is
+not in this draw.
+
+.. code-block:: text
+
+   note: survivor 94 (control): rtl/range_unit.sv:70: u_range.range_done is never reset
+
+range_done is high for one tracker clock cycle, from the edge after the
+divider's last step (18 cycles after DECIDE, with the tracker in RANGE) to the
+next edge. The two designs differ only if rst_smp_n falls inside that cycle.
+The design then clears range_done at once, and the mutant holds it until the
+next rising edge of the tracker clock. That edge comes within one clk_smp
+cycle and always inside the reset, because the synchronizer holds
+rst_smp_sync_n low for two clk_smp edges after rst_smp_n rises, and the reset
+sets gate_tracker_q in u_control, so the tracker gate passes every clk_smp edge
+while the reset is asserted. busy is held at 0 on that edge, so the mutant
+loads 0. Until then every register that reads range_done is held as well:
+range_waiting and state by the same reset, and the range load of the record
+fields needs state RANGE, which the reset holds at IDLE. Both designs leave
+the reset in the same state, so no later report and no other port can differ.
+A range_done kept until the gate opens for a later job cannot occur, and even
+then DECIDE would clear range_waiting before RANGE reads it.
+
+In test mode the synchronizer is bypassed, and a reset while clk_scan stands
+leaves the mutant's range_done at 1 on the first clk_scan edge after it. That
+edge sets range_waiting while the tracker is in IDLE, and the flag is cleared
+in DECIDE before any RANGE, so it is never read. This part is argued and not
+proved.
+
+``make prove-mutant94`` proves the functional-mode part. It writes the range
+unit with range_done in the register block without reset from
+rtl/range_unit.sv into the build folder. Each side of the miter is the range
+unit and the tracker behind the clock mux, reset synchronizer and tracker gate
+of u_clocks, with gate_tracker_q set by the reset as in u_control and its next
+value free. The track SRAMs and the alpha-beta filter are cut out, and their
+outputs are free inputs shared by both sides. The clocks and rst_smp_n change
+freely in multiclock mode, as for mutant 96, and both clocks start low so that
+the gate latch starts open. Every output, pin of a cut instance and register
+must agree, except range_done, which must agree once the synchronizer has
+taken a clk_smp edge after the reset. Sby proves this by k-induction at depth
+8 with Z3 in 4 s. The same miter with test_mode held high must fail. range_done
+first rises after 21 tracker edges, about 42 solver steps, which the base case
+of an induction does not reach in reasonable time (depth 16 passed in 2 min 48
+s), so this variant is a bounded check at depth 48 on Yices. It fails at step
+43 in about 5 minutes. rst_smp_n falls while range_done is high in RANGE, rises
+while clk_scan stands, and the next clk_scan edge sets range_waiting in the
+mutated copy alone, with the tracker in IDLE. This is the test-mode case
+described above.
 
 Figures
 =======

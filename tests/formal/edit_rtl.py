@@ -18,6 +18,10 @@
         loads phase_busy with 0 in every cycle without doppler_result:
         mutant 111 of the sign-off run, the value after 'end else if
         (beam_start) begin' stuck at 0 in the logic of u_beam.phase_busy
+    edit_rtl.py mutant94 rtl/range_unit.sv OUT
+        moves range_done from the register block with the asynchronous
+        reset to the block without one, with the same next value: mutant 94
+        of the sign-off run, the lost reset of u_range.range_done
     edit_rtl.py overlap_request rtl/beam.sv OUT
         raises beam_pending with every correlator result (y_valid) as well
         as with peak_found, so that a beam phase is requested while another
@@ -65,6 +69,19 @@ EDITS = {
             (
                 r"(\n([ \t]*)s1_fresh <= slot_fresh;)",
                 r"\n\2s1_emit <= slot_valid & slot_emit;\1",
+            ),
+        ],
+        1,
+    ),
+    # range_done leaves the reset branch and the reset block, and joins the
+    # divider's data registers
+    "mutant94": (
+        [
+            (r"\n[ \t]*range_done <= 1'b0;[ \t]*(?=\n)", r""),
+            (r"\n[ \t]*range_done <= busy && step == 4'd14;[ \t]*(?=\n)", r""),
+            (
+                r"(\n([ \t]*)if \(product_valid\) begin[ \t]*\n[ \t]*quotient <= )",
+                r"\n\2range_done <= busy && step == 4'd14;\1",
             ),
         ],
         1,

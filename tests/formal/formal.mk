@@ -2,10 +2,12 @@
 # formal.mk    Formal proofs of the project's own
 # ============================================================================
 
-.PHONY: prove-mutants prove-mutant96 prove-mutant98 prove-mutant111
+.PHONY: prove-mutants prove-mutant94 prove-mutant96 prove-mutant98 prove-mutant111
 
 FORMAL_DIR  := tests/formal
 FORMAL_JOBS ?= 4
+M94_DIR     ?= $(BUILD)/formal/mutant94
+M94_SBY     ?= $(FORMAL_DIR)/mutant94.sby
 M96_DIR     ?= $(BUILD)/formal/mutant96
 M96_SBY     ?= $(FORMAL_DIR)/mutant96.sby
 M98_DIR     ?= $(BUILD)/formal/mutant98
@@ -13,7 +15,32 @@ M98_SBY     ?= $(FORMAL_DIR)/mutant98.sby
 M111_DIR    ?= $(BUILD)/formal/mutant111
 M111_SBY    ?= $(FORMAL_DIR)/mutant111.sby
 
-prove-mutants: prove-mutant96 prove-mutant98 prove-mutant111
+prove-mutants: prove-mutant94 prove-mutant96 prove-mutant98 prove-mutant111
+
+# ----------------------------------------------------------------------------
+# Mutant 94 of the sign-off mutant run (runs/second_mutants.rst)
+# ----------------------------------------------------------------------------
+# The range unit with the lost reset of range_done is written from rtl/ into
+# $(M94_DIR)/src. Task proof must pass and task testmode must fail on the
+# miter; a time-out, an unknown or an error fails the target.
+prove-mutant94:
+	@rm -rf $(M94_DIR) && mkdir -p $(M94_DIR)/src
+	$(PYTHON) $(FORMAL_DIR)/edit_rtl.py mutant94 rtl/range_unit.sv $(M94_DIR)/src/range_unit_m94.sv
+	M94_SRC=$(abspath $(M94_DIR)/src) sby -j $(FORMAL_JOBS) --prefix $(M94_DIR)/mutant94 $(M94_SBY) \
+	    > $(M94_DIR)/sby.log 2>&1 || true
+	@grep -h "summary:\|DONE" $(M94_DIR)/mutant94_proof/logfile.txt $(M94_DIR)/mutant94_testmode/logfile.txt \
+	    2>/dev/null | sed 's/^SBY [0-9:]* //'
+	@proof=$$(cut -d' ' -f1 $(M94_DIR)/mutant94_proof/status 2>/dev/null); \
+	variant=$$(cut -d' ' -f1 $(M94_DIR)/mutant94_testmode/status 2>/dev/null); \
+	ok=1; \
+	if [ "$$proof" = PASS ] && grep -q "successful proof by k-induction" $(M94_DIR)/mutant94_proof/logfile.txt; \
+	then echo "prove-mutant94: proof PASS"; \
+	else echo "prove-mutant94: proof $${proof:-did not run}, not PASS"; ok=0; fi; \
+	if [ "$$variant" = FAIL ] && grep -q "failed assertion miter._witness_.assert_auto_miter" $(M94_DIR)/mutant94_testmode/logfile.txt; \
+	then echo "prove-mutant94: testmode FAIL as it must, at $$(grep -o 'assert_auto_miter.* step [0-9]*' \
+	    $(M94_DIR)/mutant94_testmode/logfile.txt | grep -o 'step [0-9]*$$')"; \
+	else echo "prove-mutant94: testmode $${variant:-did not run}, not a FAIL on the miter"; ok=0; fi; \
+	test $$ok = 1
 
 # ----------------------------------------------------------------------------
 # Mutant 96 of the sign-off mutant run (runs/second_mutants.rst)

@@ -20,7 +20,8 @@ south edge. The behaviour of the ports is given in the interface
 specification, and the clocking and floorplan in the design specification.
 
 These notes describe release 1.2, the layout that a clean checkout of commit
-510ada9 builds. Its sign-off run r29 ended in SIGNOFF PASS with 29 checks, the
+510ada9 builds, and release 1.3, which adds one report field to it by a change
+on its routed database (Section `Release 1.3`_). Its sign-off run r29 ended in SIGNOFF PASS with 29 checks, the
 project's own checks passed 9 of 9, and the release bars (run r30) passed on
 the same layout. Figures that depend on the layout are taken from r29, from
 its sign-off, from the project's own checks on its parasitics, or from the
@@ -552,3 +553,55 @@ no chip grid built against the abstract     strap connection unchecked
 The release bars (``signoff run signoff/aosta_tle.toml --release``, run r30)
 and the project's own checks were both run on the r29 layout. The records of
 release 1.1 and of the runs before it are kept in runs/.
+
+Release 1.3
+===========
+
+Release 1.3 gives report word 0 bit 32 the flag overrun_since_last, which is
+1 when a window has opened while smp_ready was low since the previous report
+was written into the report FIFO (interface specification, Report words).
+Bit 33 stays zero, and no other field, register, port or timing budget
+changes. Host software that read bit 32 as zero must now mask it.
+
+The layout is release 1.2's routed database with the change applied to it,
+as recorded below. A clean checkout of commit c46c10d rebuilds the
+release 1.2 layout from commit 510ada9 and applies the change (run
+r32).
+
+=====================  =====================================================
+Item                   Change
+=====================  =====================================================
+cells added            6: the flag register (sdfrtp_1) in u_control, three
+                       gates and two buffers
+cells removed,         0
+resized or moved
+fill and decap cells   9 taken out where the new cells stand
+nets routed again      16
+clock                  the register sits on the ungated clk_smp leaf
+                       ungated_leaf_16_0_net, which runs at every set and
+                       clear of the flag
+scan                   chain 11 (clk_smp) is 404 registers long, the others
+                       as in release 1.2
+outline, pins, straps  unchanged, as sign-off's frozen check confirms
+=====================  =====================================================
+
+The change leaves the figures of the sections above as they are, but for
+those below, measured on the r32 layout and its views. Sign-off's worst setup
+slack is again 0 at the sample gate's latch, and smp_ready stays the worst
+register or port end.
+
+=====================================  ===========  ===========
+Figure                                 Release 1.2  Release 1.3
+=====================================  ===========  ===========
+hold slack, func and shift, ff (ns)    +0.095       +0.097
+clk_smp insertion, skew at ss (ns)     2.925 0.413  2.925 0.413
+rpt_data[32] setup at ss, flat (ns)    untimed      +6.357
+rpt_data[32] hold at ff, flat (ns)     untimed      +0.769
+power, workload at tt (mW)             93.07        93.07
+registers                              5,917        5,918
+=====================================  ===========  ===========
+
+The hand-off views were built again from the r32 layout. ``make views-check``
+and ``make views-compare`` pass on them with the ranges of Section
+`Timing models`_.
+

@@ -66,6 +66,10 @@ r30   release_1_2.rst              release bars     0         0         +0.095  
                                                                                                                 release 1.2
 r31   overrun_flag.rst             RTL simulation   --        --        --        --        --     --         word 0 bit 32: release 1.2
                                                                                                                 fails 3 runs, new RTL 12/12
+r32   release_1_3.rst              change on r29    0         0         +0.097    --        0      6.00       PASS (30, frozen); own
+                                                                                                                checks 9/9; 6 cells added
+r33   release_1_3.rst              release bars     0         0         +0.097    --        0      6.00       PASS (31), record 18/18,
+                                                                                                                release 1.3
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

@@ -23,6 +23,7 @@ PNR_CHECKS_floorplan    :=
 PNR_CHECKS_pdn          := power_grid
 PNR_CHECKS_scan_swap    := power_grid
 PNR_CHECKS_global_place := clocked timed
+PNR_CHECKS_spares       :=
 PNR_CHECKS_detail_place := placement power_grid clocked timed
 PNR_CHECKS_eco          := placement power_grid routed route_violations antennas
 PNR_CHECKS_change       := placement power_grid routed route_violations antennas

@@ -9,9 +9,12 @@ PYTHON      ?= python3
 
 export BUILD THREADS
 
-# Release whose routed database the functional change starts from. Left
-# empty, the layout is built from synthesis.
-ECO_BASE_COMMIT ?= 510ada9
+# Release whose layout is rebuilt under build/base, for the frozen check and
+# as the start of a change. With LAYOUT_FROM = change the final layout is the
+# change stage's, on that release's routed database; with synthesis it is
+# built from the synthesized netlist.
+BASE_COMMIT ?= 510ada9
+LAYOUT_FROM ?= synthesis
 
 .PHONY: all ci signoff clean
 all: ci
@@ -85,12 +88,12 @@ ci-floorplan-fault: ci-flow
 
 # The repair stage on the routed database rewrites the final views, so the
 # GDS is streamed after it
-ifeq ($(ECO_BASE_COMMIT),)
-$(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
-gds: eco
-else
+ifeq ($(LAYOUT_FROM),change)
 $(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/10_change.odb
 gds: change
+else
+$(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
+gds: eco
 endif
 
 .PHONY: signoff
@@ -98,7 +101,7 @@ endif
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: gds base
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -22,15 +22,15 @@ BASE_CHAINS      = $(BASE_LEVEL)/layout/scan_chains.rpt
 
 $(BASE_DIR)/commit.sha: FORCE
 	@mkdir -p $(@D)
-	@commit=$$(git rev-parse --verify --quiet '$(ECO_BASE_COMMIT)^{commit}') \
-	    || { echo "base: commit $(ECO_BASE_COMMIT) is not in this checkout"; exit 1; }; \
+	@commit=$$(git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}') \
+	    || { echo "base: commit $(BASE_COMMIT) is not in this checkout"; exit 1; }; \
 	$(PYTHON) flow/stamp.py $@ --text "$$commit"
 
 # The files keep the commit's dates, so a marker of the extraction stands
 # for them
 $(BASE_DIR)/tree.done: $(BASE_DIR)/commit.sha
 	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
-	git archive --format=tar $(ECO_BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
 	@touch $@
 
 # The base tree's own make decides what to rebuild there

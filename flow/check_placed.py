@@ -464,11 +464,15 @@ def check_layers(design, library, settings, result):
 
 
 def check_scan(design, netlist, library, settings, result):
-    registers = {name: component for name, component in design.components.items() if is_register(component)}
+    # Spare registers stay off the chains, with their scan pins tied
+    registers = {name: component for name, component in design.components.items()
+                 if is_register(component) and not name.startswith("spare_")}
+    spares = [name for name, component in design.components.items()
+              if is_register(component) and name.startswith("spare_")]
     plain = [name for name, component in registers.items() if not component.master.startswith("sky130_fd_sc_hd__s")]
     result.report("scan registers", not plain,
                   f"{len(registers)} registers, {len(plain)} without scan" +
-                  (f": {plain[:4]}" if plain else ""))
+                  (f": {plain[:4]}" if plain else "") + f"; {len(spares)} spare registers apart")
 
     words = settings["scan_chains"].split()
     domains = []

@@ -5,7 +5,7 @@
 source $env(FLOW_DIR)/settings.tcl
 set out $env(LAYOUT_DIR)
 
-read_db $out/4_global.odb
+read_db $out/4_spares.odb
 source $env(FLOW_DIR)/views.tcl
 read_sdc $env(SDC_FILE)
 set_dont_use $env(DONT_USE_CELLS)

@@ -18,7 +18,10 @@ link_design $env(DESIGN)
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Margins are whole sites and rows, so that the core needs no snapping
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+make_tracks
+report_design_area
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
     set row_site [$lib findSite $site]
@@ -26,18 +29,6 @@ foreach lib [[ord::get_db] getLibs] {
         break
     }
 }
-set site_width [expr {double([$row_site getWidth]) / $dbu}]
-set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set margin_x [expr {ceil($core_space / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_space / $row_height) * $row_height}]
-
-initialize_floorplan \
-    -utilization $utilization \
-    -aspect_ratio [expr {1.0 / $aspect_width}] \
-    -core_space [list $margin_y $margin_y $margin_x $margin_x] \
-    -site $site
-make_tracks
-report_design_area
 
 # ----------------------------------------------------------------------------
 # Floorplan facts for the placement scripts

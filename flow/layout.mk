@@ -2,7 +2,7 @@
 # layout.mk    Floorplan, power grid, scan and placement stages
 # ============================================================================
 
-.PHONY: floorplan pdn scan_swap global_place place placed_report picture check_placed layout FORCE
+.PHONY: floorplan pdn scan_swap global_place spares place placed_report picture check_placed layout FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -86,12 +86,23 @@ $(LAYOUT_DIR)/4_global.odb: $(LAYOUT_DIR)/global_place.sha
 global_place: $(LAYOUT_DIR)/4_global.odb
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+$(LAYOUT_DIR)/spares.sha: FORCE $(LAYOUT_DIR)/4_global.odb
+	$(call layout_stamp,spares,$(LAYOUT_DIR)/4_global.odb $(LAYOUT_COMMON) flow/spares.tcl)
+
+$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/spares.sha
+	$(call place_and_route,spares)
+
+spares: $(LAYOUT_DIR)/4_spares.odb
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/4_global.odb $(LAYOUT_COMMON) flow/detail_place.tcl \
+DETAIL_PLACE_INPUTS = $(LAYOUT_DIR)/4_spares.odb $(LAYOUT_COMMON) flow/detail_place.tcl \
 	$(LAYOUT_SDC) $(CELL_LIB_SLOW) $(MACRO_LIBS)
 
-$(LAYOUT_DIR)/detail_place.sha: FORCE $(LAYOUT_DIR)/4_global.odb
+$(LAYOUT_DIR)/detail_place.sha: FORCE $(LAYOUT_DIR)/4_spares.odb
 	$(call layout_stamp,detail_place,$(DETAIL_PLACE_INPUTS))
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/detail_place.sha

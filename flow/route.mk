@@ -54,14 +54,14 @@ route: $(LAYOUT_DIR)/8_route.odb
 $(LAYOUT_DIR)/finish.sha: FORCE $(LAYOUT_DIR)/8_route.odb
 	$(call layout_stamp,finish,$(LAYOUT_DIR)/8_route.odb $(ROUTE_COMMON) flow/finish.tcl)
 
-# With a base release named, the final views come from the change stage on
-# the release's routed database
-ifeq ($(ECO_BASE_COMMIT),)
+# A change takes the final views from the change stage on the base
+# release's routed database
+ifeq ($(LAYOUT_FROM),change)
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/10_change.odb
+else
 $(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
 	FINAL_DIR='$(FINAL_DIR)' $(call place_and_route,finish)
-else
-$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/10_change.odb
 endif
 
 $(LAYOUT_DIR)/route_report.sha: FORCE $(FINAL_DIR)/$(TOP).def

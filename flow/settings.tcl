@@ -5,9 +5,14 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The die and core are fixed at the figures that the floorplan of release
+# 1.2 sized from its cell area, so that a later RTL change keeps the outline
+# a parent floorplan was built on. The placed-design check still holds the
+# starting utilization and the aspect to the targets below.
+set die_area             {0.0 0.0 3020.92 2022.215}
+set core_area            {10.12 10.88 3010.70 2010.08}
 set utilization          46
 set aspect_width         1.5
-set core_space           10.0
 set site                 unithd
 
 # ----------------------------------------------------------------------------
@@ -79,6 +84,29 @@ set read_port_margin     12.0
 # the long buffered nets, so repairs keep this share of each limit in hand.
 set cap_margin           25
 set slew_margin          20
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A group stands at the centre of each square of this pitch that holds a
+# register after global placement, so that no register lies more than 198 um
+# from its square's centre. Squares of half the pitch give u_control and
+# u_report, where later changes are most likely, groups of their own.
+set spare_pitch          280.0
+set spare_dense_pitch    140.0
+set spare_dense_units    {u_control u_report}
+set spare_search         300.0
+set spare_reach          200.0
+set spare_reach_margin   20.0
+
+# Each group fills two rows, lower then upper, as name and cell. A cell of
+# npc_cells keeps a free site on both sides, as placement pads it.
+set spare_rows {
+    {tie conb_1 dff0 sdfrtp_1 inv0 inv_2 nand0 nand2_1 nor0 nor2_1 mux0 mux2_1}
+    {dff1 sdfrtp_1 inv1 inv_2 nand1 nand2_1 nor1 nor2_1 aoi0 a21oi_1 oai0 o21ai_1 xor0 xor2_1 buf0 buf_8}
+}
+# Inputs held high; every other input is tied low
+set spare_high_pins      {RESET_B}
 
 # ----------------------------------------------------------------------------
 # Clock tree

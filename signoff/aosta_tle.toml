@@ -45,17 +45,15 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement; functional mode holds test_mode and scan_en low"
 
 # ----------------------------------------------------------------------------
-# Functional change
+# Outline and pins
 # ----------------------------------------------------------------------------
-# The layout is release 1.2's routed database with the functional change
-# applied by the change stage. The release's layout is rebuilt from its own
-# commit under build/base.
+# The layout is built from synthesis inside the fixed outline of release
+# 1.2, whose layout is rebuilt from its own commit under build/base.
 
 [frozen]
 start  = "build/base/tree/build/aosta_tle/final/aosta_tle.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control.overrun_since_last$_DFFE_PN0P_"]
-reason = "report word 0 bit 32 (overrun_since_last) is a functional change on the routed release database: one scan register and its gates are added in free rows and every base cell stays in place; the register is the one new sink of the clock tree, on the ungated leaf of its neighbours in u_control"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the die, core, ports and pin shapes are fixed at release 1.2's, which a parent floorplan is built on; the cells and wires are laid out again from synthesis with the spare cell groups, so placement, netlist and clock tree are not kept"
 
 # ----------------------------------------------------------------------------
 # Structure

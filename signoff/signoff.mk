@@ -29,6 +29,7 @@ TYPICAL_SPEF   ?= $(SIGNOFF_OUT)/parasitics/$(TYPICAL_CORNER).spef
 FAST_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
 FLOORPLAN_DEF  ?= $(FINAL_DEF)
 CHAIN_REPORT   ?= $(BUILD)/$(TOP)/layout/scan_chains.rpt
+SPARE_PLAN     ?= $(BUILD)/$(TOP)/layout/spare_plan.tsv
 OWN_SDC        ?= $(FUNC_SDC) $(SHIFT_SDC)
 
 # The trunk plan table names the sign-off run that it was measured on
@@ -47,7 +48,7 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # ----------------------------------------------------------------------------
 # The design is one flat level, so there is no timing across a hierarchy to
 # check beyond the sign-off run's own.
-OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-scan-shift \
+OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-spares own-scan-shift \
               own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks
 
 .PHONY: $(OWN_CHECKS)
@@ -72,6 +73,10 @@ gated_fraction = $(PYTHON) $(OWN_SCRIPTS)/gated_fraction.py $(1) --liberty $(OWN
 
 # $(call outline,DEF)
 outline = $(PYTHON) $(OWN_SCRIPTS)/outline.py $(1) $(SYNTH_NETLIST) --lefs $(CELL_LEF) $(MACRO_LEFS) --top $(TOP)
+
+# $(call spares,DEF)
+spares = $(PYTHON) $(OWN_SCRIPTS)/spares.py --def $(1) --plan $(SPARE_PLAN) --lefs $(OWN_LEFS) \
+	--chains $(CHAIN_REPORT)
 
 # $(call scan_shift,NETLIST,OUT)
 scan_shift = $(PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(1) --liberty $(OWN_SLOW_LIBS) --models $(OWN_MODELS) \
@@ -113,6 +118,9 @@ own-gated-fraction: $(MACRO_LIBS)
 
 own-outline:
 	@$(call outline,$(FLOORPLAN_DEF))
+
+own-spares:
+	@$(call spares,$(FINAL_DEF))
 
 own-scan-shift: $(MACRO_LIBS)
 	@$(call scan_shift,$(FINAL_NETLIST),$(OWN_DIR)/scan_shift)
@@ -159,8 +167,8 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 	else echo "FAIL $(1): the check failed without naming the fault ($$log)"; false; fi
 
 OWN_FAULTS := own-fault-clock-tree own-fault-clock-parasitics own-fault-sram-slew own-fault-gated-fraction \
-              own-fault-outline own-fault-scan-shift own-fault-four-state own-fault-clock-slew \
-              own-fault-idle-clocks
+              own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
+              own-fault-clock-slew own-fault-idle-clocks
 
 .PHONY: $(OWN_FAULTS)
 
@@ -200,6 +208,14 @@ own-fault-outline:
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(PYTHON) $(OWN_SCRIPTS)/faults.py short-core $(FLOORPLAN_DEF) $(OWN_FAULT_DIR)/short_core.def
 	@$(call own_fault,outline,^FAIL  outline ratio,$(call outline,$(OWN_FAULT_DIR)/short_core.def))
+
+# One spare taken out of the layout, with its pins
+own-fault-spares:
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py drop-spare $(FINAL_DEF) $(OWN_FAULT_DIR)/drop_spare.def \
+	    | tee $(OWN_FAULT_DIR)/drop_spare.txt
+	@instance=$$(sed -n 's/^removed //p' $(OWN_FAULT_DIR)/drop_spare.txt); \
+	$(call own_fault,spares,^FAIL  spare present  $$instance is not in the DEF,$(call spares,$(OWN_FAULT_DIR)/drop_spare.def))
 
 own-fault-scan-shift: $(MACRO_LIBS)
 	@mkdir -p $(OWN_FAULT_DIR)

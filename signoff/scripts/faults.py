@@ -186,9 +186,49 @@ def tiny_slew_limit(arguments):
     print(f"limited {match.group(2)}")
 
 
+def drop_spare(arguments):
+    """The first spare cell in the DEF taken out, with its pins."""
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    entry = re.compile(r"^\s*-\s+(spare_\S+)\s")
+    section = None
+    chosen = None
+    kept = []
+    for line in lines:
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]):
+            section = words[0]
+        elif words[:1] == ["END"]:
+            section = None
+        elif section == "COMPONENTS" and chosen is None and entry.match(line):
+            if not line.rstrip().endswith(";"):
+                raise ValueError(f"{entry.match(line).group(1)}: component entry over several lines")
+            chosen = entry.match(line).group(1)
+            pin = re.compile(rf"\(\s*{re.escape(chosen)}\s+\S+\s*\)[ \t]?")
+            continue
+        elif section == "NETS" and chosen and words[:1] in (["-"], ["("]):
+            line = pin.sub("", line)
+            if not line.strip():
+                continue
+        kept.append(line)
+    if chosen is None:
+        raise ValueError("no spare_ component")
+
+    # One component fewer
+    for index, line in enumerate(kept):
+        count = re.match(r"^COMPONENTS (\d+) ;", line)
+        if count:
+            kept[index] = f"COMPONENTS {int(count.group(1)) - 1} ;\n"
+            break
+    with open(arguments.target, "w") as handle:
+        handle.writelines(kept)
+    print(f"removed {chosen}")
+
+
 FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
           "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
-          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate}
+          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate,
+          "drop-spare": drop_spare}
 
 
 def main():

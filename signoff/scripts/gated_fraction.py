@@ -56,9 +56,15 @@ def main():
     counts = Counter()
     by_unit = defaultdict(Counter)
     strays = []
+    spares = 0
     for name, instance in design.instances.items():
         cell = cells.get(instance.master)
         if cell is None or not cell.flop:
+            continue
+
+        # Spare registers are counted apart, because their clock pin is tied low
+        if name.startswith("spare_"):
+            spares += 1
             continue
         branch, root = branch_of(design, name, cell)
         if branch not in REGIONS + ("ungated",) or root not in ("smp", "host", "ring"):
@@ -84,6 +90,7 @@ def main():
         print(f"untraced clock: {stray}")
     if len(strays) > 10:
         print(f"untraced clock: {len(strays) - 10} more")
+    print(f"spare registers: {spares}, left out of the count")
 
     passed = total > 0 and not strays and share >= arguments.limit
     print(f"{'PASS' if passed else 'FAIL'}  gated fraction  {gated} of {total} clk_smp registers "

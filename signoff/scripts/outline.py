@@ -7,6 +7,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 
 import netlist
 
@@ -55,6 +56,23 @@ def read_outline(path):
     return points, rows
 
 
+def read_spares(path):
+    """Masters of the spare_ components of a DEF, by count."""
+    spares = Counter()
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                return spares
+            elif section:
+                spare = re.match(r"^\s*-\s+spare_\S+\s+(\S+)", line)
+                if spare:
+                    spares[spare.group(1)] += 1
+    raise ValueError(f"{path}: no COMPONENTS section")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Starting utilization and outline ratio from a floorplan DEF.")
     parser.add_argument("floorplan_def", help="DEF of the floorplan or of any later stage")
@@ -70,6 +88,7 @@ def main():
         sys.exit(1)
     sizes = read_sizes(arguments.lefs)
     points, rows = read_outline(arguments.floorplan_def)
+    spares = read_spares(arguments.floorplan_def)
     design = netlist.Netlist(arguments.synthesized, {}, arguments.top)
 
     # Cell and macro area as the floorplan sums it, from the LEF outlines
@@ -87,6 +106,11 @@ def main():
             cell_area += width * height
             cells += 1
 
+    # Spare cells placed in the layout, by their LEF outlines
+    unknown_spares = sorted(master for master in spares if master not in sizes)
+    spare_area = sum(sizes[master][0] * sizes[master][1] * count
+                     for master, count in spares.items() if master in sizes)
+
     # Core from the rows
     site_width = min(row[4] for row in rows)
     row_ys = sorted({row[2] for row in rows})
@@ -98,11 +122,14 @@ def main():
     width, height = core_x1 - core_x0, core_y1 - core_y0
     core_area = width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    with_spares = 100.0 * (cell_area + spare_area + macro_area) / core_area
     ratio = width / height
 
-    # The floorplan sizes the core exactly and then fits whole sites and rows
-    # into it, so each side can come out short by up to one site or one row.
-    # Area and ratio then move by at most this fraction.
+    # The core is fixed in the floorplan settings at the size that release
+    # 1.2's floorplan gave it, from the synthesized area at the target, with
+    # each side short by up to one site or one row where whole sites and rows
+    # were fitted. The logic's area must stay within that snapping, so the
+    # tolerance is kept at one site and one row.
     snap = site_width / width + row_height / height
     utilization_tolerance = UTILIZATION * snap
     ratio_tolerance = RATIO * snap
@@ -111,6 +138,7 @@ def main():
     print(f"{'item':<22}{'count':>8}{'area um2':>16}")
     print(f"{'standard cells':<22}{cells:>8}{cell_area:>16,.0f}")
     print(f"{'macros':<22}{macros:>8}{macro_area:>16,.0f}")
+    print(f"{'spare cells, DEF':<22}{sum(spares.values()):>8}{spare_area:>16,.0f}")
     print(f"{'core':<22}{len(row_ys):>8}{core_area:>16,.0f}   {width:.2f} x {height:.2f} um, rows")
     print(f"site {site_width:.2f} um, row {row_height:.2f} um, snapping tolerance {100 * snap:.3f} % of the area")
     print()
@@ -132,6 +160,10 @@ def main():
            f"{utilization:.3f} % (target {UTILIZATION:.0f} +- {utilization_tolerance:.3f} %)")
     report(abs(ratio - RATIO) <= ratio_tolerance, "outline ratio",
            f"{ratio:.4f}:1 (target {RATIO}:1 +- {ratio_tolerance:.4f})")
+    if unknown_spares:
+        report(False, "spare cells", f"no LEF for {', '.join(unknown_spares[:5])}")
+    print(f"note  utilization with the spares  {with_spares:.3f} %, {sum(spares.values())} spare cells "
+          f"of {spare_area:,.0f} um2 in the layout, not judged")
 
     print(f"{'FAIL' if failures else 'PASS'}  outline  {failures} of the limits missed")
     sys.exit(1 if failures else 0)

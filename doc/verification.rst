@@ -84,6 +84,13 @@ P        length k: release the report port that an H command holds, keeping
          rpt_ready high from a rising edge of clk_host on, and assert rst_smp_n
          for length ns from 3 ns after the k-th rising edge after that one; only
          in a run whose report port is otherwise always ready
+O        groups lead: the next groups, each ending in a D line, sweep their
+         forced window across the write of the group's first report; the first
+         group keeps its gap and times that report's presentation from the
+         window, and in the k-th later group the window opens lead - k + 1
+         cycles before that presentation; in every group exactly one of the
+         two reports must carry word 0 bit 32, the first report in the earlier
+         groups and the next report in the later ones, and both must occur
 =======  ==========================================================================
 
 A report that the block must never deliver has no E line. The model leaves out
@@ -158,12 +165,16 @@ reset_smp     the first report after a window forced in the track clear        1
 reset_smp     the first report after rst_smp_n in mid-reply                    open
 reset_sweep   the first report after all resets in mid-reply                   open
 backpressure  the report waiting in the engine when the forced windows open    open
+errors        the two reports of each group of the overrun sweep               one
 ============  ===============================================================  =====
 
 The reset sweep repeats one report of its case at every point, and no window
 of the sweep overruns, so the bench expects the flag low there. An overrun in
-the cycle of a report write goes to the next report. No case can place the two
-in one cycle, so this rule is checked only by the model's own tests.
+the cycle of a report write goes to the next report. The sweep at the end of
+the errors case (O line) moves a forced window across a report write one cycle
+at a time, and the model leaves the flag open in both reports of each group,
+so the bench judges the flag by the rule of the O command. A copy of the RTL
+that loses such an overrun fails there (``make sim-overrun-lost``).
 
 Scan test
 =========
@@ -247,7 +258,7 @@ tracking             tags over channel hops, a repeated channel, first replies,
 errors               error replies, empty slots, overrun, time-out with the late
                      reply discarded, stale tags, a 128-bit reply, a window
                      shorter than its reply, a one-bit reply after one on another
-                     channel
+                     channel, a forced window swept across a report write
 parity               a planted parity error in each table, last words of every
                      table read
 ring                 a whole table load in back-to-back minimum-length write

@@ -124,6 +124,24 @@ class Case:
         if self.busy > 0:
             self.c(int(math.ceil(self.busy)))
 
+    def overrun_sweep(self, groups, lead, replies):
+        """Groups of replies that the bench repeats with the forced window moved (O line)."""
+        forced = [reply for reply in replies if reply.force]
+        if len(forced) != 1 or replies[0].force:
+            raise ModelError("an overrun sweep group needs one forced window after its first reply")
+        if groups < 3 or lead < groups - 1:
+            raise ModelError("an overrun sweep needs a reference group, and every later window "
+                             "must open before the first report")
+        self.lines.append("O %d %d" % (groups, lead))
+        for _ in range(groups):
+            results = []
+            for reply in replies:
+                results += self.t(reply)
+            self.d()
+            if len(results) != 2 or any(result.overrun is not None for result in results):
+                raise ModelError("an overrun sweep group must give two reports whose flag the "
+                                 "model leaves open")
+
     def hold(self, ns=0):
         if ns == 0:
             if not self.engine.delivered:
@@ -483,6 +501,24 @@ def run_errors():
     for addr in (ADDR_COUNT_OVERFLOW, ADDR_COUNT_DISCARDED, ADDR_COUNT_ERROR, ADDR_COUNT_TIMEOUT):
         case.w(addr, 0)
         case.r(addr)
+
+    # The empty slot keeps the buffer busy past the first report's bound, so
+    # the forced window overruns wherever the bench moves it. The first reply
+    # is sent once beforehand, so that every group updates an existing track
+    # and takes the same number of cycles to its report.
+    case.comment("overrun in the cycle of a report write")
+    swept = case.tag(16, used, level=800.0)
+    after = case.tag(16, used, level=800.0)
+    first = case.reply(swept, 8, rounds=2)
+    empty = case.reply(None, 20, rounds=2, window=8, error=1)
+    empty.delay = (empty.window - empty.length) * empty.rounds * ELEMENTS \
+        + REPORT_BOUND + TIMING_MARGIN
+    forced = case.reply(None, 20, rounds=2, window=4, error=1, force=1, forced="busy")
+    case.t(first)
+    case.d()
+    case.overrun_sweep(13, 12, [first, empty, forced, case.reply(after, 20, rounds=2)])
+    case.r(ADDR_COUNT_DISCARDED)
+    case.r(ADDR_COUNT_ERROR)
     return case
 
 

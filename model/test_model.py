@@ -423,6 +423,35 @@ def test_overrun_unknown_behind_held_port():
     assert after.overrun == 0
 
 
+def sweep_group(case, used):
+    empty = case.reply(None, 3, rounds=2, window=8, error=1)
+    empty.delay = (empty.window - empty.length) * empty.rounds * m.ELEMENTS \
+        + m.REPORT_BOUND + m.TIMING_MARGIN
+    return [case.reply(case.tag(16, used), 3, rounds=2), empty,
+            case.reply(None, 3, rounds=2, window=4, error=1, force=1, forced="busy"),
+            case.reply(case.tag(16, used), 3, rounds=2)]
+
+
+def test_overrun_sweep_leaves_both_reports_open():
+    case, used = overrun_case()
+    case.overrun_sweep(3, 2, sweep_group(case, used))
+    assert case.lines.count("O 3 2") == 1
+    lines = report_lines(case)
+    assert len(lines) == 6 and case.lines.count("D") == 3
+    assert all(line.split()[3] == "%016x" % m.OVERRUN_SINCE_LAST for line in lines)
+    assert case.engine.flag.value == 0
+
+
+def test_overrun_sweep_needs_one_forced_window():
+    case, used = overrun_case()
+    group = sweep_group(case, used)
+    try:
+        case.overrun_sweep(3, 2, group[:2] + group[3:])
+    except m.ModelError:
+        return
+    raise AssertionError("an overrun sweep without a forced window was written")
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------

@@ -70,6 +70,8 @@ r32   release_1_3.rst              change on r29    0         0         +0.097  
                                                                                                                 checks 9/9; 6 cells added
 r33   release_1_3.rst              release bars     0         0         +0.097    --        0      6.00       PASS (31), record 18/18,
                                                                                                                 release 1.3
+r34   overrun_flag.rst             RTL simulation   --        --        --        --        --     --         overrun in a write cycle:
+                                                                                                                mutant fails errors, 12/12
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

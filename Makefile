@@ -43,7 +43,7 @@ SIGNOFF_CONFIG := signoff/aosta_tle.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
-CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault
+CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
 
 .PHONY: ci $(CI_STEPS)
 
@@ -81,6 +81,11 @@ ci-floorplan: ci-flow
 # The placed-design check must reject a copy with one fault of each kind
 ci-floorplan-fault: ci-flow
 	! $(PYTHON) flow/check_placed.py --broken $(CI_LAYOUT)/5_place.def flow/settings.tcl $(CELL_LEF) $(MACRO_LEFS)
+
+# The placed spare groups against their plan, and the check on a copy with
+# one spare removed
+ci-spares: ci-flow
+	$(MAKE) --no-print-directory own-spares own-fault-spares FINAL_DEF=$(CI_LAYOUT)/5_place.def
 
 # ----------------------------------------------------------------------------
 # Sign-off

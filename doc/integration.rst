@@ -421,6 +421,105 @@ are forced off and the four regional gates are open, because scan_en enters
 each gate's OR. The gate latches are not on a chain. Capture cycles
 (test_mode high, scan_en low) are timed by neither mode.
 
+Spare cells
+===========
+
+The logic is covered by groups of spare cells, so that a later change can be
+made by metal layers alone. Each group holds the cells below, 134 um2 in all.
+
+============  =========================  =====  ====================================
+Name          Cell                       Count  Use
+============  =========================  =====  ====================================
+dff0, dff1    sky130_fd_sc_hd__sdfrtp_1  2      scan register with asynchronous reset
+inv0, inv1    sky130_fd_sc_hd__inv_2     2      inverter
+nand0, nand1  sky130_fd_sc_hd__nand2_1   2      NAND2
+nor0, nor1    sky130_fd_sc_hd__nor2_1    2      NOR2
+mux0          sky130_fd_sc_hd__mux2_1    1      MUX2
+aoi0          sky130_fd_sc_hd__a21oi_1   1      AND-OR-invert
+oai0          sky130_fd_sc_hd__o21ai_1   1      OR-AND-invert
+xor0          sky130_fd_sc_hd__xor2_1    1      XOR2
+buf0          sky130_fd_sc_hd__buf_8     1      buffer for a net of 1 mm or more
+tie           sky130_fd_sc_hd__conb_1    1      tie cell of the group
+============  =========================  =====  ====================================
+
+Placement
+---------
+
+The groups are placed by the layout flow after global placement, from the
+registers' places at that point. The core is divided into squares of 280 um
+from its lower-left corner, and a group is placed at the centre of each
+square that holds a register, so that no register lies more than 198 um from
+a group's centre. u_control and u_report, where a late change is most likely
+because both report word changes so far sat there, get a group in each
+140 um square that holds one of their registers, unless that square's centre
+is within 70 um of another group. A group whose centre falls on an SRAM or
+its halo moves to the nearest free place, and any register then left more
+than 180 um from a spare register gets a group of its own beside it.
+
+A group fills two rows. The lower row holds the tie cell, with a free site
+on each side (the site takes a guard fill cell, as for every conb_1), then
+dff0, inv0, nand0, nor0 and mux0. The upper row holds dff1, inv1, nand1,
+nor1, aoi0, oai0, xor0 and buf0. Each cell goes to the first free site east
+of its neighbour, past the tap cells. All spare cells are fixed, so no later
+stage moves them, and the gates and tie nets are marked dont_touch, so that
+no repair resizes, removes or buffers them. The registers are not marked,
+because the clock tree builder stops at a register it may not touch, but no
+stage changes them. The scan chains are stitched before the groups are
+placed, so no spare is on a chain.
+
+Connections
+-----------
+
+Every input of a group is tied through its tie cell. The net
+spare_g\ *NN*\ _hi holds both registers' RESET_B pins, and
+spare_g\ *NN*\ _lo holds every other input: CLK, D, SCD and SCE of the
+registers and all gate inputs. An input is taken by cutting its wire from
+the tie net and routing the new net to it, which changes metal and vias
+only. All outputs are open. A spare register used in a change is connected
+as follows.
+
+=======  ====================================================================
+Pin      Connection
+=======  ====================================================================
+CLK      the nearest leaf net of a clk_smp branch that runs whenever the
+         register must load (an ungated leaf for logic of u_control)
+RESET_B  the synchronized reset of its domain, u_clocks.u_reset_smp for
+         clk_smp
+D        the new next-state logic, built from the group's gates
+SCD      the Q of the register before it on a nearby chain, whose own
+         successor then takes this register's Q
+SCE      the scan enable net of that chain's neighbours
+=======  ====================================================================
+
+Instances are named spare_g\ *NN*\ _\ *name* after the table above, with
+the groups numbered from g00 upwards by their centres, south to north and
+west to east within a row of squares. The flow writes the plan,
+build/aosta_tle/layout/spare_plan.tsv, which lists each group's centre and
+each cell with its master, site, orientation and the net of every pin. A
+change script finds the nearest group to its logic from that file, and the
+project's own check (``make own-spares``) holds the final DEF to it.
+
+Figures
+-------
+
+The table below gives the spare figures of the release layout (run r44).
+
+=============================================  ==========================
+Figure                                         Value
+=============================================  ==========================
+groups: 280 um squares, 140 um, reach          81: 48, 26, 7
+spare cells                                    1,134
+spare registers                                162
+spare area                                     10,844 um2
+share of the logic cell area                   2.79 % of 388,251 um2
+farthest register from a spare register        170.6 um
+starting utilization, logic alone              46.032 %
+starting utilization, with the spares          46.213 %
+=============================================  ==========================
+
+The spares are counted apart from the logic in the gated fraction, the scan
+chains and the cell figures of this document.
+
 Hand-off views
 ==============
 

@@ -156,12 +156,13 @@ In its first three rounds it swaps the cells of a tap whose latest pin stands
 later than its aim without padding for stronger ones, one at a time and kept
 only where the tap's latest pin comes earlier, and adds, removes or resizes
 padding cells so that every tap comes within 0.03 ns of a common aim. A
-padding cell's delay is read from the timer, and the table's figure for a cell
-that replaces it is scaled by the same ratio. The common aim is the latest tap
-as it stands without padding, but no later than 2.90 ns and no later than the
-port registers' window allows. The port taps aim at 2.55 ns in those rounds,
-and once every other check of the stage is met they move in a round of their
-own to 2.65 ns. In every round the stage also holds the register clock pins
+padding cell's delay is read from the timer, the table's figure for a cell
+that replaces it is scaled by the same ratio to choose it, and the tap is
+timed again once the cell is swapped. The common aim is the latest tap as it
+stands without padding, but no later than 2.86 ns and no later than the port
+registers' window allows. The port taps aim at 2.55 ns. A round whose balance
+changed a tap is followed by another, so that the change is timed on
+extracted wires. In every round the stage also holds the register clock pins
 under 0.22 ns of slew at ss. Every arrival that the stages balance on is read from
 the clock's own paths: the gate latches' data reaches the clock pins in the
 timer, and read from a pin's arrival it made taps look up to 0.5 ns late.

@@ -105,6 +105,12 @@ proc pad_scale {inst} {
     return [expr {min(1.5, max(0.7, [pad_delay $inst] / $table))}]
 }
 
+# Mean arrival of a tap's pins as timed now. A swapped padding cell can
+# land well past its table delay (run r38), so a swap is timed at once.
+proc tap_mean {net} {
+    return [lindex [statistics [late_arrivals [branch_sinks $net]]] 2]
+}
+
 # An empty list would make the command strip every buffer of the design
 proc remove_pad {pad} {
     set cells [get_cells -quiet [$pad getName]]
@@ -279,11 +285,9 @@ proc input_slew {inst} {
 # A tap later than its aim without padding gets stronger cells. A tap
 # later than its aim has its padding cells, nearest the trunk first, taken
 # out or swapped for the table's cell that brings it nearest the aim. An
-# early tap gets cells from the table. Given a port aim, only the port
-# taps are balanced, to that aim.
-proc rebalance_taps {{final_port_aim ""}} {
+# early tap gets cells from the table.
+proc rebalance_taps {} {
     global balance_tolerance pad_delays
-    set ports_only [expr {$final_port_aim ne ""}]
     set taps [clock_taps]
     set port_sinks [port_register_sinks {smp_* dec_*}]
 
@@ -321,7 +325,7 @@ proc rebalance_taps {{final_port_aim ""}} {
         set total [expr {$total + $mean * $sinks_count}]
         incr count $sinks_count
     }
-    set port_aim [expr {$ports_only ? $final_port_aim : $::port_aim}]
+    set port_aim $::port_aim
     set aim [expr {min($::insertion_aim, $port_aim + $::port_window - $::port_window_margin)}]
 
     # Taps whose latest pin stands later than the aim without padding get
@@ -331,7 +335,7 @@ proc rebalance_taps {{final_port_aim ""}} {
     set faster 0
     foreach net $taps {
         set name [$net getName]
-        if {!$ports_only && $name ni $ports && [dict get $peaks $name] > $aim + $balance_tolerance} {
+        if {$name ni $ports && [dict get $peaks $name] > $aim + $balance_tolerance} {
             set swapped [speed_tap $net $aim]
             if {$swapped > 0} {
                 incr faster
@@ -364,9 +368,6 @@ proc rebalance_taps {{final_port_aim ""}} {
     set resized 0
     foreach net $taps {
         set name [$net getName]
-        if {$ports_only && $name ni $ports} {
-            continue
-        }
         set aim [expr {$name in $ports ? $port_aim : $latest}]
         set mean [dict get $means $name]
         foreach pad [tap_pads $net] {
@@ -391,7 +392,7 @@ proc rebalance_taps {{final_port_aim ""}} {
                 incr removed
             } else {
                 $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-                set mean [expr {$without + [table_delay $pad] * $scale}]
+                set mean [tap_mean $net]
                 incr resized
             }
         }
@@ -411,9 +412,10 @@ proc rebalance_taps {{final_port_aim ""}} {
         if {[lindex $best 0] ne ""} {
             pad_tap $net [lindex $best 0]
             incr added
-        } elseif {$ports_only} {
-            # A port tap that no added cell brings nearer its aim has one of
-            # its padding cells swapped for a slower one where that does
+        } else {
+            # An early tap that no added cell brings nearer its aim has one
+            # of its padding cells swapped for a slower one where that does,
+            # timed at once and taken back where it does not (run r42)
             set swap {}
             foreach pad [tap_pads $net] {
                 set scale [pad_scale $pad]
@@ -422,18 +424,25 @@ proc rebalance_taps {{final_port_aim ""}} {
                     set miss [expr {abs($moved - $aim)}]
                     if {$miss < [lindex $best 1] && $moved <= $aim + $balance_tolerance} {
                         set best [list $cell $miss]
-                        set swap [list $pad $cell $moved]
+                        set swap [list $pad $cell]
                     }
                 }
             }
             if {$swap ne ""} {
-                lassign $swap pad cell mean
+                lassign $swap pad cell
+                set before [[$pad getMaster] getName]
                 $pad swapMaster [[ord::get_db] findMaster $cell]
-                incr resized
+                set moved [tap_mean $net]
+                if {abs($moved - $aim) < abs($mean - $aim)} {
+                    incr resized
+                } else {
+                    $pad swapMaster [[ord::get_db] findMaster $before]
+                }
             }
         }
     }
     set cells [lsort -unique [concat {*}[lmap net $taps {tap_cells $net}]]]
     set_dont_touch [get_cells $cells]
     puts [format "Clock balance: %d padding cells added, %d removed, %d resized" $added $removed $resized]
+    return [expr {$speeded + $added + $removed + $resized}]
 }

@@ -267,13 +267,14 @@ set clean [expr {[clock_pins_met start] && $clean && [check_antennas] == 0}]
 # again and extracts once more. A net that the router takes round a crowded
 # area can break a limit again, so the rounds go on until every check is
 # met, the round limit is reached or a round changes no cell. The first
-# rounds also balance the clock taps on the extraction.
+# rounds also balance the clock taps on the extraction, and a round whose
+# balance changed the clock is never the last, so that the change is timed
+# on the next round's extraction (run r35).
 set late_tried {}
 set eco_diodes 0
 set round 0
-set ports_moved 0
-set port_round 0
-while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] <= $eco_rounds} {
+set balanced 0
+while {(!$clean || $round < $eco_clock_rounds || $balanced > 0) && [incr round] <= $eco_rounds} {
     remove_fillers
     array unset before
     array unset pins
@@ -301,14 +302,9 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
     if {[worst_leaf_slew] > $clock_pin_slew} {
         sharpen_leaves
     }
+    set balanced 0
     if {$round <= $eco_clock_rounds} {
-        rebalance_taps
-    } elseif {$clean && !$ports_moved} {
-        # Once the rest is met, the port taps alone move to their final
-        # aim, so that the round reroutes only their nets at the west edge
-        rebalance_taps $port_aim_final
-        set ports_moved 1
-        set port_round $round
+        set balanced [rebalance_taps]
     }
     set_dont_touch [get_cells $clock_cells]
     foreach net $input_port_nets {
@@ -523,7 +519,7 @@ while {(!$clean || $round < $eco_clock_rounds || !$ports_moved) && [incr round] 
     set clean [report_state "round $round"]
     set clean [expr {[clock_pins_met "round $round"] && $clean && [check_antennas] == 0}]
     report_check_types -max_slew -max_capacitance -max_fanout
-    if {$added + $resized + $removed == 0} {
+    if {$added + $resized + $removed + $balanced == 0} {
         break
     }
 }

@@ -94,12 +94,15 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/gds.sha
 		> $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/gds.log
 
+SPARE_PLAN ?= $(LAYOUT_DIR)/spare_plan.tsv
+
 $(FINAL_DIR)/picture.sha: FORCE $(FINAL_DIR)/$(TOP).gds
 	@$(PYTHON) flow/stamp.py $@ --text "$$($(KLAYOUT) -v)" $(FINAL_DIR)/$(TOP).gds flow/gds_picture.py \
-		$(KLAYOUT_TECH)/sky130A.lyp
+		$(KLAYOUT_TECH)/sky130A.lyp $(SPARE_PLAN)
 
 $(FINAL_DIR)/$(TOP).png: $(FINAL_DIR)/picture.sha
 	$(KLAYOUT_RUN) flow/gds_picture.py -rd gds=$(FINAL_DIR)/$(TOP).gds -rd lyp=$(KLAYOUT_TECH)/sky130A.lyp -rd png=$@ \
+		-rd spares=$(SPARE_PLAN) \
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 gds: final $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png

@@ -183,20 +183,15 @@ set cts_insertion_aim    2.80
 # the port taps aim 0.12 ns before that on extracted wires.
 set port_aim             2.55
 
-# The sign-off run measures the port registers against the mean clock
-# arrival, at most 0.5 ns apart. Run r17 clocked the earliest port register
-# 0.508 ns before the mean, and the smp_ready register at 2.362 ns (slack
-# +0.305 ns), so once the rest of the repair is met the port taps move to
-# this later aim in a round of their own.
-set port_aim_final       2.65
-
 # Taps that stand later than the aim without padding pull the mean up, so
 # the other taps aim this far inside the port registers' window
 set port_window_margin   0.10
 
 # Clock insertion at ss is held to 3.0 ns on extracted wires. The taps aim
-# at their mean, and the clock pins of a tap spread up to 0.07 ns about it.
-set insertion_aim        2.90
+# at their mean, the clock pins of a tap spread up to 0.07 ns about it, and
+# the sign-off extraction put clock pins up to 0.06 ns later than the
+# flow's (run r35: 3.013 ns at a pin of a tap balanced to 2.894 ns).
+set insertion_aim        2.86
 
 # Clock-pin slew is judged at tt (150 ps). On the release layout's
 # extraction the ss slew of each register clock pin over 100 ps at tt was
@@ -252,8 +247,10 @@ set eco_setup_margin     0.25
 set eco_hold_margin      0.10
 set eco_rounds           8
 # The taps are balanced again in each of the first rounds, each on the
-# extraction of the last
-set eco_clock_rounds     3
+# extraction of the last, until a balance changes nothing. An added padding
+# cell is timed on estimated wires until the next extraction, and run r41
+# left the port taps 0.1 to 0.2 ns early after three rounds.
+set eco_clock_rounds     6
 set eco_antenna_passes   3
 set eco_route_retries    2
 # A signal net routed longer than this many times its pins' half perimeter,

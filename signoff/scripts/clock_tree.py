@@ -65,7 +65,13 @@ def judge_corner(corner, records, result):
     clocks = {"clk_smp": [], "clk_host": [], "clk_ring": []}
     pins = {}
     untraced = []
+    spares = 0
     for pin, master, _, _, source, tap, late, _ in records["clock"]:
+        # A spare register's clock pin is tied low by its group's tie cell
+        group = re.match(r"(spare_g\d+)_\w+/CLK$", pin)
+        if group and source == f"{group.group(1)}_tie":
+            spares += 1
+            continue
         clock, region = classify(source)
         if clock is None or region not in REGIONS + ("clk_host", "clk_ring") or late == "none":
             untraced.append(f"{pin} ({source}, {late})")
@@ -108,7 +114,8 @@ def judge_corner(corner, records, result):
 
     result.report(not untraced, f"{corner.name} clock pins traced",
                   f"{len(records['clock'])} pins, {len(untraced)} without a known branch or arrival"
-                  + (f": {', '.join(untraced[:4])}" if untraced else ""))
+                  + (f": {', '.join(untraced[:4])}" if untraced else "")
+                  + f"; {spares} spare register pins tied low by their group")
     smp = stats(clocks["clk_smp"])
     if smp is None:
         result.report(False, f"{corner.name} clk_smp insertion", "no clk_smp pins")

@@ -159,7 +159,7 @@ padding cells so that every tap comes within 0.03 ns of a common aim. A
 padding cell's delay is read from the timer, the table's figure for a cell
 that replaces it is scaled by the same ratio to choose it, and the tap is
 timed again once the cell is swapped. The common aim is the latest tap as it
-stands without padding, but no later than 2.86 ns and no later than the port
+stands without padding, but no later than 2.80 ns and no later than the port
 registers' window allows. The port taps aim at 2.55 ns. A round whose balance
 changed a tap is followed by another, so that the change is timed on
 extracted wires. In every round the stage also holds the register clock pins

@@ -172,8 +172,8 @@ set port_lead            0.40
 set port_window          0.50
 
 # The global routes of the tree came out 0.10 to 0.17 ns earlier than
-# extraction at the latest pin, so the clock tree stage aims this far
-# below the repair stage's insertion aim
+# extraction at the latest pin, which the repair stage's balance takes up.
+# An aim of 2.76 ns left an unpadded tracker tap at 3.02 ns (run r36).
 set cts_insertion_aim    2.80
 
 # smp_ready leaves 12.207 - 7.935 - 0.37 = 3.90 ns for the clock, the
@@ -188,10 +188,10 @@ set port_aim             2.55
 set port_window_margin   0.10
 
 # Clock insertion at ss is held to 3.0 ns on extracted wires. The taps aim
-# at their mean, the clock pins of a tap spread up to 0.07 ns about it, and
-# the sign-off extraction put clock pins up to 0.06 ns later than the
-# flow's (run r35: 3.013 ns at a pin of a tap balanced to 2.894 ns).
-set insertion_aim        2.86
+# at their mean, the clock pins of a padded tap came out up to 0.09 ns above
+# it, and the sign-off extraction put them up to 0.06 ns later than the
+# flow's (run r43: 3.009 ns at a pin of a tap balanced to 2.86 ns).
+set insertion_aim        2.80
 
 # Clock-pin slew is judged at tt (150 ps). On the release layout's
 # extraction the ss slew of each register clock pin over 100 ps at tt was

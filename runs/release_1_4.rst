@@ -114,7 +114,22 @@ no cell was added to them. An early tap that no added cell brings nearer its
 aim now has one of its padding cells swapped for a slower one, timed at once
 and taken back where the tap does not come nearer its aim.
 
-Run r43 is the layout released. Its repair stage went through seven rounds,
-swapping 39 to 57 padding cells in each balance, and met timing and limits.
-On the flow's own extraction the project's clock tree check gave clk_smp
-insertion 2.956 ns, skew 0.530 ns and port registers 2.426 to 2.458 ns.
+In run r43 the repair stage went through seven rounds, swapping 39 to 57
+padding cells in each balance, and met timing and limits. On the flow's own
+extraction the project's clock tree check gave clk_smp insertion 2.956 ns,
+skew 0.530 ns and port registers 2.426 to 2.458 ns. On the sign-off run's
+extraction (``signoff run --only parasitics``) it failed by a little.
+
+.. code-block:: text
+
+   FAIL  ss_100C_1v60 clk_smp insertion     3.009 ns at most (limit 3.0 ns)
+   FAIL  ss_100C_1v60 clk_smp skew          0.608 ns (limit 0.6 ns)
+
+The eight latest taps, 2.93 to 3.01 ns at their latest pin, were all padded
+taps balanced to 2.86 ns, so the repair stage's insertion aim went down to
+2.80 ns.
+
+Run r44 is that layout, built in the work tree. The project's clock tree
+check on the sign-off run's extraction passed: clk_smp insertion 2.917 ns,
+skew 0.516 ns and port registers 2.401 to 2.449 ns at ss, and 1.125 ns and
+0.226 ns at ff.

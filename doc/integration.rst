@@ -19,29 +19,30 @@ edge, the register ring passes the north edge and the test port sits on the
 south edge. The behaviour of the ports is given in the interface
 specification, and the clocking and floorplan in the design specification.
 
-These notes describe release 1.2, the layout that a clean checkout of commit
-510ada9 builds, and release 1.3, which adds one report field to it by a change
-on its routed database (Section `Release 1.3`_). Its sign-off run r29 ended in SIGNOFF PASS with 29 checks, the
-project's own checks passed 9 of 9, and the release bars (run r30) passed on
-the same layout. Figures that depend on the layout are taken from r29, from
-its sign-off, from the project's own checks on its parasitics, or from the
-hand-off views built from its final database (DEF sha256 7988bdb9..., the same
-as that of run r27).
+These notes describe release 1.4, the layout that a clean checkout of commit
+7ea1471 builds (sign-off run r45), and keep the records of releases 1.2 and
+1.3 that it replaces. Release 1.4 has the RTL of release 1.3 (report word 0
+bit 32 carries overrun_since_last, Section `Release 1.3`_), laid out again
+from synthesis in the fixed outline of release 1.2 and with groups of spare
+cells over the logic (Section `Spare cells`_). The figures of Section
+`Release 1.4`_ and of the outline and spare cell sections are from r45. The
+other sections give release 1.2's figures (run r29), which the pins, supply
+straps, port budgets, reset bounds and clock structure of release 1.4 keep,
+and Section `Release 1.4`_ gives each figure that moved.
 
-Release 1.2 replaces each regional clock gate cell of release 1.1 with a gate
+Release 1.2 replaced each regional clock gate cell of release 1.1 with a gate
 built from kit cells (Section `Regional clock gates`_), which brings the
-clk_smp tree within its insertion and skew targets at ss. The pins, supply
-straps, port budgets, reset bounds and scan chains are those of release 1.1.
-The die is 0.085 um wider and 0.060 um taller, because the floorplan sizes the
-die from the synthesized cell area at a fixed starting utilization, and the
-gate change altered that area.
+clk_smp tree within its insertion and skew targets at ss.
 
 Outline
 -------
 
-The outline below was read from the final DEF of r29 and agrees with the
-abstract. Coordinates are in um from the block origin, the lower-left corner
-of the die.
+The die and core are fixed figures of the floorplan settings, equal to
+those that release 1.2's floorplan derived from its cell area, so an RTL
+change no longer moves the outline. Sign-off's frozen check holds the die,
+core, ports, pin shapes and pin order of r45 to release 1.2's final DEF,
+rebuilt from its commit. Coordinates are in um from the block origin, the
+lower-left corner of the die.
 
 ======  ==============  ======================  =====================  =====
 Area    Lower left      Upper right             Size (um)              mm2
@@ -511,7 +512,7 @@ groups: 280 um squares, 140 um, reach          81: 48, 26, 7
 spare cells                                    1,134
 spare registers                                162
 spare area                                     10,844 um2
-share of the logic cell area                   2.79 % of 388,251 um2
+share of the logic cell area                   2.79 % of 388,109 um2
 farthest register from a spare register        170.6 um
 starting utilization, logic alone              46.032 %
 starting utilization, with the spares          46.213 %
@@ -704,3 +705,79 @@ The hand-off views were built again from the r32 layout. ``make views-check``
 and ``make views-compare`` pass on them with the ranges of Section
 `Timing models`_.
 
+Release 1.4
+===========
+
+Release 1.4 has the RTL of release 1.3 and is laid out again from its
+synthesized netlist. The floorplan keeps release 1.2's die, core, pins and
+supply straps as fixed figures (Section `Outline`_), and a stage after global
+placement places the spare cell groups (Section `Spare cells`_). The repair
+stage on the routed database now balances the clock taps until a balance
+changes nothing, times every swapped padding cell at once, and aims padded
+taps at 2.80 ns (runs/release_1_4.rst). Sign-off run r45 was made from a clean
+checkout of commit 7ea1471, and the release bars (run r46) passed on the same
+layout.
+
+The figures below changed from release 1.3 (run r32) to release 1.4 (run
+r45). Timing is at ss for setup and at ff for hold, in both modes, on the
+sign-off run's extraction.
+
+=========================================  ===========  ===========  ==========
+Figure                                     Release 1.3  Release 1.4  Difference
+=========================================  ===========  ===========  ==========
+smp_ready output setup, func, ss (ns)      +0.052       +0.254       +0.202
+smp_data[4] to sample_q[4] setup, ss (ns)  +1.026       +0.054       -0.972
+smp_data[4] to sample_q[4] hold, ff (ns)   +0.399       +0.706       +0.307
+smp_window setup at window_q, ss (ns)      +0.461       +0.378       -0.083
+clock gating setup at the NANDs, ss (ns)   +1.798       +2.115       +0.317
+hold, func and shift, ff (ns)              +0.097       +0.114       +0.018
+clk_smp insertion at ss (ns)               2.925        2.917        -0.008
+clk_smp skew at ss (ns)                    0.413        0.516        +0.103
+clk_smp insertion at ff (ns)               1.118        1.125        +0.007
+clk_smp skew at ff (ns)                    0.166        0.226        +0.059
+port registers at ss (ns)                  2.623-2.654  2.401-2.449  -0.222
+port skew to the mean, clk_smp, ss (ns)    0.114        0.359        +0.245
+latest unpadded tracker tap, mean (ns)     2.804        2.873        +0.069
+tracker branch latest pin at ss (ns)       2.911        2.911        0.000
+shift port skew, clk_scan, ss (ns)         0.982        0.669        -0.314
+shift output setup, ring_out_data (ns)     +9.440       +9.148       -0.293
+clock-pin slew at tt (ps)                  128.9        131.5        +2.7
+power, workload at tt (mW)                 93.07        93.51        +0.44
+placed cells, spares included              32,460       32,645       +185
+=========================================  ===========  ===========  ==========
+
+Every timing figure that moved by more than 50 ps has one of four causes.
+The worst register or port end is now the sample port register
+u_intake.sample_q[4] at +0.054 ns, where release 1.3 had smp_ready at
++0.052 ns. Its input path carries one delay cell more than in release 1.3
+(the port buffer is itself a dlygate4sd3_1, and four more delay cells follow
+it, against a buf_1, four delay cells and a clkbuf_4), which the hold repair
+placed before the port taps were balanced, so the path gave up 0.75 ns of
+setup and gained 0.31 ns of hold, and its register is clocked 0.22 ns
+earlier. The port register u_control.window_q, which sets smp_window's
+margin for a parent, is clocked 0.2 ns earlier too, and the input path
+gives part of that back (see the gating setup below), so smp_window keeps
++0.378 ns at ss in flat timing (+0.376 ns in the model).
+The port registers stand 0.22 ns earlier because the repair stage no longer
+moves their taps from 2.55 to 2.65 ns in a round of its own (that round
+left smp_ready failing in runs r37 to r40), so smp_ready gains 0.20 ns, the
+clk_smp skew at ss and ff is set by the port registers against the latest
+padded taps, and the port skew to the mean grows to 0.36 ns of its 0.5 ns.
+The gating setup gains 0.32 ns because smp_window now reaches the sample
+gate's latch 0.33 ns earlier (9.595 against 9.928 ns): in release 1.3 the
+repair had put two inverter pairs on that path, and here the input buffer
+drives the OR gates directly. The latest unpadded tracker tap is later by
+0.069 ns because its registers, part of the report FIFO, stand 211 um
+farther from the clk_smp pin than those of release 1.3's latest unpadded
+tap. The clk_scan figures, the shift port skew and the ring output in shift
+mode follow the new placement of the clk_ring registers and of the clk_scan
+feed, whose cause was not analysed further; both keep large margins (0.53 ns
+of 1.2 ns, and 9.1 ns).
+
+The scan chains keep their lengths (403 or 404 registers on clk_smp, 146 on
+clk_host and 124 on clk_ring), but the registers of each chain follow the new
+placement, so a test program must take the chain order from the flow's chain
+report of this release. The hand-off views were built again from the r45
+layout, and ``make views-check`` and ``make views-compare`` pass on them
+(models within -8.4 to +4.5 ps of flat timing at ss and -1.1 to +0.5 ps at
+ff, views-check-faults 10 of 10).

@@ -72,6 +72,26 @@ r33   release_1_3.rst              release bars     0         0         +0.097  
                                                                                                                 release 1.3
 r34   overrun_flag.rst             RTL simulation   --        --        --        --        --     --         overrun in a write cycle:
                                                                                                                 mutant fails errors, 12/12
+r35   release_1_4.rst              full sign-off    0         0         +0.072    --        0      6.00       FAIL record; own clock
+                                                                                                                tree 3.013 ns, skew 0.718
+r36   release_1_4.rst              repair stage     --        --        --        --        --     6.00       tracker tap 3.02 ns; stopped
+r37   release_1_4.rst              repair stage     -0.003    -0.003    --        --        --     6.00       stopped: smp_ready after
+                                                                                                                port round
+r38   release_1_4.rst              repair stage     -0.003    -0.003    --        --        --     6.00       stopped: smp_ready
+r39   release_1_4.rst              repair stage     -0.003    -0.003    --        --        --     6.00       stopped: smp_ready
+r40   release_1_4.rst              repair stage     -0.004    -0.004    --        --        --     6.00       stopped: smp_ready
+r41   release_1_4.rst              routed           0         0         --        --        0      6.00       port taps early, skew
+                                                                                                                0.637 ns (flow)
+r42   release_1_4.rst              routed           0         0         --        --        0      6.00       port taps early, skew
+                                                                                                                0.637 ns (flow)
+r43   release_1_4.rst              routed           0         0         --        --        0      6.00       insertion 3.009 ns, skew
+                                                                                                                0.608 (sign-off SPEF)
+r44   release_1_4.rst              routed           0         0         +0.107    --        0      6.00       clock check met on
+                                                                                                                sign-off SPEF
+r45   release_1_4.rst              full sign-off    0         0         +0.114    --        0      6.00       PASS (30, frozen); own
+                                                                                                                checks 10/10
+r46   release_1_4.rst              release bars     0         0         +0.114    --        0      6.00       PASS (31), record 18/18,
+                                                                                                                release 1.4
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

@@ -133,3 +133,60 @@ Run r44 is that layout, built in the work tree. The project's clock tree
 check on the sign-off run's extraction passed: clk_smp insertion 2.917 ns,
 skew 0.516 ns and port registers 2.401 to 2.449 ns at ss, and 1.125 ns and
 0.226 ns at ff.
+
+Release runs
+============
+
+Run r45 was made in a clean clone of commit 7ea1471 with an empty home
+folder: ``make signoff SIGNOFF_ARGS=--record RUN=r45``. Its final DEF is the
+same file as r44's (sha256 9f5e0dd9...). The sign-off run ended in SIGNOFF
+PASS with 30 checks passed, and the project's own checks passed 10 of 10.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 282 s
+   SIGNOFF PASS aosta_tle: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  ss_100C_1v60 clk_smp insertion     2.917 ns at most (limit 3.0 ns)
+   PASS  ss_100C_1v60 clk_smp skew          0.516 ns (limit 0.6 ns)
+   PASS  ss_100C_1v60 port registers        2.401 to 2.449 ns, window 2.280 to 2.8 ns, 52 registers
+   PASS  spares  81 groups, 1134 cells, 162 registers, 2.79 % of the logic area, worst register
+                 170.6 um from a spare register
+   PASS  starting utilization   46.032 % (target 46 +- 0.070 %)
+   note  utilization with the spares  46.213 %, 1134 spare cells of 10,844 um2 in the layout
+
+The frozen check holds ports, pin shapes, pin order and outline against
+release 1.2's final DEF, which the run rebuilt from commit 510ada9 under
+build/base. Its figures count the new layout against that one (5,589 cells
+added, 37,375 nets rerouted), as expected of a layout built again from
+synthesis. The integration notes (Release 1.4) compare the timing and clock
+figures with release 1.3's run r32 and give the cause of every figure that
+moved by more than 50 ps.
+
+Run r46 ran the release bars on the same layout in the same clone
+(``signoff run signoff/aosta_tle.toml --release``).
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aosta_tle: 31 passed; not applicable: rebuilt, levels, faults
+
+The hand-off views were built from the r45 layout in the clone (``make
+views-from``). ``make views-check`` passed 5 of 5, ``make views-compare``
+passed with the models within -8.4 to +4.5 ps of flat timing at ss and -1.1
+to +0.5 ps at ff, and ``make views-check-faults`` passed 10 of 10.
+
+The results are given below.
+
+=========================================  ============  ============
+Figure                                     r32 (1.3)     r45 (1.4)
+=========================================  ============  ============
+worst register or port end, func, ss (ns)  +0.052        +0.054
+smp_ready output setup, ss (ns)            +0.052        +0.254
+hold, func and shift, ff (ns)              +0.097        +0.114
+clk_smp insertion, skew at ss (ns)         2.925, 0.413  2.917, 0.516
+clk_smp insertion, skew at ff (ns)         1.118, 0.166  1.125, 0.226
+port registers at ss (ns)                  2.623-2.654   2.401-2.449
+latest unpadded tracker tap (ns)           2.804         2.873
+spare groups, cells                        none          81, 1,134
+own checks                                 9 of 9        10 of 10
+=========================================  ============  ============

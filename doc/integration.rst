@@ -503,7 +503,7 @@ project's own check (``make own-spares``) holds the final DEF to it.
 Figures
 -------
 
-The table below gives the spare figures of the release layout (run r44).
+The table below gives the spare figures of the release layout (run r45).
 
 =============================================  ==========================
 Figure                                         Value
@@ -712,9 +712,9 @@ Release 1.4 has the RTL of release 1.3 and is laid out again from its
 synthesized netlist. The floorplan keeps release 1.2's die, core, pins and
 supply straps as fixed figures (Section `Outline`_), and a stage after global
 placement places the spare cell groups (Section `Spare cells`_). The repair
-stage on the routed database now balances the clock taps until a balance
-changes nothing, times every swapped padding cell at once, and aims padded
-taps at 2.80 ns (runs/release_1_4.rst). Sign-off run r45 was made from a clean
+stage on the routed database now balances the clock taps in up to six
+rounds, each on the last round's extraction, times every swapped padding
+cell at once, and aims padded taps at 2.80 ns (runs/release_1_4.rst). Sign-off run r45 was made from a clean
 checkout of commit 7ea1471, and the release bars (run r46) passed on the same
 layout.
 
@@ -746,8 +746,8 @@ power, workload at tt (mW)                 93.07        93.51        +0.44
 placed cells, spares included              32,460       32,645       +185
 =========================================  ===========  ===========  ==========
 
-Every timing figure that moved by more than 50 ps has one of four causes.
-The worst register or port end is now the sample port register
+The causes of the figures that moved by more than 50 ps are given below,
+except for the shift-mode figures, whose cause was not analysed. The worst register or port end is now the sample port register
 u_intake.sample_q[4] at +0.054 ns, where release 1.3 had smp_ready at
 +0.052 ns. Its input path carries one delay cell more than in release 1.3
 (the port buffer is itself a dlygate4sd3_1, and four more delay cells follow
@@ -758,6 +758,7 @@ earlier. The port register u_control.window_q, which sets smp_window's
 margin for a parent, is clocked 0.2 ns earlier too, and the input path
 gives part of that back (see the gating setup below), so smp_window keeps
 +0.378 ns at ss in flat timing (+0.376 ns in the model).
+
 The port registers stand 0.22 ns earlier because the repair stage no longer
 moves their taps from 2.55 to 2.65 ns in a round of its own (that round
 left smp_ready failing in runs r37 to r40), so smp_ready gains 0.20 ns, the
@@ -769,10 +770,9 @@ repair had put two inverter pairs on that path, and here the input buffer
 drives the OR gates directly. The latest unpadded tracker tap is later by
 0.069 ns because its registers, part of the report FIFO, stand 211 um
 farther from the clk_smp pin than those of release 1.3's latest unpadded
-tap. The clk_scan figures, the shift port skew and the ring output in shift
-mode follow the new placement of the clk_ring registers and of the clk_scan
-feed, whose cause was not analysed further; both keep large margins (0.53 ns
-of 1.2 ns, and 9.1 ns).
+tap. The shift port skew and the ring output's setup in shift mode changed
+with the new placement of the clk_ring registers and of the clk_scan feed,
+and both keep large margins (0.53 ns of 1.2 ns, and 9.1 ns).
 
 The scan chains keep their lengths (403 or 404 registers on clk_smp, 146 on
 clk_host and 124 on clk_ring), but the registers of each chain follow the new

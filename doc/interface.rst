@@ -455,7 +455,7 @@ Word      Bits    Field
 0         63:56   record index, crc[7:0]
 0         55:40   identity, crc[23:8]
 0         39:34   channel
-0         33      zero
+0         33      lost_since_last
 0         32      overrun_since_last
 0         31:16   beam phase phi_B
 0         15:0    Doppler phase phi_D
@@ -492,6 +492,27 @@ flag as it is, and a write of 1 to STATUS bit overrun does not clear it. A
 report dropped while clk_host is in reset is not written into the FIFO, so it
 leaves the flag for the next report that is. A report that rst_host_n empties
 from the FIFO has already been written, so its flag is lost with it.
+
+lost_since_last is 1 when at least one reply was lost since the previous
+report was written into the report FIFO. A reply is lost when a buffer is
+released by the time-out (the event that increments COUNT_TIMEOUT) or when a
+reply is discarded (the event that increments COUNT_DISCARDED). The engine
+takes each event in the clk_smp cycle at whose end its counter is incremented,
+whether or not the counter is saturated or cleared by a write in that cycle.
+A time-out and a discarded reply in one cycle set the flag once. An event
+taken in the cycle in which a report is written into the FIFO is carried by
+the next report written. Seen from the ports, a loss taken within a cycle of
+a write can be carried by either of the two reports, and by exactly one of
+them.
+
+rst_smp_n clears the flag, and a reply cut by rst_smp_n is lost only if its
+late beats are then discarded. A track clear leaves the flag as it is, and so
+does a write to COUNT_TIMEOUT or COUNT_DISCARDED. A report dropped while
+clk_host is in reset is not written into the FIFO, so it leaves the flag for
+the next report that is. A report that rst_host_n empties from the FIFO has
+already been written, so its flag is lost with it. The flag sits with
+overrun_since_last on the ungated clk_smp, so losses taken while the engine
+is stopped are carried too.
 
 Report FIFO
 -----------
@@ -660,7 +681,12 @@ window opens while the buffer is busy     not stored, overrun set, next report's
                                           overrun_since_last set
 overrun in the cycle of a report write    carried by the next report written
                                           (either of the two, seen from the ports)
-decoder beat while no window matches      reply discarded and counted
+loss in the cycle of a report write       carried by the next report written
+                                          (either of the two, seen from the ports)
+time-out and discard in one cycle         both counters incremented,
+                                          lost_since_last set once
+decoder beat while no window matches      reply discarded and counted, next
+                                          report's lost_since_last set
 decoder beat during rst_smp_n             not accepted (dec_ready low)
 rst_smp_n during a paired reply           reply lost; its late beats are discarded
 rst_host_n with a report half sent        the report is dropped whole

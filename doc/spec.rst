@@ -122,7 +122,7 @@ smp_window reaches the sample gate through one OR gate in the same cycle,
 because the first sample of a window must be captured on the first edge. The
 gate's own OR with scan_en follows it, ahead of the gate's latch.
 
-Overrun flag
+Report flags
 ------------
 
 u_control holds overrun_since_last on the ungated clock, because windows can
@@ -130,6 +130,21 @@ overrun while the tracker region is stopped. A pair written into the report
 FIFO (report_store, on the tracker region's clock) loads the flag with the
 overrun of that cycle, and the top level merges the flag into bit 32 of word 0
 on its way into u_report.
+
+u_control holds lost_since_last beside it on the ungated clock, because
+buffers time out and replies are discarded while the tracker region is
+stopped. Its events are the registered pulses that increment COUNT_TIMEOUT and
+COUNT_DISCARDED (event_timeout and event_discarded). A pair written into the
+report FIFO loads the flag with the OR of the two events in that cycle, and
+otherwise either event sets it:
+
+.. code-block:: text
+
+   lost            = event_timeout | event_discarded
+   lost_since_last <= report_store ? lost : (lost_since_last | lost)
+
+rst_n (the synchronized rst_smp_n) clears it. The top level merges the flag
+into bit 33 of word 0 on its way into u_report, as it does bit 32.
 
 Unit interfaces
 ---------------
@@ -224,12 +239,13 @@ range_dc              6      u_tracker        u_range                abs(dc), 1 
 range_done            1      u_range          u_tracker              pulse: range_cm valid
 range_cm              15     u_range          u_tracker              R, held
 fifo_write            1      u_tracker        u_report               pulse: write one report pair
-fifo_word0, word1     64+64  u_tracker        u_report               report words but word 0 bit 32
+fifo_word0, word1     64+64  u_tracker        u_report               report words but word 0 bits 33:32
 fifo_full             1      u_report         u_tracker              no room for a pair
 report_dropped        1      u_report         u_control              pulse: dropped in host reset
 report_written        1      u_report         u_control              pulse: written
 report_store          1      u_report         u_control              a pair is written in this cycle
 overrun_since_last    1      u_control        top                    word 0 bit 32, merged into fifo_word0
+lost_since_last       1      u_control        top                    word 0 bit 33, merged into fifo_word0
 track_done            1      u_tracker        u_control              pulse: report written or dropped
 track_parity_err      1      u_tracker        u_control              pulse: a record word failed parity
 clear_start           1      u_control        u_tracker              pulse: clear all 256 records

@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/eco.mk
 -include flow/change.mk
+-include eco/eco.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include tests/formal/formal.mk

@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/eco.mk
 -include flow/change.mk
+-include flow/metal.mk
 -include eco/eco.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
@@ -102,12 +103,28 @@ $(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
 gds: eco
 endif
 
-.PHONY: signoff
+.PHONY: signoff signoff-release
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 SIGNOFF_ARGS ?=
 
-signoff: gds base
+# The design is signed off as the metal-only change leaves it: the change's
+# configuration holds its layout to the release database that this tree
+# rebuilds, and the project's own checks read the change's views.
+CHANGE_CONFIG := signoff/aosta_tle_eco.toml
+CHANGE_OWN     = FINAL_DEF=$(METAL_FINAL)/$(TOP).def SIGNOFF_OUT=$(BUILD)/signoff/aosta_tle_eco \
+	CHAIN_REPORT=$(METAL_DIR)/scan_chains.rpt SPARE_USED=$(METAL_DIR)/metal_spares.tsv \
+	RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' \
+	OWN_CASES=$(ECO_SOURCE)/tests/cases OWN_DIR=$(BUILD)/own_checks_change
+
+signoff: metal-gds eco-synth
+	@status=0; \
+	signoff run $(CHANGE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(CHANGE_OWN) || status=1; \
+	exit $$status
+
+# Release 1.4 as built, before the change
+signoff-release: gds base
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

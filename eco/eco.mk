@@ -48,3 +48,14 @@ eco-sim: $(ECO_BENCH_BIN)
 
 $(addprefix eco-sim-,$(BENCH_RUNS)): eco-sim-%: $(ECO_BENCH_BIN)
 	@$(call eco_bench_run,$*)
+
+# Synthesis of the patched RTL, which the equivalence checks of the change
+# compare the layout with
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_NETLIST   = $(ECO_DIR)/$(TOP)/synth/$(TOP).v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SOURCE)/patched
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES='$(ECO_RTL_FILES)' DESIGN_JSON=/dev/null \
+	    > $(ECO_DIR)/synth.log || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
+	@grep -i -m 3 'cells\|slack' $(ECO_DIR)/$(TOP)/synth/results.txt

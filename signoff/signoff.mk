@@ -30,7 +30,15 @@ FAST_SPEF      ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
 FLOORPLAN_DEF  ?= $(FINAL_DEF)
 CHAIN_REPORT   ?= $(BUILD)/$(TOP)/layout/scan_chains.rpt
 SPARE_PLAN     ?= $(BUILD)/$(TOP)/layout/spare_plan.tsv
+SPARE_USED     ?=
 OWN_SDC        ?= $(FUNC_SDC) $(SHIFT_SDC)
+
+# Bench runs of the idle clock check read their cases from OWN_CASES when
+# it is given, as the change's own cases differ from the release's
+OWN_CASES      ?=
+ifneq ($(OWN_CASES),)
+$(foreach run,$(BENCH_RUNS),$(eval BENCH_ARGS_$(run) += +case=$(OWN_CASES)/$(run).txt))
+endif
 
 # The trunk plan table names the sign-off run that it was measured on
 RUN            ?= unrecorded
@@ -76,7 +84,7 @@ outline = $(PYTHON) $(OWN_SCRIPTS)/outline.py $(1) $(SYNTH_NETLIST) --lefs $(CEL
 
 # $(call spares,DEF)
 spares = $(PYTHON) $(OWN_SCRIPTS)/spares.py --def $(1) --plan $(SPARE_PLAN) --lefs $(OWN_LEFS) \
-	--chains $(CHAIN_REPORT)
+	--chains $(CHAIN_REPORT) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # $(call scan_shift,NETLIST,OUT)
 scan_shift = $(PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(1) --liberty $(OWN_SLOW_LIBS) --models $(OWN_MODELS) \

@@ -308,6 +308,37 @@ def check_tie_nets(plan, nets, macros, faults):
     return planned
 
 
+def read_used(path, plan, faults):
+    """Spare cells that a change has connected: {name: {pin: net}}."""
+    planned = {cell.name: cell for cell in plan}
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "moved":
+            continue
+        if fields[0] != "cell" or len(fields) < 4:
+            faults["spare use"].append(f"line {number}: unread record '{line[:60]}'")
+            continue
+        name, master = fields[1], fields[2]
+        cell = planned.get(name)
+        if cell is None or cell.master != master or name in used:
+            faults["spare use"].append(f"line {number}: {name} ({master}) is not a planned spare, "
+                                       "or is listed twice")
+            continue
+        pins = dict(pair.partition(":")[::2] for pair in fields[3:])
+        if set(pins) != set(cell.pins):
+            faults["spare use"].append(f"line {number}: {name} lists pins {' '.join(sorted(pins))}")
+            continue
+        used[name] = pins
+    if not used:
+        faults["spare use"].append(f"{path} lists no spare cell")
+    return used
+
+
 def read_chains(path):
     lengths = []
     named = []
@@ -331,11 +362,13 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--chains", help="scan chain report of the layout")
+    parser.add_argument("--used", help="record of the spare cells that a change has connected")
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance in um from a register "
                                                                     "to the nearest spare register")
     arguments = parser.parse_args()
 
-    inputs = [arguments.def_file, arguments.plan] + arguments.lefs + ([arguments.chains] if arguments.chains else [])
+    inputs = [arguments.def_file, arguments.plan] + arguments.lefs + ([arguments.chains] if arguments.chains else []) \
+        + ([arguments.used] if arguments.used else [])
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         print(f"FAIL  spares  missing {', '.join(missing)}")
@@ -363,13 +396,21 @@ def main():
         print(f"FAIL  spares  {arguments.def_file} has no units")
         sys.exit(1)
 
+    # A spare that a change connected is held to the change's record, and
+    # leaves the tie nets, the spares' area and the reach
+    used = read_used(arguments.used, plan, faults) if arguments.used else {}
+    for cell in plan:
+        if cell.name in used:
+            cell.pins = used[cell.name]
+
     # Planned cells, their nets, and spares the plan does not list
     check_cells(plan, components, nets, units, faults)
-    planned_nets = check_tie_nets(plan, nets, macros, faults)
+    planned_nets = check_tie_nets([cell for cell in plan if cell.name not in used], nets, macros, faults)
     group_of = {cell.name: cell.group for cell in plan}
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
     for name in sorted(set(spares) - set(group_of)):
         faults["spare in plan"].append(f"{name} is in the DEF but not in the plan")
+    spares = {name: component for name, component in spares.items() if name not in used}
 
     # Areas from the LEF outlines
     by_master = Counter(component.master for component in spares.values())
@@ -390,7 +431,7 @@ def main():
 
     # Chains hold the logic's scan registers alone
     scan_registers = sum(1 for name, component in components.items()
-                         if SCAN_REGISTER.match(component.master) and not name.startswith("spare_"))
+                         if SCAN_REGISTER.match(component.master) and (not name.startswith("spare_") or name in used))
     chain_detail = "no chain report given, so the spares' scan pins are judged by their nets alone"
     if arguments.chains:
         try:
@@ -399,16 +440,18 @@ def main():
             faults["spare scan"].append(str(error))
         else:
             for name in named:
-                faults["spare scan"].append(f"{name} is in the chain report")
+                if name not in used:
+                    faults["spare scan"].append(f"{name} is in the chain report")
             if sum(lengths) != scan_registers:
                 faults["spare scan"].append(f"the {len(lengths)} chains hold {sum(lengths)} registers, "
                                             f"the DEF {scan_registers} scan registers besides the spares")
             chain_detail = (f"{len(lengths)} chains of {sum(lengths)} registers, "
-                            f"no spare among them or in the report")
+                            f"no unused spare among them or in the report")
 
     # Reach from every register to the nearest spare register
     registers = [component for name, component in components.items()
-                 if REGISTER.match(component.master) and not name.startswith("spare_") and component.x is not None]
+                 if REGISTER.match(component.master) and (not name.startswith("spare_") or name in used)
+                 and component.x is not None]
     spare_registers = [component for component in spares.values()
                        if REGISTER.match(component.master) and component.x is not None]
     worst = None
@@ -441,8 +484,11 @@ def main():
     print()
     print(f"{'groups in the plan':<28}{len(groups):>12}")
     print(f"{'cells in the plan':<28}{len(plan):>12}")
+    if arguments.used:
+        print(f"{'cells used by the change':<28}{len(used):>12}  {' '.join(sorted(used))}")
+        print(f"{'cells left':<28}{len(plan) - len(used):>12}")
     print(f"{'spare registers':<28}{len(spare_registers):>12}")
-    print(f"{'spare area':<28}{spare_area:>12,.1f} um2")
+    print(f"{'spare area':<28}{spare_area:>12,.1f} um2" + (" (cells left)" if used else ""))
     print(f"{'logic cell area':<28}{logic_area:>12,.1f} um2 (without spares, fill, decap, taps, macros)")
     print(f"{'spare share':<28}{share:>12.2f} %")
     print(f"{'registers':<28}{len(registers):>12}")
@@ -458,7 +504,10 @@ def main():
         ("spare master", "every planned master matches"),
         ("spare fixed", "every planned cell FIXED"),
         ("spare location", "every planned location and orientation matches"),
-        ("spare connection", "every planned pin on its net, every open pin on none"),
+        ("spare use", f"{len(used)} cells of the change's record, all planned" if arguments.used
+         else "no change record given"),
+        ("spare connection", "every planned pin on its net, every open pin on none"
+         + (", used cells as the change records them" if used else "")),
         ("spare tie net", f"{len(planned_nets)} nets hold exactly their planned pins"),
         ("spare in plan", f"{len(spares)} spare_ components in the DEF, all planned"),
         ("spare scan", chain_detail),

@@ -187,8 +187,8 @@ Pairing
 
 At its first beat a reply is paired with the window in the buffer if that
 window is filling or full, is not yet paired, and has the same tag. Otherwise
-the whole reply is accepted and discarded, and COUNT_DISCARDED is incremented at
-its last beat. The same rule applies while the engine is disabled. The tag lets
+the whole reply is accepted and discarded, and COUNT_DISCARDED is incremented
+two cycles after its last beat is accepted. The same rule applies while the engine is disabled. The tag lets
 the block discard the late reply of a window that was dropped, timed out or cut
 by a reset. A stale reply is recognised unless it is 16 windows late.
 

@@ -1,10 +1,9 @@
 Report word 0 bit 33: lost_since_last in u_control, merged at the top level
 
-diff --git a/rtl/aosta_tle.sv b/rtl/aosta_tle.sv
-index c7a0382..9794d21 100644
+diff -ruN a/rtl/aosta_tle.sv b/rtl/aosta_tle.sv
 --- a/rtl/aosta_tle.sv
 +++ b/rtl/aosta_tle.sv
-@@ -171,6 +171,7 @@ module aosta_tle #(
+@@ -171,6 +171,7 @@
      logic         report_written;
      logic         report_store;
      logic         overrun_since_last;
@@ -12,7 +11,7 @@ index c7a0382..9794d21 100644
      logic [63:0]  report_word0;
      logic         track_done;
      logic         track_parity_err;
-@@ -396,8 +397,8 @@ module aosta_tle #(
+@@ -396,8 +397,8 @@
          .clear_done       (clear_done)
      );
  
@@ -23,7 +22,7 @@ index c7a0382..9794d21 100644
  
      report_fifo u_report (
          .clk             (clk_tracker),
-@@ -468,6 +469,7 @@ module aosta_tle #(
+@@ -468,6 +469,7 @@
          .report_dropped   (report_dropped),
          .report_store     (report_store),
          .overrun_since_last (overrun_since_last),
@@ -31,11 +30,10 @@ index c7a0382..9794d21 100644
          .clear_start      (clear_start),
          .clear_done       (clear_done),
          .reg_req          (reg_req),
-diff --git a/rtl/control.sv b/rtl/control.sv
-index f86942d..edf0fc5 100644
+diff -ruN a/rtl/control.sv b/rtl/control.sv
 --- a/rtl/control.sv
 +++ b/rtl/control.sv
-@@ -52,6 +52,7 @@ module control (
+@@ -52,6 +52,7 @@
      input  logic        report_dropped,
      input  logic        report_store,
      output logic        overrun_since_last,
@@ -43,14 +41,12 @@ index f86942d..edf0fc5 100644
      output logic        clear_start,
      input  logic        clear_done,
  
-@@ -653,6 +654,24 @@ module control (
+@@ -653,6 +654,22 @@
          end
      end
  
-+    // Replies lost since the last report: the events that increment
-+    // COUNT_TIMEOUT and COUNT_DISCARDED. A loss in the cycle of a report write
-+    // goes to the next report, and a track clear or a counter write keeps the
-+    // flag.
++    // Lost replies since the last report. A loss in the cycle of a report
++    // write goes to the next report.
 +    logic lost;
 +
 +    assign lost = event_timeout | event_discarded;

@@ -725,12 +725,13 @@ def break_liberty_arcs(source, output, clock):
 
 
 def break_spef(source, output):
-    """Drops the parasitics of the first net with a load."""
+    """Drops the parasitics of the first net between cells with a load.
+    A port's net is passed by, since its loss reads as a missing pin."""
     with open(source) as handle:
         text = handle.read()
     for match in re.finditer(r"^\*D_NET (\S+) .*?^\*END\n", text, re.M | re.S):
         connections = re.findall(r"^\*[IP] ", match.group(0), re.M)
-        if len(connections) >= 2:
+        if len(connections) >= 2 and "*P " not in connections:
             names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.find("*PORTS")], re.M))
             print(f"dropped net {names.get(match.group(1), match.group(1))}")
             with open(output, "w") as handle:

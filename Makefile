@@ -45,7 +45,7 @@ SIGNOFF_CONFIG := signoff/aosta_tle.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
-CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
+CI_STEPS := ci-function ci-change ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
 
 .PHONY: ci $(CI_STEPS)
 
@@ -61,6 +61,11 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+# The change's sources, patched onto a copy, against their own bench and cases
+ci-change:
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(CHANGE_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/change_function
 
 ci-model:
 	$(MAKE) --no-print-directory model-test

@@ -87,7 +87,15 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/gds.sha
 	    > $(METAL_FINAL)/gds.log 2>&1 || { tail -20 $(METAL_FINAL)/gds.log; exit 1; }
 	@tail -1 $(METAL_FINAL)/gds.log
 
-metal-gds: $(METAL_FINAL)/$(TOP).gds
+$(METAL_FINAL)/picture.sha: FORCE $(METAL_FINAL)/$(TOP).gds
+	@$(PYTHON) flow/stamp.py $@ --text "$$($(KLAYOUT) -v)" $(METAL_FINAL)/$(TOP).gds flow/gds_picture.py \
+	    $(KLAYOUT_TECH)/sky130A.lyp $(SPARE_PLAN)
+
+$(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/picture.sha
+	$(KLAYOUT_RUN) flow/gds_picture.py -rd gds=$(METAL_FINAL)/$(TOP).gds -rd lyp=$(KLAYOUT_TECH)/sky130A.lyp -rd png=$@ \
+	    -rd spares=$(SPARE_PLAN) > $(METAL_FINAL)/picture.log 2>&1 || { tail -20 $(METAL_FINAL)/picture.log; exit 1; }
+
+metal-gds: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the changed layout

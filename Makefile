@@ -65,6 +65,7 @@ ci-function:
 # The change's sources, patched onto a copy, against their own bench and cases
 ci-change:
 	$(MAKE) --no-print-directory eco-source
+	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f model/model.mk model-test PYTHON=$(PYTHON)
 	signoff run $(CHANGE_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/change_function
 
 ci-model:

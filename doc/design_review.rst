@@ -177,3 +177,54 @@ V9    The specification named u_report as the        low       Specification cor
 V10   Bit 32 crosses to clk_host with word 0         none      Stored with the word on the same edge and read     sign-off crossings
                                                                after the Gray pointer, as every other bit
 ====  =============================================  ========  =================================================  ==============================
+
+Report word 0 bit 33 review
+===========================
+
+The change that gives report word 0 bit 33 the flag lost_since_last was
+reviewed against the interface specification's Report words and Orderings
+sections and the patched RTL alone, by working the cases below cycle by cycle
+and by simulating the patched control unit and report FIFO with a gated
+tracker clock. The table gives each finding with the fix taken and what
+covers it. Runs r47 to r49 are recorded in runs/lost_flag.rst.
+
+====  =============================================  ========  =================================================  ==============================
+ID    Failing case                                   Severity  Fix                                                Cover
+====  =============================================  ========  =================================================  ==============================
+L1    The RTL patch came without model, cases or     medium    The tests patch gives the model the flag, fixes    r47 fails on the release RTL,
+      bench, so the change's bench failed on every             the bit where the order is certain and leaves it   r48 passes 12 of 12
+      report after a loss                                      open near a write, and regenerates the cases
+L2    A loss in the cycle of a report write has no   none      Interface specification: carried by the next       errors run, lost sweep (K);
+      carrier that the ports can predict                       report, so by either of the two seen from the      r49 fails there with the loss
+                                                               ports, and by exactly one                          dropped in the write cycle
+L3    A time-out and a discard in one cycle          none      Both counters count, and the flag is set once      errors run (the middle of three
+                                                                                                                  empty slots); the review's
+                                                                                                                  unit simulation
+L4    A loss while the tracker region's clock is     none      The flag sits in u_control on the ungated clock    the review's unit simulation
+      stopped (engine disabled, buffer waiting)
+L5    A counter cleared by a write, or saturated,    none      The flag takes the event, not the counter          the review's unit simulation
+      in the cycle of a loss
+L6    A report dropped while clk_host is in reset    none      report_store is low, so the flag is kept           reset_host run (loss before
+                                                                                                                  the dropped report)
+L7    Reports emptied by rst_host_n lose their flag  low       Interface specification: their flag is lost with   the review's unit simulation
+                                                               them
+L8    rst_smp_n during a paired reply                none      The cut reply's late beats are discarded, so the   reset_smp and reset_sweep runs
+                                                               flag is set after the reset; rst_smp_n itself
+                                                               clears it
+L9    A track clear keeps the flag                   none      Nothing in the flag's logic reads the clear        not tested: no reply can be
+                                                                                                                  lost during the clear, since
+                                                                                                                  dec_ready is low
+L10   The interface gave COUNT_DISCARDED's           none      Interface specification corrected: two cycles      --
+      increment at the reply's last beat; the RTL              after the last beat is accepted
+      counts two cycles later
+L11   The Orderings row of a window opened while     none      Row extended                                       --
+      the buffer is busy named bit 32 only, but
+      that window's reply is discarded and sets
+      bit 33
+L12   The RTL comment restated the specification     low       Cut to a label and the write-cycle hazard          --
+L13   An asynchronous reset edge in the cycle of a   low       None: every register that reads report_store       not tested (as V7 and V8)
+      report write                                             samples the same edge, and both outcomes are as
+                                                               specified
+L14   Bit 33 crosses to clk_host with word 0         none      Stored with the word on the same edge and read     sign-off crossings of the
+                                                               after the Gray pointer, as bit 32                  change
+====  =============================================  ========  =================================================  ==============================

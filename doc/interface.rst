@@ -678,7 +678,8 @@ Case                                      Outcome
 ring table access and engine table read   the access is refused unless idle
 ring setting write during a reply         applies from the next window
 window opens while the buffer is busy     not stored, overrun set, next report's
-                                          overrun_since_last set
+                                          overrun_since_last set; its reply is
+                                          discarded, which sets lost_since_last
 overrun in the cycle of a report write    carried by the next report written
                                           (either of the two, seen from the ports)
 loss in the cycle of a report write       carried by the next report written

@@ -91,6 +91,12 @@ O        groups lead: the next groups, each ending in a D line, sweep their
          cycles before that presentation; in every group exactly one of the
          two reports must carry word 0 bit 32, the first report in the earlier
          groups and the next report in the later ones, and both must occur
+K        groups lead: as O for the reply of the group's forced window, which is
+         discarded; the first group keeps its delay and times the report's
+         presentation from that reply's last beat, and in the k-th later group
+         the beat is accepted lead - k + 1 cycles before that presentation, in
+         the cycle in which it is offered; exactly one of the two reports must
+         carry word 0 bit 33 (change testbench only)
 =======  ==========================================================================
 
 A report that the block must never deliver has no E line. The model leaves out
@@ -103,7 +109,7 @@ rpt_ready high from edge 0 the output stage is freed on every even edge, so
 1 + floor((k + 2) / 2) of the held reports arrive.
 
 The model leaves a bit open only where its value depends on timing that the
-model does not decide (Overrun flag).
+model does not decide (Overrun flag, Lost-reply flag).
 
 The T line has these fields in order:
 
@@ -175,6 +181,81 @@ the errors case (O line) moves a forced window across a report write one cycle
 at a time, and the model leaves the flag open in both reports of each group,
 so the bench judges the flag by the rule of the O command. A copy of the RTL
 that loses such an overrun fails there (``make sim-overrun-lost``).
+
+Lost-reply flag
+===============
+
+Word 0 bit 33 (lost_since_last) belongs to the change, the release 1.5
+sources that make builds from the patches in eco/. The release 1.4 RTL drives
+the bit low, so the change's cases fail there in every report that expects it
+set. On the change the bit is compared in every report like any other field.
+
+The model gives each lost reply to the first report written into the FIFO
+after it, and a report dropped in a clk_host reset takes none. A reply is lost
+when its buffer is released by the time-out or when it is discarded.
+rst_smp_n clears the flag. The model places each loss in cycles after the last
+stored window opened: a time-out at the window's close plus TIMEOUT, a discard
+at the last beat that the decoder offers. The decoder sends replies in order,
+so the reply of a forced window ends no earlier than one cycle after the reply
+before it. A report is written after its t0 and within the report bound of
+1,500 cycles. A loss before a report's t0 therefore precedes its write, and a
+loss more than the bound plus the 300-cycle margin after t0 follows it.
+Between the two, the model leaves bit 33 open in that report and in the next
+one written. A report held in the engine behind a held port is written only
+after the release. Where a loss may not happen at all, because a forced window
+may be stored, the report that would carry it leaves the bit open.
+
+The reports below check the flag. Every other report is compared with the
+flag low.
+
+============  ===============================================================  =====
+Run           Report                                                           Flag
+============  ===============================================================  =====
+errors        the late reply whose buffer the forced window finds busy, and    open
+              the next reply, because the forced window's reply is discarded
+              within the first one's report bound
+errors        the reply after a time-out whose late reply is discarded         1
+errors        the 128-bit reply after the stale tag                            1
+errors        the second report of each group of the overrun sweep             1
+errors        the first report after three time-outs and discards, one pair    1
+              of them in one cycle
+errors        the two reports of each group of the lost sweep                  one
+reset_host    the first report after a clk_host reset that dropped the late    1
+              reply's report, with a reply lost before the reset
+reset_smp     the first report after rst_smp_n, with a reply lost and no       0
+              report before the reset
+reset_smp     the first report after a window forced in the track clear        1
+reset_smp     the first report after rst_smp_n in mid-reply                    1
+reset_sweep   the first report after all resets in mid-reply                   1
+backpressure  the report waiting in the engine when the forced windows open    open
+============  ===============================================================  =====
+
+No reply is lost at any point of the reset sweep, so the bench expects the
+flag low there, as it does bit 32. The three empty slots before the lost sweep
+answer their windows with another tag while TIMEOUT is 400. Their last beats
+come 11, 12 and 13 cycles after TIMEOUT has passed from the window's close,
+which in the RTL puts the middle discard in the cycle of its time-out. The
+ports show the same outcome in every case (one flag, and both COUNT_TIMEOUT and
+COUNT_DISCARDED incremented).
+
+The lost sweep at the end of the errors case (K line) moves a discarded reply
+across a report write one cycle at a time. Each group sends a reply whose last
+beat comes 400 cycles after its window has closed, a window forced meanwhile,
+and a second reply. The forced window overruns before the first reply's t0, so
+bit 32 is 1 in the first report and 0 in the next. Its empty slot is
+discarded. In the reference group the slot's last beat is offered 200 cycles
+after the first t0, and the bench times the first report's presentation from
+that beat. The nine other groups offer the beat 9 to 1 cycles before the
+presentation so timed, and a group fails if the decoder port holds the beat
+back. The model leaves bit 33 open in both reports of every group, and the
+bench judges it by the rule of the K command. A copy of the RTL in which the
+report write loads 0 in place of a loss of the same cycle fails there (the
+mutant patch eco/mutants/lost_write_cycle_lost.diff).
+
+No reply can be lost during the track clear, because dec_ready is low and no
+buffer is in use. The reply of a window forced in the track clear is
+therefore discarded a few cycles after the clear ends, and the rule that a
+track clear keeps the flag is not checked from the ports.
 
 Scan test
 =========
@@ -258,7 +339,9 @@ tracking             tags over channel hops, a repeated channel, first replies,
 errors               error replies, empty slots, overrun, time-out with the late
                      reply discarded, stale tags, a 128-bit reply, a window
                      shorter than its reply, a one-bit reply after one on another
-                     channel, a forced window swept across a report write
+                     channel, a forced window swept across a report write,
+                     a time-out and a discard in one cycle, a discarded reply
+                     swept across a report write
 parity               a planted parity error in each table, last words of every
                      table read
 ring                 a whole table load in back-to-back minimum-length write
@@ -268,7 +351,7 @@ reset_smp            rst_smp_n in mid-reply and between replies, an access in
                      the first cycle after it ends, an overrun before it and
                      one in the track clear after it
 reset_host           rst_host_n and rst_smp_n with a report half sent, a report
-                     dropped after an overrun
+                     dropped after an overrun and a lost reply
 reset_ring           rst_ring_n during an issued request, frames that start on
                      the second and third clk_ring edge after the release
 reset_sweep          each reset alone and all together at the minimum length,

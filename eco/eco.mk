@@ -59,3 +59,21 @@ eco-synth: $(ECO_SOURCE)/patched
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES='$(ECO_RTL_FILES)' DESIGN_JSON=/dev/null \
 	    > $(ECO_DIR)/synth.log || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
 	@grep -i -m 3 'cells\|slack' $(ECO_DIR)/$(TOP)/synth/results.txt
+
+# The errors run of the change on a copy whose report write drops a loss of
+# the same cycle, which must fail at the lost sweep
+ECO_MUTANT     = eco/mutants/lost_write_cycle_lost.diff
+ECO_MUTANT_DIR = $(ECO_DIR)/mutant
+
+.PHONY: eco-sim-lost-mutant
+eco-sim-lost-mutant: $(ECO_SOURCE)/patched
+	@rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR) && cp -r $(ECO_SOURCE) $(ECO_MUTANT_DIR)/source
+	@patch -s -p1 -d $(ECO_MUTANT_DIR)/source < $(ECO_MUTANT)
+	@touch $(ECO_MUTANT_DIR)/source/patched
+	@if $(MAKE) --no-print-directory eco-sim-errors ECO_DIR=$(ECO_MUTANT_DIR); then \
+	    echo "FAIL eco-sim-lost-mutant: the errors run passed on the copy"; false; \
+	elif grep -q 'BENCH FAIL .*lost sweep' $(ECO_MUTANT_DIR)/bench/errors.log; then \
+	    echo "pass eco-sim-lost-mutant: $$(grep -m 1 'BENCH FAIL' $(ECO_MUTANT_DIR)/bench/errors.log)"; \
+	else \
+	    echo "FAIL eco-sim-lost-mutant: the copy failed elsewhere than the sweep"; false; \
+	fi

@@ -112,3 +112,11 @@ change-views-check:
 	$(MAKE) --no-print-directory views-compare $(CHANGE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory views-check-faults $(CHANGE_VIEWS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Record of the nets and layers that the change touched
+# ----------------------------------------------------------------------------
+.PHONY: metal-compare
+metal-compare: $(METAL_DIR)/10_metal.odb
+	@set -o pipefail; $(PYTHON) flow/metal_compare.py $(METAL_BASE_DEF) $(METAL_FINAL)/$(TOP).def $(METAL_DIR)/metal_nets.txt \
+	    | tee $(METAL_FINAL)/metal_compare.rpt

@@ -19,16 +19,18 @@ edge, the register ring passes the north edge and the test port sits on the
 south edge. The behaviour of the ports is given in the interface
 specification, and the clocking and floorplan in the design specification.
 
-These notes describe release 1.4, the layout that a clean checkout of commit
-7ea1471 builds (sign-off run r45), and keep the records of releases 1.2 and
-1.3 that it replaces. Release 1.4 has the RTL of release 1.3 (report word 0
-bit 32 carries overrun_since_last, Section `Release 1.3`_), laid out again
-from synthesis in the fixed outline of release 1.2 and with groups of spare
-cells over the logic (Section `Spare cells`_). The figures of Section
-`Release 1.4`_ and of the outline and spare cell sections are from r45. The
-other sections give release 1.2's figures (run r29), which the pins, supply
-straps, port budgets, reset bounds and clock structure of release 1.4 keep,
-and Section `Release 1.4`_ gives each figure that moved.
+These notes describe release 1.5, the layout that a clean checkout of commit
+b5caaf8 builds (sign-off run r52): release 1.4's layout with the lost-reply
+flag in report word 0 bit 33 drawn in metal from spare cells (Section
+`Release 1.5`_). Release 1.4 has the RTL of release 1.3 (report word 0 bit 32
+carries overrun_since_last, Section `Release 1.3`_), laid out again from
+synthesis in the fixed outline of release 1.2 and with groups of spare cells
+over the logic (Section `Spare cells`_). The figures of Section `Release
+1.4`_ and of the outline and spare cell sections are from r45, and release
+1.5 keeps each of them within the ranges that Section `Release 1.5`_ gives.
+The other sections give release 1.2's figures (run r29), which the pins,
+supply straps, port budgets, reset bounds and clock structure of releases 1.4
+and 1.5 keep.
 
 Release 1.2 replaced each regional clock gate cell of release 1.1 with a gate
 built from kit cells (Section `Regional clock gates`_), which brings the
@@ -781,3 +783,93 @@ report of this release. The hand-off views were built again from the r45
 layout, and ``make views-check`` and ``make views-compare`` pass on them
 (models within -8.4 to +4.5 ps of flat timing at ss and -1.1 to +0.5 ps at
 ff, views-check-faults 10 of 10).
+
+Release 1.5
+===========
+
+Release 1.5 gives report word 0 bit 33 the flag lost_since_last, which is 1
+when at least one reply was lost since the previous report was written into
+the report FIFO, a reply being lost when its buffer is released by the
+time-out or when it is discarded (interface specification, Report words). No
+other field, register, port or timing budget changes. Host software that read
+bit 33 as zero must now mask it.
+
+The change is made in metal alone on release 1.4's routed database, which a
+checkout of this tree rebuilds as before in build/aosta_tle, from spare cells
+that release 1.4 placed. The change's RTL and test patches stand in eco/, and
+its layout, views and sign-off in build/eco (runs/release_1_5.rst). The
+table below records the change.
+
+=====================  =====================================================
+Item                   Change
+=====================  =====================================================
+cells added, removed,  0, fill, tap and tie cells included
+resized or moved
+spare cells used       5: nor0 and buf0 of group g35, nand0, nand1 and dff0
+                       of group g63
+base pins moved        5: the D pins of u_report.first_word[0..3][33], from
+                       their tie cells to the flag, and the scan input of
+                       u_report.second_word[3][11]
+nets routed again      17 (5 new, 12 with a pin added, moved or removed),
+                       every other net's wires held
+layers changed         li1 (via plates), mcon, met1, via, met2, via2, met3,
+                       via3 and met4
+layers unchanged       met5 and via4
+clock                  spare_g63_dff0 sits on the ungated clk_smp leaf
+                       ungated_leaf_22_0_net, beside overrun_since_last,
+                       which runs at every set and clear of the flag
+scan                   chain 11 (clk_smp) is 404 registers long, the flag
+                       between u_report.second_word[2][11] and [3][11]
+outline, pins, straps  unchanged, as sign-off's frozen check confirms
+=====================  =====================================================
+
+The flag's logic is NOR(event_discarded, event_timeout) in g35, between the
+two event registers, whose output crosses 1.1 mm to g63 on the group's buf_8,
+and two NAND gates in g63 with the report FIFO's existing ~report_store. A
+test program must take chain 11's order from the change's chain report
+(build/eco/aosta_tle/layout/scan_chains.rpt).
+
+Release 1.3 added a change of the same size (6 cells, 16 nets) with new cells
+in the fill and routing on every layer, and its router redrew 499 other
+nets. This change added no cell and redrew no other net.
+
+Spares left
+-----------
+
+After the change 1,129 of the 1,134 spare cells are free, 161 of the 162 spare
+registers among them. Groups g35 and g63 keep 12 and 11 cells. Every
+register, the flag included, is within 170.6 um of a free spare register.
+
+Figures
+-------
+
+The figures below are from release 1.4's run r45 and the change's run r52,
+both on the sign-off run's extraction. Timing is at ss for setup and at ff
+for hold, in both modes.
+
+=========================================  ===========  ===========
+Figure                                     Release 1.4  Release 1.5
+=========================================  ===========  ===========
+worst register or port setup, ss (ns)      +0.054       +0.054
+smp_ready output setup, func, ss (ns)      +0.254       +0.254
+clock gating setup at the NANDs, ss (ns)   +2.115       +2.115
+hold, func and shift, ff (ns)              +0.114       +0.114
+clk_smp insertion, skew at ss (ns)         2.917 0.516  2.917 0.516
+clk_smp insertion, skew at ff (ns)         1.125 0.226  1.125 0.226
+tracker branch latest pin at ss (ns)       2.911        2.913
+port skew to the mean, clk_smp, ss (ns)    0.359        0.360
+shift port skew, clk_scan, ss (ns)         0.669        0.669
+clock-pin slew at tt (ps)                  131.5        131.5
+power, workload at tt (mW)                 93.509       93.517
+wire length (mm)                           2,679.5      2,682.0
+vias                                       292,376      292,429
+registers                                  5,918        5,919
+timed endpoints                            32,114       32,127
+=========================================  ===========  ===========
+
+In the change's own extraction the flag's input path from event_timeout has
++8.03 ns of setup at ss and +0.45 ns of hold at ff, and its scan input +0.21
+ns of hold in shift mode. The hand-off views were built again from the r52
+layout, and ``make change-views-check`` passes on them (views-check 5 of 5, models within -8.4 to +4.5 ps of flat
+timing at ss and -1.1 to +0.5 ps at ff, views-check-faults 10 of 10).
+

@@ -92,6 +92,19 @@ r45   release_1_4.rst              full sign-off    0         0         +0.114  
                                                                                                                 checks 10/10
 r46   release_1_4.rst              release bars     0         0         +0.114    --        0      6.00       PASS (31), record 18/18,
                                                                                                                 release 1.4
+r47   lost_flag.rst                RTL simulation   --        --        --        --        --     --         word 0 bit 33: release 1.4
+                                                                                                                RTL fails 4 runs
+r48   lost_flag.rst                RTL simulation   --        --        --        --        --     --         changed RTL 12/12
+r49   lost_flag.rst                RTL simulation   --        --        --        --        --     --         write-cycle mutant fails
+                                                                                                                at the lost sweep
+r50   release_1_5.rst              metal change     --        --        --        --        --     6.00       stopped: slew 6.30 ns
+                                                                                                                without the spare buffer
+r51   release_1_5.rst              sign-off parts   0         0         +0.114    --        0      6.00       logic 5/5, layout and
+                                                                                                                timing 17/17
+r52   release_1_5.rst              clean checkout   0         0         +0.114    --        0      6.00       PASS (30, frozen base
+                                                                                                                layers); own checks 10/10
+r53   release_1_5.rst              release bars     0         0         +0.114    --        0      6.00       PASS (31), record 18/18,
+                                                                                                                release 1.5
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

@@ -28,11 +28,10 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/eco.mk
 -include flow/change.mk
--include flow/metal.mk
--include eco/eco.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include tests/formal/formal.mk
+-include tests/mutants/mutants.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -45,7 +44,7 @@ SIGNOFF_CONFIG := signoff/aosta_tle.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
-CI_STEPS := ci-function ci-change ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
+CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
 
 .PHONY: ci $(CI_STEPS)
 
@@ -61,12 +60,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
-
-# The change's sources, patched onto a copy, against their own bench and cases
-ci-change:
-	$(MAKE) --no-print-directory eco-source
-	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f model/model.mk model-test PYTHON=$(PYTHON)
-	signoff run $(CHANGE_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/change_function
 
 ci-model:
 	$(MAKE) --no-print-directory model-test
@@ -109,28 +102,14 @@ $(FINAL_DIR)/gds.sha: $(LAYOUT_DIR)/9_eco.odb
 gds: eco
 endif
 
-.PHONY: signoff signoff-release
+.PHONY: signoff
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 SIGNOFF_ARGS ?=
 
-# The design is signed off as the metal-only change leaves it: the change's
-# configuration holds its layout to the release database that this tree
-# rebuilds, and the project's own checks read the change's views.
-CHANGE_CONFIG := signoff/aosta_tle_eco.toml
-CHANGE_OWN     = FINAL_DEF=$(METAL_FINAL)/$(TOP).def SIGNOFF_OUT=$(BUILD)/signoff/aosta_tle_eco \
-	CHAIN_REPORT=$(METAL_DIR)/scan_chains.rpt SPARE_USED=$(METAL_DIR)/metal_spares.tsv \
-	RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' \
-	OWN_CASES=$(ECO_SOURCE)/tests/cases OWN_DIR=$(BUILD)/own_checks_change
-
-signoff: metal-gds eco-synth
-	@status=0; \
-	signoff run $(CHANGE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(CHANGE_OWN) || status=1; \
-	exit $$status
-
-# Release 1.4 as built, before the change
-signoff-release: gds base
+# The design as this tree builds it, with release 1.2's layout rebuilt by
+# make base for the frozen check
+signoff: gds base
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

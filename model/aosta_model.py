@@ -86,6 +86,7 @@ REPORT_BOUND = max(REPORT_BOUNDS.values())
 REPORT_SLOTS = 5
 
 OVERRUN_SINCE_LAST = 1 << 32
+LOST_SINCE_LAST = 1 << 33
 
 
 class ModelError(Exception):
@@ -567,15 +568,23 @@ class JobResult:
     identity: int = 0
     flags: int = 0
     detail: dict = field(default_factory=dict)
-    # Word 0 bit 32, set by the engine; None where timing decides it
+    # Word 0 bits 32 and 33, set by the engine; None where timing decides them
     overrun: int = 0
+    lost: int = 0
 
     def expect(self):
         """Word 0, word 1 and the bits of word 0 that are left open."""
         word0, word1 = self.words
+        unknown = 0
         if self.overrun is None:
-            return word0, word1, OVERRUN_SINCE_LAST
-        return word0 | (self.overrun << 32), word1, 0
+            unknown |= OVERRUN_SINCE_LAST
+        else:
+            word0 |= self.overrun << 32
+        if self.lost is None:
+            unknown |= LOST_SINCE_LAST
+        else:
+            word0 |= self.lost << 33
+        return word0, word1, unknown
 
 
 # ----------------------------------------------------------------------------
@@ -605,6 +614,10 @@ class OverrunFlag:
         self.value = 0
 
 
+class LostFlag(OverrunFlag):
+    """lost_since_last between two report writes; None when unknown."""
+
+
 # A report not yet known to be in the FIFO. It is waiting while a held port
 # keeps it in the engine, and loose once it may have been written already.
 @dataclass
@@ -612,6 +625,8 @@ class OpenReport:
     result: JobResult
     waiting: bool = False
     loose: bool = False
+    # t0 in cycles after the last stored window opened, 0 for earlier replies
+    t0: int = 0
 
 
 def process(job, calibration, steering, track, plant_track):
@@ -688,7 +703,8 @@ class Engine:
 
     Counters and the overrun bit may become unknown (None) where a case lets
     the outcome depend on timing; reading them then is a case error. The
-    overrun flag of a report may be unknown as well, and is then left open.
+    overrun and lost flags of a report may be unknown as well, and are then
+    left open.
     """
 
     def __init__(self):
@@ -705,6 +721,7 @@ class Engine:
         self.overrun_unknown = False
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.flag = OverrunFlag()
+        self.lost_flag = LostFlag()
         self.open = []
         self.disabled_by_reset = True
         self.quiet = True
@@ -829,6 +846,26 @@ class Engine:
             doubtful = True
         self.flag.event(certain and not doubtful)
 
+    # Lost flag. A loss goes to the first report written into the FIFO after
+    # it. at is the loss time in cycles after the last stored window opened,
+    # or None where it is not known. A report is written by t0 plus the report
+    # bound, and a held one only after the release.
+    def lost(self, at=None, happened=True):
+        doubtful = not happened
+        for report in self.open:
+            if report.waiting or (at is not None and at < report.t0):
+                report.result.lost = merge_overrun(report.result.lost, not doubtful)
+                return
+            if at is not None and at >= report.t0 + REPORT_BOUND + TIMING_MARGIN:
+                continue
+            report.result.lost = merge_overrun(report.result.lost, False)
+            doubtful = True
+        self.lost_flag.event(not doubtful)
+
+    def window_stored(self):
+        for report in self.open:
+            report.t0 = 0
+
     def window_passed(self, reply):
         # A window that waited for smp_ready opened after the t0 of every open
         # report, so a long one outlasts their report bound.
@@ -838,13 +875,14 @@ class Engine:
         for report in self.open:
             report.loose = not report.waiting
 
-    def report_written(self, result):
+    def report_written(self, result, t0):
         result.overrun = self.flag.store()
+        result.lost = self.lost_flag.store()
         waiting = False
         if self.slots is not None:
             waiting = self.slots == 0
             self.slots = max(0, self.slots - 1)
-        self.open.append(OpenReport(result, waiting))
+        self.open.append(OpenReport(result, waiting, t0=t0))
 
     def reset(self, domain, length_ns, when, reply=None):
         """Apply a Z command; returns the reports of reply, which is cut or not."""
@@ -886,6 +924,7 @@ class Engine:
                 self.overrun_unknown = True
                 self.overrun(certain=False)
                 self.window_passed(reply)
+                self.lost(happened=False)
                 self.counters["error"] = None
                 self.counters["discarded"] = None
                 self.discarded_tags.append([reply.dtag, 2])
@@ -896,6 +935,7 @@ class Engine:
             if not self.enabled:
                 raise ModelError("a window that waits for smp_ready while the engine is disabled")
             stored = True
+            self.window_stored()
         self.window_passed(reply)
 
         # The window may still be open when the reset ends, and then overruns
@@ -905,11 +945,19 @@ class Engine:
             self.quiet = False
             self.overrun_unknown = True
             self.overrun(certain=False)
+            self.lost()
             self.count("discarded")
             self.discarded_tags.append([reply.dtag, 2])
             return []
 
+        # The forced window's reply follows the previous one on the decoder port
         if not stored:
+            if reply.forced == "busy":
+                before = previous[1]
+                self.lost(max(before.window_cycles + reply.gap + reply.last_beat,
+                              before.last_beat + 1))
+            else:
+                self.lost()
             self.count("discarded")
             self.discarded_tags.append([reply.dtag, 2])
             return []
@@ -926,11 +974,15 @@ class Engine:
 
         # pairing
         if reply.dtag != reply.tag:
+            for at in sorted((reply.last_beat, reply.window_cycles + timeout)):
+                self.lost(at)
             self.count("discarded")
             self.count("timeout")
             self.discarded_tags.append([reply.dtag, 2])
             return []
         if not self.reply_in_time(reply, timeout, previous):
+            for at in sorted((reply.last_beat, reply.window_cycles + timeout)):
+                self.lost(at)
             self.count("discarded")
             self.count("timeout")
             self.discarded_tags.append([reply.dtag, 2])
@@ -962,7 +1014,7 @@ class Engine:
             self.count("dropped")
             return []
         self.count("reports")
-        self.report_written(result)
+        self.report_written(result, reply.last_beat)
         self.delivered = False
         return [result]
 

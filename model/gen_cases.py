@@ -39,6 +39,17 @@ SCAN_EXTRA = 112
 
 STATUS_CLEAR = 0x7E
 
+# Lost-reply cases: time-out, the last beat of each empty slot after it, and
+# the sweep's slow first reply and the slot's beat after that reply's t0.
+# The middle slot's last beat comes 12 cycles after TIMEOUT has passed from
+# its window's close, which puts its discard in the cycle of the time-out in
+# the RTL. The flag does not depend on it.
+LOST_TIMEOUT = 400
+LOST_OFFSETS = (11, 12, 13)
+LOST_FIRST_WAIT = 400
+LOST_BEAT_AFTER = 200
+LOST_GROUPS = 10
+
 
 def intake(shift, period=0, code=0):
     return shift | (period << 3) | (code << 13)
@@ -141,6 +152,29 @@ class Case:
             if len(results) != 2 or any(result.overrun is not None for result in results):
                 raise ModelError("an overrun sweep group must give two reports whose flag the "
                                  "model leaves open")
+
+    def lost_sweep(self, groups, lead, replies):
+        """Groups of replies whose discarded reply the bench moves (K line)."""
+        forced = [reply for reply in replies if reply.force]
+        if len(forced) != 1 or replies[0].force:
+            raise ModelError("a lost sweep group needs one forced window after its first reply")
+        if groups < 3 or lead < groups - 1:
+            raise ModelError("a lost sweep needs a reference group, and every later reply "
+                             "must end before the first report")
+        self.lines.append("K %d %d" % (groups, lead))
+        for _ in range(groups):
+            results = []
+            for reply in replies:
+                results += self.t(reply)
+            self.d()
+            if len(results) != 2 or any(result.lost is not None for result in results):
+                raise ModelError("a lost sweep group must give two reports whose lost flag "
+                                 "the model leaves open")
+
+    def stale(self, channel, **options):
+        """An error reply whose tag matches no window, so its window times out."""
+        dtag = (self.replies.next_tag + 8) % 16
+        return self.reply(None, channel, error=1, dtag=dtag, **options)
 
     def hold(self, ns=0):
         if ns == 0:
@@ -519,6 +553,34 @@ def run_errors():
     case.overrun_sweep(13, 12, [first, empty, forced, case.reply(after, 20, rounds=2)])
     case.r(ADDR_COUNT_DISCARDED)
     case.r(ADDR_COUNT_ERROR)
+
+    # Each empty slot answers its window with another tag, so the window
+    # times out and the slot is discarded. The middle one is discarded in
+    # the cycle of the time-out.
+    case.comment("time-out and discard in one cycle")
+    case.setting(ADDR_TIMEOUT, LOST_TIMEOUT)
+    for offset in LOST_OFFSETS:
+        stale = case.stale(20, rounds=2)
+        stale.delay = stale.window_cycles - stale.end_cycles + LOST_TIMEOUT + offset
+        case.t(stale)
+    case.setting(ADDR_TIMEOUT, 0x10000)
+
+    # The first reply is slow, so the forced window overruns before its t0,
+    # and the forced window's empty slot is discarded after the first
+    # report's correlation. The bench moves the slot's last beat across the
+    # write of that report.
+    case.comment("reply lost in the cycle of a report write")
+    swept = case.tag(8, used, level=800.0)
+    after = case.tag(8, used, level=800.0)
+    first = case.reply(swept, 8, rounds=2)
+    first.delay = (first.window - first.length) * first.rounds * ELEMENTS + LOST_FIRST_WAIT
+    forced = case.reply(None, 20, rounds=2, window=4, error=1, force=1, forced="busy")
+    forced.delay = LOST_FIRST_WAIT + LOST_BEAT_AFTER - forced.end_cycles
+    case.t(first)
+    case.d()
+    case.lost_sweep(LOST_GROUPS, LOST_GROUPS - 1, [first, forced, case.reply(after, 20, rounds=2)])
+    case.r(ADDR_COUNT_DISCARDED)
+    case.r(ADDR_COUNT_TIMEOUT)
     return case
 
 
@@ -760,6 +822,14 @@ def run_reset_host():
     case.configure(intake(1))
     case.w(ADDR_CONTROL, CONTROL_ENABLE)
 
+    # The empty slot answers with another tag, so a reply is lost before the
+    # dropped report and its flag passes to the next report written.
+    case.comment("reply lost before the clk_host reset")
+    case.setting(ADDR_TIMEOUT, LOST_TIMEOUT)
+    case.t(case.stale(11, rounds=4))
+    case.quiet()
+    case.setting(ADDR_TIMEOUT, 0x10000)
+
     # The dropped reply comes late, so the window after it overruns before
     # its report is due, and the flag passes to the next report written.
     case.comment("long clk_host reset over a whole reply and an overrun")
@@ -990,11 +1060,16 @@ def main():
         with open(path, "w") as handle:
             handle.write(case.text())
         if not args.quiet:
-            reports = [line.split() for line in case.lines if line.startswith("E ")]
-            flagged = sum(1 for words in reports if len(words) == 3 and int(words[1], 16) >> 32 & 1)
-            unknown = sum(1 for words in reports if len(words) == 4)
-            print("%-14s %6d cycles  %3d reports  %d overrun flags  %d open"
-                  % (case.name, case.cycles, len(reports), flagged, unknown))
+            reports = []
+            for line in case.lines:
+                if line.startswith("E "):
+                    words = line.split()
+                    reports.append((int(words[1], 16), int(words[3], 16) if len(words) == 4 else 0))
+            flagged = sum(1 for word, open_bits in reports if (word & ~open_bits) >> 32 & 1)
+            lost = sum(1 for word, open_bits in reports if (word & ~open_bits) >> 33 & 1)
+            unknown = sum(1 for _, open_bits in reports if open_bits)
+            print("%-14s %6d cycles  %3d reports  %d overrun flags  %d lost flags  %d open"
+                  % (case.name, case.cycles, len(reports), flagged, lost, unknown))
 
 
 if __name__ == "__main__":

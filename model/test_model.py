@@ -418,7 +418,7 @@ def test_overrun_unknown_behind_held_port():
     assert [result.overrun for result in results] == [0] * m.REPORT_SLOTS + [None]
     lines = report_lines(case)
     assert all(len(line.split()) == 3 for line in lines[:-1])
-    assert lines[-1].split()[3] == "%016x" % m.OVERRUN_SINCE_LAST
+    assert lines[-1].split()[3] == "%016x" % (m.OVERRUN_SINCE_LAST | m.LOST_SINCE_LAST)
     after, = case.t(case.reply(tag, 3, rounds=4))
     assert after.overrun == 0
 
@@ -450,6 +450,154 @@ def test_overrun_sweep_needs_one_forced_window():
     except m.ModelError:
         return
     raise AssertionError("an overrun sweep without a forced window was written")
+
+
+# ----------------------------------------------------------------------------
+# Replies lost since the last report
+# ----------------------------------------------------------------------------
+
+def test_lost_flag_register():
+    flag = m.LostFlag()
+    flag.event()
+    assert flag.store(event=True) == 1
+    assert flag.store() == 1
+    assert flag.store() == 0
+    flag.event(certain=False)
+    flag.reset()
+    assert flag.value == 0
+
+
+def test_lost_time_and_discard_go_to_the_next_report():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    before, = case.t(case.reply(tag, 3, rounds=4))
+    case.d()
+    case.setting(m.ADDR_TIMEOUT, 400)
+    assert case.t(case.stale(3, rounds=2)) == []
+    case.setting(m.ADDR_TIMEOUT, 0x10000)
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    following, = case.t(case.reply(tag, 3, rounds=4))
+    assert (before.lost, after.lost, following.lost) == (0, 1, 0)
+    assert case.engine.counters["timeout"] == 1 and case.engine.counters["discarded"] == 1
+    word0 = int(report_lines(case)[1].split()[1], 16)
+    assert word0 & m.LOST_SINCE_LAST
+
+
+def test_lost_doubt_within_the_report_bound():
+    engine = m.Engine()
+    first, second = m.JobResult(8), m.JobResult(8)
+    engine.open = [m.OpenReport(first, t0=1000)]
+    engine.lost(at=1000 + m.REPORT_BOUND)
+    assert first.lost is None and engine.lost_flag.value is None
+    engine.report_written(second, 0)
+    assert second.lost is None
+
+    # Before t0, or after the bound with margin, the order is certain
+    first, second = m.JobResult(8), m.JobResult(8)
+    engine = m.Engine()
+    engine.open = [m.OpenReport(first, t0=1000), m.OpenReport(second, t0=3000)]
+    engine.lost(at=1000 + m.REPORT_BOUND + m.TIMING_MARGIN)
+    assert first.lost == 0 and second.lost == 1 and engine.lost_flag.value == 0
+
+
+def test_lost_forced_discard_after_a_slow_reply():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    slow, = case.t(late(case.reply(tag, 3, rounds=4)))
+    case.t(forced(case, tag, "busy"))
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert slow.overrun == 1 and slow.lost is None and after.lost is None
+    first, second = report_lines(case)
+    assert int(first.split()[3], 16) == m.LOST_SINCE_LAST
+    assert int(second.split()[3], 16) == m.LOST_SINCE_LAST
+
+
+def test_lost_passes_a_dropped_report():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.setting(m.ADDR_TIMEOUT, 400)
+    case.t(case.stale(3, rounds=4))
+    case.quiet()
+    case.setting(m.ADDR_TIMEOUT, 0x10000)
+    dropped = late(case.reply(tag, 3, rounds=4))
+    length = int((dropped.last_beat + 3000) * m.CLK_SMP_NS)
+    assert case.t(dropped, ("host", length, 100), wait=False) == []
+    case.end_host_reset()
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.lost == 1
+
+
+def test_lost_cleared_by_reset_and_kept_by_track_clear():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.t(late(case.reply(None, 3, rounds=4, error=1)))
+    case.t(forced(case, tag, "busy"))
+    case.d()
+    assert case.engine.lost_flag.value == 1
+    case.z("smp")
+    assert case.engine.lost_flag.value == 0
+    case.configure(gen_cases.intake(1))
+    case.w(m.ADDR_CONTROL, m.CONTROL_ENABLE)
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.lost == 0
+    case.d()
+
+    case.z("smp", wait=40)
+    case.t(forced(case, tag, "disabled"))
+    case.d()
+    case.configure(gen_cases.intake(1))
+    case.w(m.ADDR_CONTROL, m.CONTROL_ENABLE)
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.lost == 1
+
+
+def test_lost_unknown_behind_held_port():
+    case, used = overrun_case()
+    tag = case.tag(32, used)
+    case.hold()
+    results = []
+    for _ in range(m.REPORT_SLOTS + 1):
+        results += case.t(case.reply(tag, 3, rounds=4))
+    case.t(case.reply(None, 3, rounds=4, window=24, error=1, force=1, forced="either"))
+    case.d()
+    assert [result.lost for result in results] == [0] * m.REPORT_SLOTS + [None]
+    after, = case.t(case.reply(tag, 3, rounds=4))
+    assert after.lost == 0
+
+
+def test_overrun_sweep_fixes_the_lost_flag():
+    case, used = overrun_case()
+    case.overrun_sweep(3, 2, sweep_group(case, used))
+    words = [int(line.split()[1], 16) for line in report_lines(case)]
+    assert [(word >> 33) & 1 for word in words] == [0, 1] * 3
+
+
+def lost_group(case, used):
+    first = case.reply(case.tag(8, used), 3, rounds=2)
+    first.delay = (first.window - first.length) * first.rounds * m.ELEMENTS + 400
+    slot = case.reply(None, 3, rounds=2, window=4, error=1, force=1, forced="busy")
+    slot.delay = 400 + 200 - slot.end_cycles
+    return [first, slot, case.reply(case.tag(8, used), 3, rounds=2)]
+
+
+def test_lost_sweep_leaves_both_reports_open():
+    case, used = overrun_case()
+    case.lost_sweep(3, 2, lost_group(case, used))
+    assert case.lines.count("K 3 2") == 1
+    lines = report_lines(case)
+    assert len(lines) == 6
+    assert all(line.split()[3] == "%016x" % m.LOST_SINCE_LAST for line in lines)
+    assert [(int(line.split()[1], 16) >> 32) & 1 for line in lines] == [1, 0] * 3
+
+
+def test_lost_sweep_needs_one_forced_window():
+    case, used = overrun_case()
+    group = lost_group(case, used)
+    try:
+        case.lost_sweep(3, 2, group[:1] + group[2:])
+    except m.ModelError:
+        return
+    raise AssertionError("a lost sweep without a forced window was written")
 
 
 # ----------------------------------------------------------------------------

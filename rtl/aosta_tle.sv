@@ -171,6 +171,7 @@ module aosta_tle #(
     logic         report_written;
     logic         report_store;
     logic         overrun_since_last;
+    logic         lost_since_last;
     logic [63:0]  report_word0;
     logic         track_done;
     logic         track_parity_err;
@@ -396,8 +397,8 @@ module aosta_tle #(
         .clear_done       (clear_done)
     );
 
-    // Word 0 bit 32 comes from the ungated overrun flag
-    assign report_word0 = {fifo_word0[63:33], overrun_since_last, fifo_word0[31:0]};
+    // Word 0 bits 33 and 32 come from the ungated lost-reply and overrun flags
+    assign report_word0 = {fifo_word0[63:34], lost_since_last, overrun_since_last, fifo_word0[31:0]};
 
     report_fifo u_report (
         .clk             (clk_tracker),
@@ -468,6 +469,7 @@ module aosta_tle #(
         .report_dropped   (report_dropped),
         .report_store     (report_store),
         .overrun_since_last (overrun_since_last),
+        .lost_since_last  (lost_since_last),
         .clear_start      (clear_start),
         .clear_done       (clear_done),
         .reg_req          (reg_req),

@@ -52,6 +52,7 @@ module control (
     input  logic        report_dropped,
     input  logic        report_store,
     output logic        overrun_since_last,
+    output logic        lost_since_last,
     output logic        clear_start,
     input  logic        clear_done,
 
@@ -650,6 +651,22 @@ module control (
             count_dropped <= clear_dropped ? 16'd0 : saturate_add(count_dropped, event_dropped);
             count_reports <= clear_reports ? 16'd0 : count_reports + {15'd0, event_report};
             count_timeout <= clear_timeout ? 16'd0 : saturate_add(count_timeout, event_timeout);
+        end
+    end
+
+    // Lost replies since the last report. A loss in the cycle of a report
+    // write goes to the next report.
+    logic lost;
+
+    assign lost = event_timeout | event_discarded;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_since_last <= 1'b0;
+        end else if (report_store) begin
+            lost_since_last <= lost;
+        end else if (lost) begin
+            lost_since_last <= 1'b1;
         end
     end
 

@@ -523,6 +523,97 @@ starting utilization, with the spares          46.213 %
 The spares are counted apart from the logic in the gated fraction, the scan
 chains and the cell figures of this document.
 
+Power
+=====
+
+The workload run of sign-off run r52 (release 1.5) gives 93.52 mW at tt.
+Of it, 60.0 mW is the allowance of 6 mW for each SRAM that the limits add
+for the IR analysis, 16.84 mW the SRAM views' clock-pin energy, 7.40 mW the
+clock-tree cells, 6.88 mW the registers' internal power (6.26 mW of it on
+their clock pins), 0.41 mW the registers' output switching and leakage and
+1.99 mW the other logic. The SRAM views charge 13.808 pJ on each rising and
+each falling clock edge of a 32x512 port and 9.589 pJ of a 32x256 port,
+whatever its chip select, and up to release 1.5 every port took every edge of
+its region's clock.
+
+Plan
+----
+
+Each of the 20 SRAM ports gets a clock gate of its own, open at the edges at
+which the port's chip select is asserted (specification, Clock structure).
+No register group gets a gate. The counts below are from the workload run of
+the testbench on the RTL of commit c06d183, in the four-state simulator:
+116,308 clk_smp cycles at 12.207 ns, of which the sample region runs 94,312.
+A port's power is its edge count times the rise and fall energy over the
+run's time, which gives r52's SRAM instance power to within 0.01 %. The
+gate's own power is that of its latch clock pin and NAND clock input in every
+cycle of its region, and of its NAND and inverter outputs in every access
+cycle (tt library, 0.15 ns input slew).
+
+==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
+Macro                       Port  Edges now  Reads  Writes  Now (mW)  Gated (mW)  Gate (uW)  Saving (mW)
+==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
+u_buffer.u_bank0               0     94,312      0   4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank0               1     94,312  4,032       0     1.835       0.078        4.6        1.752
+u_buffer.u_bank1               0     94,312      0   4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank1               1     94,312  4,032       0     1.835       0.078        4.6        1.752
+u_buffer.u_bank2               0     94,312      0   4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank2               1     94,312  4,032       0     1.835       0.078        4.6        1.752
+u_buffer.u_bank3               0     94,312      0   4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank3               1     94,312  4,032       0     1.835       0.078        4.6        1.752
+u_calibration.u_table          0     11,088      0      48     0.216       0.001        0.5        0.214
+u_calibration.u_table          1     11,088    288       0     0.216       0.006        0.5        0.210
+u_beam.u_steering              0     11,976  4,608     512     0.233       0.100        0.9        0.133
+u_beam.u_steering              1     11,976  4,608       0     0.233       0.090        0.8        0.143
+u_tracker.g_bank[0].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[0].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
+u_tracker.g_bank[1].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[1].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
+u_tracker.g_bank[2].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[2].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
+u_tracker.g_bank[3].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[3].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
+total                                                         16.696       0.849       43.8       15.804
+==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
+
+The plan expects the SRAM clock pins to take 0.85 mW in place of 16.70 mW and
+the gates 0.04 mW, a saving of 15.80 mW, which brings the workload to about
+77.7 mW at tt against the goal of 80.0 mW. The clock tree keeps its cells, so
+its share is expected to stay near 7.4 mW.
+
+The register groups with the most internal power in r52 are listed below. A
+group is a register name with its bit index taken off, and its load share is
+its enable pin's duty or, without an enable, its output's toggles per clock
+cycle, which is a lower bound. The best saving of a gate of its own is the
+group's internal power in the cycles without a load.
+
+===================  =========  ===============  ==========  =========  ======  ================
+Group                Registers  Clock            Power (mW)  Loads (%)  From    Best saving (mW)
+===================  =========  ===============  ==========  =========  ======  ================
+u_report.held_word          64  clk_host              0.197       0.02  enable             0.193
+u_report.rpt_data           64  clk_host              0.189       0.04  Q                  0.185
+u_control.reg_rdata         32  ungated clk_smp       0.124       0.00  Q                  0.118
+u_ring.result_data          32  ungated clk_smp       0.124       0.00  Q                  0.118
+u_control.tbl_wdata         31  ungated clk_smp       0.120       0.29  Q                  0.114
+u_intake.wr_data            30  sample                0.104      57.55  Q                  0.037
+u_intake.ring_q[0]          22  sample                0.100      78.59  enable             0.013
+u_intake.ring_q[2]          22  sample                0.100      78.59  enable             0.013
+u_intake.ring_q[3]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_q[1]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_q[6]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_q[7]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_q[4]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_q[5]          22  sample                0.099      78.59  enable             0.013
+u_intake.ring_i[0]          22  sample                0.098      78.59  enable             0.013
+===================  =========  ===============  ==========  =========  ======  ================
+
+The five groups that load in under 0.3 % of cycles would save 0.73 mW at
+best, and the intake's integrator registers, which load in most sample
+cycles, little. Over the block, the 156 groups of eight registers or more that
+load in under 5 % of cycles take 3.74 mW, of which 3.46 mW could be saved at
+best. The port gates alone are expected to meet the goal, so no group is
+gated, which keeps the gated fraction and the clock tree as they are.
+
 Hand-off views
 ==============
 

@@ -85,8 +85,8 @@ clk_ring    u_ring          ring node, frame decode, toggle handshake to clk_smp
 ==========  ==============  ================================================================
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only through
-wrappers (``sram_2k``, ``sram_1k``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
-``reset_sync``).
+wrappers (``sram_2k``, ``sram_1k``, ``clock_gate``, ``port_gate``, ``clock_mux``,
+``sync_2ff``, ``reset_sync``).
 
 Sequencing
 ----------
@@ -423,6 +423,29 @@ The trunk plan gives the structure, its stage budget and its measured
 arrivals. The ungated branch serves u_control, the reset synchronizers and the
 clk_smp side of the crossings.
 
+Each of the 20 SRAM clock pins is clocked through a port gate of its own,
+behind its region's gate, in the SRAM wrapper (``port_gate``). The gate is
+built like a regional gate and sized for its one pin: a latch
+(sky130_fd_sc_hd__dlxtn_1), open while the region's clock is low, holds the
+port's chip select of the coming edge (the port's enable, forced low by
+scan_en, whose inverse drives csb); a NAND (nand2_4) passes the region's clock
+while the latch holds a one; and a clock inverter (clkinv_4) drives the pin.
+A port's clock therefore rises exactly at the edges at which the SRAM
+registers an access, and its read data, given after the falling edge of that
+pulse, holds until the port's next access. The gate's NAND and inverter are
+the last two stages of the pin's own branch, in place of a tap and a leaf,
+and stand beside the macro with the latch, so the pin keeps the four levels
+below the trunk. The enable must reach the latch before the region's clock
+rises at the latch, and the latch output must settle at the NAND before that
+edge, which sign-off times as the NAND's clock gating check, in func mode at
+every corner. The enables are decoded from registers of the same region or of
+u_control on the rising edge before, so the latch is timed as any register
+input in the same clock. In shift mode scan_en holds every chip select off
+and closes every port gate, so the SRAMs take no clk_scan edge. While
+rst_smp_n is asserted every port enable is low, since each is decoded from
+registers that the reset clears, and the gates stay closed. In capture (test_mode high,
+scan_en low) the gates follow the enables as in func mode.
+
 The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
 = 3.90 ns covers the port register's clock arrival, its clock-to-output and the
 output buffer and wire (1.0 ns at ss, derated), and 0.1 ns of margin. The port
@@ -467,7 +490,8 @@ registers, stitched by placement. Chains begin and end at the south edge. Scan
 outputs are gated by test_mode, so they are constant in func mode. SRAM chip
 selects are forced off while scan_en is high. The four enable latches of the regional
 gates are not scanned: in shift, scan_en holds each latch input high, so
-its gate passes clk_scan.
+its gate passes clk_scan. The 20 latches of the SRAM port gates are not
+scanned either: in shift, scan_en holds each latch input low.
 
 Crossings
 =========

@@ -52,6 +52,16 @@ tap            clkinv_16  leaf cells, at the centre of its leaves      up to 4
 leaf           clkinv_8   clock pins, at the centre of its pins         up to 24
 =============  =========  ==========================================  =============
 
+Each SRAM clock pin is clocked through a port gate of its own (specification,
+Clock structure), which stands beside the macro, just outside its halo. The
+gate's NAND (nand2_4) takes the place of a tap and its clock inverter
+(clkinv_4) that of a leaf, so the pin's branch leaves the trunk through a
+spine and a distribution cell like any other and keeps the four levels. The
+distribution cell drives the NAND's clock input and the gate's latch, whose
+clock pin stands on the same net, so that the latch closes as the NAND's
+clock rises and its own delay covers the gating hold. The 20 gates are
+placed before the tree is built and kept at their sites.
+
 Each level is built bottom up. The clock pins of a branch are halved at the
 median across their longer side until no cluster has more pins than the
 fanout or spreads more than its span (width and height together): 120 um for
@@ -99,6 +109,17 @@ target is 2.75 ns at the latest sink, which leaves 0.25 ns for the difference
 between the budget and the extracted layout.
 
 .. include:: trunk_budget_table.rst
+
+The SRAM clock pins are budgeted through their port gates on the path of the
+latest register of their region down to its distribution cell, whose wire is
+taken at the full span of the level (250 um) and which drives two taps besides
+the gate. The gate's NAND and inverter then take about 0.24 ns at ss, against
+0.25 to 0.43 ns for a tap and a leaf. Each SRAM pin is budgeted between 0.10 ns
+after (sample) and 0.23 ns before (tracker) the latest register of its region
+at ss, and between 0.02 ns after and 0.13 ns before it at ff, and the balance
+pads an early pin like any early tap. At ss the pins are budgeted at 2.23 to
+2.45 ns and at ff at 0.93 to 1.03 ns, within the 3.0 ns limit at both
+corners.
 
 Every region meets the 2.75 ns target. The tracker, the latest, is budgeted
 at 2.65 ns: its trunk wire is 2.4 mm long to the tracker column and carries
@@ -160,7 +181,9 @@ padding cell's delay is read from the timer, the table's figure for a cell
 that replaces it is scaled by the same ratio to choose it, and the tap is
 timed again once the cell is swapped. The common aim is the latest tap as it
 stands without padding, but no later than 2.80 ns and no later than the port
-registers' window allows. The port taps aim at 2.55 ns. A round whose balance
+registers' window allows. The port taps aim at 2.55 ns. A port gate is balanced as a tap: its padding
+cells stand in front of its NAND and its latch together, so that both keep
+one clock net. A round whose balance
 changed a tap is followed by another, so that the change is timed on
 extracted wires. In every round the stage also holds the register clock pins
 under 0.22 ns of slew at ss. Every arrival that the stages balance on is read from

@@ -123,3 +123,11 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
 	touch $@
 
 equiv: $(EQUIV_DIR)/proved
+
+# ----------------------------------------------------------------------------
+# Stage budget of the clk_smp tree, for the trunk plan
+# ----------------------------------------------------------------------------
+.PHONY: trunk-budget
+
+trunk-budget:
+	$(PYTHON) flow/clock_budget.py $(CELL_LIB_SLOW) --fast $(CELL_LIB_FAST) --out doc/trunk_budget_table.rst

@@ -14,6 +14,7 @@
     "rtl/parity_check.sv",
     "rtl/peak_search.sv",
     "rtl/phase.sv",
+    "rtl/port_gate.sv",
     "rtl/power_square.sv",
     "rtl/range_unit.sv",
     "rtl/reference.sv",

@@ -17,20 +17,35 @@ module sram_1k (
 
     logic chip_select0_n;
     logic chip_select1_n;
+    logic clk0;
+    logic clk1;
 
     // Chip selects are held off during scan shift
     assign chip_select0_n = ~port0_enable | scan_en;
     assign chip_select1_n = ~port1_enable | scan_en;
 
+    // Each port is clocked only at the edges that select it
+    port_gate u_gate0 (
+        .clk           (clk),
+        .chip_select_n (chip_select0_n),
+        .gated_clk     (clk0)
+    );
+
+    port_gate u_gate1 (
+        .clk           (clk),
+        .chip_select_n (chip_select1_n),
+        .gated_clk     (clk1)
+    );
+
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (clk),
+        .clk0   (clk0),
         .csb0   (chip_select0_n),
         .web0   (~port0_write),
         .wmask0 (4'hf),
         .addr0  (port0_addr),
         .din0   (port0_wdata),
         .dout0  (port0_rdata),
-        .clk1   (clk),
+        .clk1   (clk1),
         .csb1   (chip_select1_n),
         .addr1  (port1_addr),
         .dout1  (port1_rdata)

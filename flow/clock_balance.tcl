@@ -10,7 +10,8 @@
 
 source $env(FLOW_DIR)/cts_trunk.tcl
 
-# Nets that the last cell of each tap drives
+# Nets that the last cell of each tap drives, and that of each SRAM port
+# gate's NAND
 proc clock_taps {} {
     global clock_branches
     set taps {}
@@ -29,6 +30,11 @@ proc clock_taps {} {
             if {$last} {
                 lappend taps $net
             }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[port_gate_part $inst] eq "nand"} {
+            lappend taps [driven_net $inst]
         }
     }
     return $taps

@@ -132,17 +132,25 @@ foreach {branch nand} $gate_nand_cells {
 # ----------------------------------------------------------------------------
 # Registers on the sample and decoder ports get taps of their own, so that
 # they can be clocked ahead of the rest
+# SRAM clock pins are reached through their port gates, each of which
+# takes a tap's place, at its NAND
 set port_sinks [port_register_sinks {smp_* dec_*}]
 set tap_nets {}
 set port_nets {}
+set gate_nets {}
 
 foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell}] {
     set inst [$block findInst $driver]
     set sinks [branch_sinks [driven_net $inst]]
     set others {}
     set port_pins {}
+    set gates {}
     foreach iterm $sinks {
-        if {$iterm in $port_sinks} {
+        set gate [pin_gate $iterm]
+        if {$gate ne ""} {
+            lassign [sink_location [[$block findInst $gate.u_nand] findITerm A]] x y
+            lappend gates [list $gate $x $y]
+        } elseif {$iterm in $port_sinks} {
             lappend port_pins $iterm
         } else {
             lappend others $iterm
@@ -151,13 +159,17 @@ foreach {branch driver} [concat $region_gates {ungated u_clocks.u_mux_smp.u_cell
     set head_cells [expr {$branch eq "ungated" ? $ungated_head_cells : [dict get $gate_head_cells $branch]}]
     set box [$inst getBBox]
     lassign [build_branch $branch [driven_net $inst] $head_cells [microns [$box xMax]] [microns [$box yMin]] \
-        $others $port_pins] nets ports
+        $others $port_pins $gates] nets ports gated
     lappend tap_nets {*}$nets {*}$ports
+    lappend gate_nets {*}$gated
     foreach net $ports {
         lappend port_nets [$net getName]
     }
-    puts [format "%-10s %5d sinks, %3d taps, %2d port taps" $branch [llength $sinks] \
-        [expr {[llength $nets] + [llength $ports]}] [llength $ports]]
+    puts [format "%-10s %5d sinks, %3d taps, %2d port taps, %2d port gates" $branch [llength $sinks] \
+        [expr {[llength $nets] + [llength $ports]}] [llength $ports] [llength $gated]]
+}
+if {[llength $gate_nets] != 20} {
+    error "[llength $gate_nets] SRAM port gates found on the clk_smp branches, not 20"
 }
 global_connect
 
@@ -219,9 +231,9 @@ set_propagated_clock [all_clocks]
 # Taps are balanced on the global routes of the tree, and padding cells
 # are legalized and routed round by round.
 start_clock_routes
-report_taps $tap_nets $port_nets
-balance_taps $tap_nets $port_nets
-report_taps $tap_nets $port_nets
+report_taps [concat $tap_nets $gate_nets] $port_nets
+balance_taps [concat $tap_nets $gate_nets] $port_nets
+report_taps [concat $tap_nets $gate_nets] $port_nets
 end_clock_routes
 
 puts [format "%-10s %6s %8s %8s %8s" branch sinks "min" "mean" "max"]
@@ -242,7 +254,7 @@ set_propagated_clock [all_clocks]
 foreach {branch driver} $clock_branches {
     set_dont_touch [get_cells [clock_tree_cells [branch_net $driver]]]
 }
-set_dont_touch [get_cells {*_port_buffer* scan_trunk_* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
+set_dont_touch [get_cells {*_port_buffer* scan_trunk_* u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_* *.u_gate?.u_*}]
 
 # An input port net that feeds only its port buffer is kept while setup and
 # limits are repaired: a removed buffer had hung the rst_host_n synchronizer
@@ -286,9 +298,10 @@ estimate_parasitics -placement
 
 report_design_area
 
-# The gates and muxes are kept from this stage's repairs alone. Their enable
-# and select pins are signal loads, which antenna repair may still buffer.
-unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_*}]
+# The gates and muxes, the SRAM port gates among them, are kept from this
+# stage's repairs alone. Their enable and select pins are signal loads,
+# which antenna repair may still buffer.
+unset_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_* *.u_gate?.u_*}]
 
 source $env(FLOW_DIR)/checks.tcl
 check_supplies

@@ -31,6 +31,16 @@ proc clock_gate {inst} {
         || [regexp {^u_clocks\.u_gate_\w+\.u_(latch|nand|enable)$} [$inst getName]]}]
 }
 
+# A port gate stands in front of each SRAM clock pin: the region's clock
+# reaches its latch and its NAND, whose output the gate's inverter passes
+# to the pin. Returns the part's name, or nothing for another cell.
+proc port_gate_part {inst} {
+    if {[regexp {\.u_gate[01]\.u_(latch|nand|cell|enable)$} [$inst getName] -> part]} {
+        return $part
+    }
+    return ""
+}
+
 proc driven_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -44,7 +54,8 @@ proc branch_net {name} {
     return [driven_net [[ord::get_db_block] findInst $name]]
 }
 
-# Clock pins below a net, through buffers and inverters but not gates
+# Clock pins below a net, through buffers and inverters but not gates. An
+# SRAM pin is found through its port gate's NAND, whose latch is left out.
 proc branch_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -52,13 +63,27 @@ proc branch_sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[clock_repeater $inst]} {
+        set part [port_gate_part $inst]
+        if {$part eq "nand" && [[$iterm getMTerm] getName] eq "A"} {
+            lappend sinks {*}[branch_sinks [driven_net $inst]]
+        } elseif {$part eq "latch"} {
+            continue
+        } elseif {[clock_repeater $inst]} {
             lappend sinks {*}[branch_sinks [driven_net $inst]]
         } elseif {![clock_gate $inst]} {
             lappend sinks $iterm
         }
     }
     return $sinks
+}
+
+# The port gate that drives an SRAM clock pin, by name, or nothing
+proc pin_gate {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [port_gate_part $driver] eq "cell"} {
+        return [regsub {\.u_cell$} [$driver getName] ""]
+    }
+    return ""
 }
 
 # Buffers and inverters of the tree below a net, by name
@@ -381,7 +406,7 @@ proc level_cell {net master x y name} {
     return [trunk_cell $net $master $x $y $name]
 }
 
-proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
+proc build_branch {branch net head_cells head_x head_y sinks port_sinks gates} {
     global trunk_cell trunk_branch_cell trunk_branch_buffer node_fanout end_fanout leaf_cell
     global leaf_cluster leaf_diameter tap_leaves tap_span distribution_taps distribution_span
     global spine_distributions spine_span distribution_level end_open spine_pre_cell trunk_rows
@@ -401,10 +426,17 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
             set taps $level
         }
     }
+    # Each port gate takes a tap's place, its inverter a leaf's
+    set gate_taps {}
+    foreach gate $gates {
+        lassign $gate name x y
+        lappend gate_taps [list $x $y [list gate $name]]
+    }
+    set level_taps [concat $taps $port_taps $gate_taps]
     if {$distribution_level} {
-        set distributions [cluster_level [concat $taps $port_taps] $distribution_taps $distribution_span]
+        set distributions [cluster_level $level_taps $distribution_taps $distribution_span]
     } else {
-        set distributions [lmap tap [concat $taps $port_taps] {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
+        set distributions [lmap tap $level_taps {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
     }
     set spines [cluster_level $distributions $spine_distributions $spine_span]
 
@@ -474,6 +506,7 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
     # Spine, distribution, tap and leaf cells
     set tap_nets {}
     set port_nets {}
+    set gate_nets {}
     set taken [dict create]
     set tap_index 0
     set distribution_index 0
@@ -518,6 +551,15 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
             }
             foreach tap $members {
                 lassign $tap x y leaves
+                if {[lindex $leaves 0] eq "gate"} {
+                    set gate [lindex $leaves 1]
+                    set block [ord::get_db_block]
+                    set nand [$block findInst $gate.u_nand]
+                    move_sinks [list [$nand findITerm A] [[$block findInst $gate.u_latch] findITerm GATE_N]] \
+                        $distribution_net
+                    lappend gate_nets [driven_net $nand]
+                    continue
+                }
                 set tap_net [level_cell $distribution_net $trunk_branch_cell $x $y ${branch}_tap_${tap_index}_0]
                 set leaf_index 0
                 foreach leaf $leaves {
@@ -536,7 +578,7 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks} {
             }
         }
     }
-    return [list $tap_nets $port_nets]
+    return [list $tap_nets $port_nets $gate_nets]
 }
 
 # A leaf cell is kept off the list of trunk cells, whose nets take the
@@ -567,7 +609,13 @@ proc inverting {inst} {
     return [regexp {__(clk)?inv} [[$inst getMaster] getName]]
 }
 
+# The clock input of a cell: pin A where the cell has one, as a gate's
+# NAND and every repeater do
 proc input_net {inst} {
+    set clock [$inst findITerm A]
+    if {$clock ne "NULL"} {
+        return [$clock getNet]
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
             return [$iterm getNet]
@@ -767,7 +815,7 @@ proc net_driver {net} {
 proc strong_master {inst} {
     global clock_strong_inverter clock_strong_buffer
     set name [[$inst getMaster] getName]
-    if {[string match *_pad* [$inst getName]] || [regexp {dly} $name]} {
+    if {[string match *_pad* [$inst getName]] || [regexp {dly} $name] || [port_gate_part $inst] ne ""} {
         return ""
     }
     if {[regexp {__(clk)?inv_\d+$} $name]} {
@@ -869,18 +917,18 @@ proc strengthen_tap {net} {
     return $count
 }
 
-# A delay cell in front of the inverter that drives the tap
+# A delay cell in front of the inverter that drives the tap, or in front
+# of a port gate's NAND and its latch together
 proc pad_tap {net cell} {
     set driver [net_driver $net]
-    set input ""
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input [sink_name $iterm]
-        }
+    set input [sink_name [$driver findITerm A]]
+    set loads [list $input]
+    if {[port_gate_part $driver] eq "nand"} {
+        lappend loads [regsub {\.u_nand/A$} $input .u_latch/GATE_N]
     }
     set box [$driver getBBox]
     set location [list [microns [$box xMin]] [microns [$box yMin]]]
-    set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -location $location \
+    set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
         -buffer_name [$driver getName]_pad -net_name [$driver getName]_pad]
     lappend ::trunk_cells [[ord::get_db_block] findInst [get_full_name $pad]]
 }

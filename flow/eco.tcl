@@ -45,7 +45,7 @@ source $env(FLOW_DIR)/clock_balance.tcl
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 
 set block [ord::get_db_block]
-set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_* scan_trunk_*}
+set clock_cells {u_clocks.u_mux_*.u_cell u_clocks.u_gate_*.u_* *.u_gate?.u_* scan_trunk_*}
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # Input port nets that feed only their port buffer keep it through setup

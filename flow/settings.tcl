@@ -23,6 +23,9 @@ set stack_channel        180.0
 set macro_edge_rows      30.0
 set west_channel         120.0
 set macro_halo           8.0
+# A port gate's inverter stands within this of its SRAM clock pin, and its
+# latch within half of it of its NAND
+set port_gate_reach      40.0
 
 # The beam column carries the MAC lanes and is the most congested, so its
 # cells are padded by this many sites on each side.

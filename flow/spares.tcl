@@ -29,17 +29,40 @@ proc square_centre {x y pitch} {
 
 set pitch [expr {round($spare_pitch * $dbu)}]
 set dense_pitch [expr {round($spare_dense_pitch * $dbu)}]
+set macro_outlines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macro_outlines [$inst getBBox]
+    }
+}
+proc over_macro {x y} {
+    foreach box $::macro_outlines {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The enable latches of the clock gates stand beside the gates and the
+# SRAM clock pins, away from the logic, and are no registers that a spare
+# would serve. A register that global placement left over a macro anchors
+# no group and is left out of the reach below, since legalization moves it
+# off to the macro's edge.
 set registers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master getType] ne "CORE"} {
+    if {![$master isSequential] || [$master getType] ne "CORE" || [string match *__dlxtn_* [$master getName]]} {
         continue
     }
     incr registers
-    lappend register_points [$inst getLocation]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[over_macro $x $y]} {
+        continue
+    }
+    lappend register_points [$inst getLocation]
     set base([square_centre $x $y $pitch]) 1
     if {[lindex [split [$inst getName] .] 0] in $spare_dense_units} {
         set dense([square_centre $x $y $dense_pitch]) 1

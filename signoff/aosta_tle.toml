@@ -64,6 +64,20 @@ what   = "latch"
 names  = ["u_clocks.u_gate_sample.u_latch", "u_clocks.u_gate_correlator.u_latch", "u_clocks.u_gate_beam.u_latch", "u_clocks.u_gate_tracker.u_latch"]
 reason = "each regional clock gate holds its enable in a latch that is open while clk_smp is low, ahead of the NAND that passes the clock; sign-off times the NAND's clock gating check"
 
+[[allow]]
+what   = "latch"
+names  = ["u_buffer.u_bank0.u_gate0.u_latch", "u_buffer.u_bank0.u_gate1.u_latch",
+          "u_buffer.u_bank1.u_gate0.u_latch", "u_buffer.u_bank1.u_gate1.u_latch",
+          "u_buffer.u_bank2.u_gate0.u_latch", "u_buffer.u_bank2.u_gate1.u_latch",
+          "u_buffer.u_bank3.u_gate0.u_latch", "u_buffer.u_bank3.u_gate1.u_latch",
+          "u_calibration.u_table.u_gate0.u_latch", "u_calibration.u_table.u_gate1.u_latch",
+          "u_beam.u_steering.u_gate0.u_latch", "u_beam.u_steering.u_gate1.u_latch",
+          "u_tracker.g_bank[0].u_sram.u_gate0.u_latch", "u_tracker.g_bank[0].u_sram.u_gate1.u_latch",
+          "u_tracker.g_bank[1].u_sram.u_gate0.u_latch", "u_tracker.g_bank[1].u_sram.u_gate1.u_latch",
+          "u_tracker.g_bank[2].u_sram.u_gate0.u_latch", "u_tracker.g_bank[2].u_sram.u_gate1.u_latch",
+          "u_tracker.g_bank[3].u_sram.u_gate0.u_latch", "u_tracker.g_bank[3].u_sram.u_gate1.u_latch"]
+reason = "each SRAM port's clock gate holds the port's chip select in a latch that is open while its region's clock is low, ahead of the NAND that passes the clock to the SRAM clock pin; sign-off times the NAND's clock gating check"
+
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
@@ -127,3 +141,13 @@ reason = "the request address, data and command are held stable from the request
 scheme = "qualified"
 from   = ["u_ring.result_data", "u_ring.result_refused"]
 reason = "the result is held stable in clk_smp from the acknowledge toggle until the next request"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The power plan of the integration notes (section Power) gates each SRAM
+# port's clock, which brings the workload's power at tt under this goal
+
+[[goal]]
+figure = "power_mw"
+max    = 80.0

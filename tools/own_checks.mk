@@ -19,3 +19,10 @@ idle_clocks_sim = $(foreach run,$(2),$(FOUR_STATE_SIM) sim -f $(1)/files.f --top
 	--threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(1)/cache \
 	+test=$(run) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) \
 	2> $(1)/$(run).err | $(bench_quiet) > $(1)/$(run).log; echo $${PIPESTATUS[0]} > $(1)/$(run).status;)
+
+# $(call sram_clocks_sim,DIR,RUNS) runs each bench run of RUNS under the SRAM
+# clock top on DIR/files.f, with the same logs as idle_clocks_sim.
+sram_clocks_sim = $(foreach run,$(2),$(FOUR_STATE_SIM) sim -f $(1)/files.f --top $(SRAM_CLOCK_TOP) -nospecify \
+	--threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(1)/cache \
+	+test=$(run) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) \
+	2> $(1)/$(run).err | $(bench_quiet) > $(1)/$(run).log; echo $${PIPESTATUS[0]} > $(1)/$(run).status;)

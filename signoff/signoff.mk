@@ -57,7 +57,7 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # The design is one flat level, so there is no timing across a hierarchy to
 # check beyond the sign-off run's own.
 OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-spares own-scan-shift \
-              own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks
+              own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks own-sram-clocks
 
 .PHONY: $(OWN_CHECKS)
 
@@ -109,6 +109,18 @@ idle_clocks = $(PYTHON) $(OWN_SCRIPTS)/clock_idle.py files --models $(OWN_MODELS
 	{ $(call idle_clocks_sim,$(2),$(3)) } && \
 	$(PYTHON) $(OWN_SCRIPTS)/clock_idle.py judge --out $(2) --runs $(3) --label $(1)
 
+# Every SRAM port is clocked only in its access cycles, on the workload run
+SRAM_CLOCK_TOP   := sram_clocks_tb
+SRAM_CLOCK_FILES := $(OWN_SCRIPTS)/sram_clocks_tb.sv
+SRAM_CLOCK_RUNS  ?= workload
+
+# $(call sram_clocks,NETLIST,OUT,RUNS)
+sram_clocks = $(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py files --models $(OWN_MODELS) --netlist $(1) \
+	--bench $(BENCH_FILES) $(SRAM_CLOCK_FILES) --out $(2) && \
+	{ $(call sram_clocks_sim,$(2),$(3)) } && \
+	$(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py judge --out $(2) --runs $(3) --netlist $(1) \
+	--liberty $(OWN_SLOW_LIBS) --json $(2)/counts.json --label $(1)
+
 # The table is written whether or not the targets are met, and not at all
 # from estimated parasitics
 own-clock-tree: $(MACRO_LIBS)
@@ -145,6 +157,9 @@ own-clock-slew:
 own-idle-clocks:
 	@$(call idle_clocks,$(FINAL_NETLIST),$(OWN_DIR)/idle_clocks,$(IDLE_CLOCK_RUNS))
 
+own-sram-clocks: $(MACRO_LIBS)
+	@$(call sram_clocks,$(FINAL_NETLIST),$(OWN_DIR)/sram_clocks,$(SRAM_CLOCK_RUNS))
+
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -174,9 +189,9 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 	elif grep -q -E "$(2)" $$log; then echo "pass $(1): $$(grep -m 1 -E "$(2)" $$log)"; \
 	else echo "FAIL $(1): the check failed without naming the fault ($$log)"; false; fi
 
-OWN_FAULTS := own-fault-clock-tree own-fault-clock-parasitics own-fault-sram-slew own-fault-gated-fraction \
-              own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
-              own-fault-clock-slew own-fault-idle-clocks
+OWN_FAULTS := own-fault-clock-tree own-fault-port-gate-region own-fault-clock-parasitics own-fault-sram-slew \
+              own-fault-gated-fraction own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
+              own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks
 
 .PHONY: $(OWN_FAULTS)
 
@@ -184,6 +199,26 @@ own-fault-clock-tree: $(MACRO_LIBS)
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(PYTHON) $(OWN_SCRIPTS)/faults.py far-gate $(FINAL_DEF) $(OWN_FAULT_DIR)/far_gate.def
 	@$(call own_fault,clock_tree,^FAIL  gate locations .*u_gate_sample,$(call clock_tree,$(OWN_FAULT_DIR)/far_gate.def,$(OWN_FAULT_DIR)/clock_tree))
+
+# $(call own_fault_line,NAME,PATTERN) finds one more line naming the fault
+# in the log of the same fault's check
+own_fault_line = log=$(OWN_FAULT_DIR)/$(1).log; \
+	if grep -q -E "$(2)" $$log; then echo "pass $(1): $$(grep -m 1 -E "$(2)" $$log)"; \
+	else echo "FAIL $(1): the check failed without naming the fault on every changed line ($$log)"; false; fi
+
+# A sample port gate's NAND and latch moved onto a tracker clock net. Both
+# the port gate line and the slow corner's SRAM capture line must name it.
+PORT_GATE_FAULT = $(OWN_FAULT_DIR)/wrong_region_gate
+
+own-fault-port-gate-region: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py wrong-region-gate $(FINAL_DEF) $(PORT_GATE_FAULT).def \
+	    | tee $(PORT_GATE_FAULT).txt
+	@read gate region other <<< "$$(sed -n 's/^moved //p' $(PORT_GATE_FAULT).txt)"; \
+	gate_line="^FAIL  port gate regions .*$$gate NAND A on $$other, latch GATE_N on $$other, its SRAM on $$region"; \
+	capture_line="^FAIL  $(SLOW_CORNER) SRAM capture branch .* on $$region, $${gate%.u_gate?}.u_macro/clk$${gate##*u_gate} on $$other"; \
+	{ $(call own_fault,port_gate_region,$$gate_line,$(call clock_tree,$(PORT_GATE_FAULT).def,$(OWN_FAULT_DIR)/port_gate_region)); } && \
+	{ $(call own_fault_line,port_gate_region,$$capture_line); }
 
 # A leaf clock net taken out of the slow corner's parasitics
 CLOCK_NET_SPEF   = $(OWN_FAULT_DIR)/missing_clock_net.spef
@@ -247,6 +282,14 @@ own-fault-idle-clocks:
 	    | tee $(OWN_FAULT_DIR)/open_gate.txt
 	@region=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_gate.txt); \
 	$(call own_fault,idle_clocks,^ +BENCH FAIL at .*: $$region clock gave [0-9]+ edges,$(call idle_clocks,$(OWN_FAULT_DIR)/open_gate.v,$(OWN_FAULT_DIR)/idle_clocks,workload))
+
+# One SRAM port gate held open by its NAND's latch input tied high
+own-fault-sram-clocks: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py open-port-gate $(FINAL_NETLIST) \
+	    $(OWN_FAULT_DIR)/open_port_gate.v | tee $(OWN_FAULT_DIR)/open_port_gate.txt
+	@port=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_port_gate.txt | sed 's/[].[]/\\&/g'); \
+	$(call own_fault,sram_clocks,^FAIL  sram port $$port  [0-9]+ edges without access,$(call sram_clocks,$(OWN_FAULT_DIR)/open_port_gate.v,$(OWN_FAULT_DIR)/sram_clocks,workload))
 
 own-checks-faults:
 	@passed=0; failed=0; \

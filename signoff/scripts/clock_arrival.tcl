@@ -66,9 +66,12 @@ require_parasitics $clock_nets clock
 # ----------------------------------------------------------------------------
 # Clock source and tap behind a net, through buffers and inverters
 # ----------------------------------------------------------------------------
-# The trunk builder names the cells of a rib <branch>_tap_<index>_<step>.
-# The net that the last of them drives is the tap that a leaf tree hangs
-# from, or that an SRAM clock pin sits on.
+# The trunk builder names the cells of a rib <branch>_tap_<index>_<step>
+# and the cells above the ribs <branch>_distribution_<index>. The net that
+# the last of them drives is the tap that a leaf tree hangs from, or that an
+# SRAM port gate sits on. The NAND of a port gate (<wrapper>.u_gate<port>)
+# passes its region's clock from its A input, so the walk goes on from
+# there and notes the gate for the nets below it.
 array set passes {}
 proc passes_through {master} {
     if {![info exists ::passes($master)]} {
@@ -79,36 +82,51 @@ proc passes_through {master} {
     return $::passes($master)
 }
 
+proc port_gate_of {inst} {
+    if {[regexp {^(.+\.u_gate[01])\.u_nand$} [$inst getName] -> gate] &&
+        [string match sky130_fd_sc_hd__nand2_* [[$inst getMaster] getName]]} {
+        return $gate
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 array set branch_of {}
 proc clock_branch {net} {
     set seen {}
-    set result {undriven -}
+    set result {undriven - -}
     while {$net ne "NULL"} {
         set name [$net getName]
         if {[info exists ::branch_of($name)]} {
             set result $::branch_of($name)
             break
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                break
-            }
-        }
-        if {$driver eq ""} {
-            lappend seen [list $name ""]
+        set inst [net_driver $net]
+        if {$inst eq ""} {
+            lappend seen [list $name "" ""]
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] eq "INPUT"} {
-                    set result [list "port:[$bterm getName]" -]
+                    set result [list "port:[$bterm getName]" - -]
                 }
             }
             break
         }
-        set inst [$driver getInst]
-        lappend seen [list $name [$inst getName]]
+        set gate [port_gate_of $inst]
+        lappend seen [list $name [$inst getName] $gate]
+        if {$gate ne ""} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
         if {![passes_through [[$inst getMaster] getName]]} {
-            set result [list [$inst getName] -]
+            set result [list [$inst getName] - -]
             break
         }
         set net "NULL"
@@ -121,13 +139,16 @@ proc clock_branch {net} {
     if {$seen eq ""} {
         return $result
     }
-    lassign $result source tap
+    lassign $result source tap port_gate
     foreach entry [lreverse $seen] {
-        lassign $entry name driver
-        if {[regexp {^[a-z]+_tap_\d+_\d+$} $driver]} {
+        lassign $entry name driver gate
+        if {[regexp {^[a-z]+_(tap_\d+_\d+|distribution_\d+)$} $driver]} {
             set tap $name
         }
-        set ::branch_of($name) [list $source $tap]
+        if {$gate ne ""} {
+            set port_gate $gate
+        }
+        set ::branch_of($name) [list $source $tap $port_gate]
     }
     return $::branch_of([lindex $seen 0 0])
 }
@@ -152,16 +173,25 @@ proc arrival {pin side} {
     return [expr {$found eq "" ? "none" : [format %.4f $found]}]
 }
 
-set sram_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+proc clock_record {kind pin} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    lassign [clock_branch [$iterm getNet]] source tap
-    puts $out [join [list clock [get_full_name $pin] [[$inst getMaster] getName] [centre $inst] \
-        $source $tap [arrival $pin max] [arrival $pin min]] "\t"]
+    lassign [clock_branch [$iterm getNet]] source tap gate
+    puts $::out [join [list $kind [get_full_name $pin] [[$inst getMaster] getName] [centre $inst] \
+        $source $tap [arrival $pin max] [arrival $pin min] $gate] "\t"]
+}
+
+set sram_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    clock_record clock $pin
     if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
         lappend sram_clock_pins $pin
     }
+}
+
+# Enable pins of the gate latches, kept apart from the edge-triggered pins
+foreach pin [all_registers -level_sensitive -clock_pins] {
+    clock_record latch $pin
 }
 
 # ----------------------------------------------------------------------------
@@ -221,6 +251,28 @@ foreach clock_pin $sram_clock_pins {
     foreach pin [dict keys $captures] {
         puts $out "capture\t[get_full_name $clock_pin]\t$pin"
     }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM port gates
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin with the port gate that should drive it, and the
+# branch and tap of that gate's NAND A and latch GATE_N
+foreach clock_pin $sram_clock_pins {
+    set wrapper [regsub {\.u_macro$} [[[sta::sta_to_db_pin $clock_pin] getInst] getName] ""]
+    regexp {^clk(\d+)$} [get_property $clock_pin lib_pin_name] -> port
+    set gate $wrapper.u_gate$port
+    set fields [list port_gate [get_full_name $clock_pin] $gate]
+    foreach {part pin} {u_nand A u_latch GATE_N} {
+        set inst [$block findInst $gate.$part]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL"} {
+            lappend fields "no $part $pin" -
+        } else {
+            lappend fields {*}[lrange [clock_branch [$iterm getNet]] 0 1]
+        }
+    }
+    puts $out [join $fields "\t"]
 }
 
 # ----------------------------------------------------------------------------

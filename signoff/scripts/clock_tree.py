@@ -14,7 +14,10 @@ from timing_session import Corner, Result, inputs_missing, judge_parasitics, rea
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrival.tcl")
 REGIONS = ("sample", "correlator", "beam", "tracker", "ungated")
-KINDS = ("clock", "clock_nets", "port_register", "sram_port", "capture", "trunk", "root")
+KINDS = ("clock", "latch", "clock_nets", "port_register", "sram_port", "capture", "port_gate", "trunk", "root")
+
+# Region of each unit that holds SRAMs
+SRAM_UNIT_REGION = {"u_buffer": "sample", "u_calibration": "correlator", "u_beam": "beam", "u_tracker": "tracker"}
 
 # ----------------------------------------------------------------------------
 # Limits of the specification, in ns and um
@@ -34,6 +37,26 @@ def classify(source):
     if mux:
         return f"clk_{mux.group(1)}", "ungated" if mux.group(1) == "smp" else f"clk_{mux.group(1)}"
     return None, source
+
+
+def branch_name(source):
+    """Region of a clk_smp source, or the other clock or the source itself."""
+    clock, region = classify(source)
+    if clock == "clk_smp":
+        return region
+    return clock or unescape(source)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def latch_group(pin):
+    if re.match(r"u_clocks\.u_gate_\w+\.u_latch/", pin):
+        return "regional gates"
+    if re.search(r"\.u_gate[01]\.u_latch/", pin):
+        return "port gates"
+    return "other latches"
 
 
 def stats(values):
@@ -66,7 +89,7 @@ def judge_corner(corner, records, result):
     pins = {}
     untraced = []
     spares = 0
-    for pin, master, _, _, source, tap, late, _ in records["clock"]:
+    for pin, master, _, _, source, tap, late, _, gate in records["clock"]:
         # A spare register's clock pin is tied low by its group's tie cell
         group = re.match(r"(spare_g\d+)_\w+/CLK$", pin)
         if group and source == f"{group.group(1)}_tie":
@@ -80,7 +103,7 @@ def judge_corner(corner, records, result):
         kind = "sram" if master.startswith("sky130_sram_") else "flop"
         groups.setdefault(region, {"flop": [], "sram": []})[kind].append(value)
         clocks[clock].append(value)
-        pins[pin] = (clock, region, tap, value, kind)
+        pins[pin] = (clock, region, tap, value, kind, unescape(gate))
     arrival_of = {pin.rsplit("/", 1)[0]: entry for pin, entry in pins.items()}
 
     print(f"Clock arrival at {corner.name}: late rising edge, derated, ns")
@@ -112,8 +135,33 @@ def judge_corner(corner, records, result):
     figures["SRAM clock pins"] = summary(srams, 0, len(srams))
     print()
 
+    # Gate latches, apart from the flop columns
+    latches = {}
+    for pin, _, _, _, source, _, late, _, _ in records["latch"]:
+        clock, region = classify(source)
+        if clock is None or region not in REGIONS + ("clk_host", "clk_ring") or late == "none":
+            untraced.append(f"{pin} ({source}, {late})")
+            continue
+        latches.setdefault(latch_group(pin), []).append((region, float(late)))
+    print(f"Gate latch enable pins (GATE_N) at {corner.name}: late rising edge, derated, ns, "
+          f"not counted in the flop columns")
+    print(f"{'latches':<18}{'pins':>7}{'min':>9}{'mean':>9}{'max':>9}  branches")
+    for group in ("regional gates", "port gates", "other latches"):
+        entries = latches.get(group, [])
+        if not entries and group == "other latches":
+            continue
+        values = [value for _, value in entries]
+        branches = [region for region, _ in entries]
+        spread = "".join(f"{value:>9.3f}" for value in stats(values)) if values else f"{'-':>9}" * 3
+        print(f"{group:<18}{len(entries):>7}{spread}  "
+              + (", ".join(f"{region} {branches.count(region)}" for region in REGIONS + ("clk_host", "clk_ring")
+                           if region in branches) or "-"))
+    figures["gate latches"] = {group: len(entries) for group, entries in latches.items()}
+    print()
+
     result.report(not untraced, f"{corner.name} clock pins traced",
-                  f"{len(records['clock'])} pins, {len(untraced)} without a known branch or arrival"
+                  f"{len(records['clock'])} pins and {len(records['latch'])} latch enable pins, "
+                  f"{len(untraced)} without a known branch or arrival"
                   + (f": {', '.join(untraced[:4])}" if untraced else "")
                   + f"; {spares} spare register pins tied low by their group")
     smp = stats(clocks["clk_smp"])
@@ -150,7 +198,7 @@ def judge_capture(corner, records, pins, result):
     print(f"SRAM clock pins and their capture registers at {corner.name}: late rising edge, derated, ns")
     print("read: dout bits with loads, regs: capture registers, taps: the registers' own taps, "
           "difference: register less SRAM pin, the largest in size")
-    print(f"{'SRAM clock pin':<44}{'branch':<12}{'tap':<24}{'pin':>7}{'read':>6}{'regs':>6}"
+    print(f"{'SRAM clock pin':<44}{'branch':<12}{'port gate':<10}{'tap':<32}{'pin':>7}{'read':>6}{'regs':>6}"
           f"{'taps':>6}{'min':>8}{'max':>8}{'difference':>12}")
     problems = []
     largest = None
@@ -158,7 +206,8 @@ def judge_capture(corner, records, pins, result):
         if sram_pin not in pins:
             problems.append(f"{sram_pin} has no arrival")
             continue
-        _, region, tap, value, _ = pins[sram_pin]
+        _, region, tap, value, _, gate = pins[sram_pin]
+        gate = gate.rsplit(".", 1)[-1]
         registers = captures.get(sram_pin, [])
         arrivals = []
         taps = set()
@@ -166,7 +215,7 @@ def judge_capture(corner, records, pins, result):
             if register_pin not in pins:
                 problems.append(f"{register_pin} has no arrival")
                 continue
-            _, register_region, register_tap, register_value, _ = pins[register_pin]
+            _, register_region, register_tap, register_value, _, _ = pins[register_pin]
             if register_region != region:
                 problems.append(f"{register_pin} on {register_region}, {sram_pin} on {region}")
             arrivals.append(register_value)
@@ -178,10 +227,10 @@ def judge_capture(corner, records, pins, result):
             difference = max((arrival - value for arrival in arrivals), key=abs)
             if largest is None or abs(difference) > abs(largest[0]):
                 largest = (difference, sram_pin)
-            print(f"{sram_pin:<44}{region:<12}{tap:<24}{value:>7.3f}{int(read_bits):>6}{len(registers):>6}"
+            print(f"{sram_pin:<44}{region:<12}{gate:<10}{tap:<32}{value:>7.3f}{int(read_bits):>6}{len(registers):>6}"
                   f"{len(taps):>6}{min(arrivals):>8.3f}{max(arrivals):>8.3f}{difference:>+12.3f}")
         else:
-            print(f"{sram_pin:<44}{region:<12}{tap:<24}{value:>7.3f}{int(read_bits):>6}{0:>6}"
+            print(f"{sram_pin:<44}{region:<12}{gate:<10}{tap:<32}{value:>7.3f}{int(read_bits):>6}{0:>6}"
                   f"{'-':>6}{'-':>8}{'-':>8}{'-':>12}")
     print()
     read_ports = sum(1 for entry in records["sram_port"] if int(entry[1]))
@@ -229,6 +278,36 @@ def judge_gates(records, result):
                   f"{len(found)} of 5 clk_smp mux and gates found, {len(far)} misplaced "
                   f"(limit {GATE_DISTANCE:.0f} um from the pin, fed by the mux)"
                   + (f": {', '.join(far)}" if far else "") + (f"; missing {missing}" if missing else ""))
+
+
+def judge_port_gates(records, result):
+    """Every SRAM clock pin behind a port gate of its own, whose NAND and
+    latch hang on the branch of the SRAM's region."""
+    through = {fields[0]: unescape(fields[8]) for fields in records["clock"] if fields[8] != "-"}
+    print("SRAM port gates: region of the SRAM's unit, branch and tap of the gate's NAND A and latch GATE_N")
+    print(f"{'port gate':<40}{'SRAM':<12}{'NAND A':<12}{'tap':<32}{'latch':<12}tap")
+    problems = []
+    behind = 0
+    wrong = 0
+    for sram_pin, gate, nand_source, nand_tap, latch_source, latch_tap in records["port_gate"]:
+        gate = unescape(gate)
+        region = SRAM_UNIT_REGION.get(gate.split(".")[0], "none")
+        nand_region = branch_name(nand_source)
+        latch_region = branch_name(latch_source)
+        print(f"{gate:<40}{region:<12}{nand_region:<12}{nand_tap:<32}{latch_region:<12}{latch_tap}")
+        if through.get(sram_pin) == gate:
+            behind += 1
+        else:
+            problems.append(f"{sram_pin} clocked through {through.get(sram_pin) or 'no port gate'}, not {gate}")
+        if nand_region != region or latch_region != region:
+            wrong += 1
+            problems.append(f"{gate} NAND A on {nand_region}, latch GATE_N on {latch_region}, its SRAM on {region}")
+    print()
+    count = len(records["port_gate"])
+    result.report(count > 0 and not problems, "port gate regions",
+                  f"{count} SRAM clock pins, {behind} behind a port gate of their own, "
+                  f"{count - wrong} of {count} gates on their SRAM's region"
+                  + (f": {'; '.join(problems[:6])}" if problems else ""))
 
 
 def main():
@@ -285,6 +364,7 @@ def main():
         print()
         if not gates_done:
             judge_gates(records, result)
+            judge_port_gates(records, result)
             gates_done = True
         corner_figures = judge_corner(corner, records, result)
         figures["corners"][corner.name] = {"parasitics": corner.spef, "groups": corner_figures}

@@ -120,6 +120,84 @@ def open_gate(arguments):
     print("opened correlator")
 
 
+def def_clock_region(net, drivers, net_of, masters):
+    """Region of the regional gate behind a DEF net, through buffers and
+    inverters, or None."""
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        region = re.match(r"u_clocks\.u_gate_(\w+)\.u_cell$", driver.replace("\\", ""))
+        if region:
+            return region.group(1)
+        if not re.search(r"__(clk|dly)?(buf|inv|gate|metal|dlybuf)", masters.get(driver, "")):
+            return None
+        net = net_of.get((driver, "A"))
+    return None
+
+
+def wrong_region_gate(arguments):
+    """A sample port gate's NAND A and latch GATE_N moved onto the clock net
+    of the first tracker port gate."""
+    gate = "u_buffer.u_bank0.u_gate1"
+    text = open(arguments.source).read()
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, flags=re.M))
+    plain = {component.replace("\\", ""): component for component in masters}
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    statements = text[start:end].split(";")
+
+    # Pins of each net, before its first option
+    nets = {}
+    net_of = {}
+    drivers = {}
+    for index, statement in enumerate(statements):
+        match = re.match(r"\s*-\s+(\S+)([^+]*)", statement)
+        if match is None:
+            continue
+        nets[match.group(1)] = index
+        for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
+            net_of[(component, pin)] = match.group(1)
+            if pin in ("X", "Y"):
+                drivers[match.group(1)] = component
+
+    nand, latch = plain.get(f"{gate}.u_nand"), plain.get(f"{gate}.u_latch")
+    donors = sorted(component for name, component in plain.items()
+                    if re.match(r"u_tracker\..*\.u_gate[01]\.u_nand$", name))
+    if nand is None or latch is None or not donors:
+        raise ValueError(f"no port gate {gate} or no tracker port gate")
+    source = net_of.get((nand, "A"))
+    target = net_of.get((donors[0], "A"))
+    regions = [def_clock_region(net, drivers, net_of, masters) for net in (source, target)]
+    if regions != ["sample", "tracker"]:
+        raise ValueError(f"{gate} on {source} ({regions[0]}), {donors[0]} on {target} ({regions[1]})")
+
+    # Both clock pins off their nets and onto the tracker net
+    for component, pin in ((nand, "A"), (latch, "GATE_N")):
+        index = nets[net_of[(component, pin)]]
+        statements[index], count = re.subn(rf"\(\s*{re.escape(component)}\s+{pin}\s*\)[ \t]?", "",
+                                           statements[index], count=1)
+        if count != 1:
+            raise ValueError(f"{component} {pin} not found on its net")
+        index = nets[target]
+        statements[index] = re.sub(r"^\s*-\s+\S+", lambda name: f"{name.group(0)} ( {component} {pin} )",
+                                   statements[index], count=1)
+    with open(arguments.target, "w") as handle:
+        handle.write(text[:start] + ";".join(statements) + text[end:])
+    print(f"moved {gate} {regions[0]} {regions[1]}")
+
+
+def open_port_gate(arguments):
+    """The first SRAM port gate held open by its NAND's latch input tied high."""
+    text = open(arguments.source).read()
+    found = re.search(r"\bsky130_fd_sc_hd__nand2_\d+\s+\\(\S+)\.u_gate([01])\.u_nand\s", text)
+    if found is None:
+        raise ValueError("no SRAM port gate NAND (u_gate0.u_nand or u_gate1.u_nand)")
+    rewrite_instances(arguments.source, arguments.target, {f"{found.group(1)}.u_gate{found.group(2)}.u_nand": {"B": "1'b1"}})
+    print(f"opened {found.group(1)} {found.group(2)}")
+
+
 def clock_path_limit(arguments):
     """A clock-path slew limit added to the constraints."""
     text = open(arguments.source).read()
@@ -228,7 +306,8 @@ def drop_spare(arguments):
 FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
           "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
           "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate,
-          "drop-spare": drop_spare}
+          "drop-spare": drop_spare, "wrong-region-gate": wrong_region_gate,
+          "open-port-gate": open_port_gate}
 
 
 def main():

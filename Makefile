@@ -89,6 +89,21 @@ ci-spares: ci-flow
 	$(MAKE) --no-print-directory own-spares own-fault-spares FINAL_DEF=$(CI_LAYOUT)/5_place.def
 
 # ----------------------------------------------------------------------------
+# Four-state runs with one MAC lane
+# ----------------------------------------------------------------------------
+# Every bench run in the four-state simulator with the top built for one
+# lane; each log must show the lane count that the design reports
+SIM4_LANES1_DIR = $(BUILD)/bench4_lanes1
+
+.PHONY: sim4-lanes1
+
+sim4-lanes1:
+	@$(MAKE) --no-print-directory sim4 BENCH_DIR=$(SIM4_LANES1_DIR) BENCH_DEFINES="$(BENCH_DEFINES) BENCH_LANES=1"
+	@missing=0; for run in $(BENCH_RUNS); do \
+	    grep -qx "run $$run: 1 MAC lanes" $(SIM4_LANES1_DIR)/$$run.4state.log || { echo "FAIL $$run: no one-lane line"; missing=1; }; \
+	done; test $$missing -eq 0 && echo "one lane, four states: every run reports 1 MAC lanes"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

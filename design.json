@@ -17,6 +17,7 @@
     "rtl/port_gate.sv",
     "rtl/power_square.sv",
     "rtl/range_unit.sv",
+    "rtl/read_port_gate.sv",
     "rtl/reference.sv",
     "rtl/reply_buffer.sv",
     "rtl/report_fifo.sv",

@@ -28,7 +28,7 @@ module port_gate (
         .Q      (latch_q)
     );
 
-    sky130_fd_sc_hd__nand2_4 u_nand (
+    sky130_fd_sc_hd__nand2_2 u_nand (
         .A (clk),
         .B (latch_q),
         .Y (gated_clk_n)

@@ -17,30 +17,35 @@ module sram_1k (
 
     logic chip_select0_n;
     logic chip_select1_n;
+    logic write0_n;
     logic clk0;
     logic clk1;
 
     // Chip selects are held off during scan shift
     assign chip_select0_n = ~port0_enable | scan_en;
     assign chip_select1_n = ~port1_enable | scan_en;
+    assign write0_n = ~port0_write;
 
-    // Each port is clocked only at the edges that select it
+    // Each port is clocked at the edges that select it, and the read port
+    // also at every write of port 0
     port_gate u_gate0 (
         .clk           (clk),
         .chip_select_n (chip_select0_n),
         .gated_clk     (clk0)
     );
 
-    port_gate u_gate1 (
-        .clk           (clk),
-        .chip_select_n (chip_select1_n),
-        .gated_clk     (clk1)
+    read_port_gate u_gate1 (
+        .clk            (clk),
+        .chip_select_n  (chip_select1_n),
+        .other_select_n (chip_select0_n),
+        .other_write_n  (write0_n),
+        .gated_clk      (clk1)
     );
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk0),
         .csb0   (chip_select0_n),
-        .web0   (~port0_write),
+        .web0   (write0_n),
         .wmask0 (4'hf),
         .addr0  (port0_addr),
         .din0   (port0_wdata),

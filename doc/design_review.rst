@@ -228,3 +228,94 @@ L13   An asynchronous reset edge in the cycle of a   low       None: every regis
 L14   Bit 33 crosses to clk_host with word 0         none      Stored with the word on the same edge and read     sign-off crossings of the
                                                                after the Gray pointer, as bit 32                  change
 ====  =============================================  ========  =================================================  ==============================
+
+SRAM port gate review
+=====================
+
+The release 1.6 change that clocks each of the 20 SRAM ports through a gate of
+its own was reviewed against the specification's Clock structure, Regions, Gate
+enables, Memories and Test sections, the integration notes' Power section, the
+trunk plan and the RTL of the gate wrapper and the four units that hold SRAMs,
+by working the cases below edge by edge. The testbench passes 12 of 12 runs on
+the change with two lanes and with one, but the kit's behavioural SRAM model
+and its timing views do not show what a macro does while its clock stands
+still. The review therefore also simulated one wrapper and the whole workload
+run in the four-state simulator, with probes on the model's registered chip
+selects, and simulated the SRAM's port control logic and bit cell from the
+kit's transistor netlist. The table gives each finding with the fix now in the
+specification and RTL, and what covers it.
+
+====  =============================================  ========  =================================================  ==============================
+ID    Failing case                                   Severity  Fix                                                Cover
+====  =============================================  ========  =================================================  ==============================
+P1    After a read, port 1's clock stays low, and    high      Each read port is also clocked at every write of   own-sram-clocks on the final
+      the macro keeps that row's port 1 word line              port 0 (read_port_gate: csb1 low, or csb0 and      netlist and
+      on until the port's next read, since the                 web0 low), so that at each write edge the macro    own-sram-clocks-rtl on all 12
+      kit's control logic drives it from the low               registers its read select again and releases the   runs: no port 0 write while
+      clock phase and the select registered at the             row before the write's low phase. The review's     the model's csb1_reg is on or
+      last edge. Every track record write then                 first proposal, a closing edge from each unit's    unknown and port 1 takes no
+      lands on the row that port 1 holds (18 of 18             read-pending register with the gates open in       edge (3,810 such writes in
+      per bank in the workload), and 36 buffer                 reset, was built and dropped, because the reset    bank 0 on the first version of
+      writes per bank do so, against none on                   term put rst_smp_n's path delay on the latches'    the gates). The macro's word
+      release 1.5. In a SPICE run of the kit's bit             inputs. The specification no longer says that      line itself is not tested,
+      cell at ss, with 100 to 200 fF bit lines, a              read data holds until the next access              since the model and views do
+      write against the held port 1 word line does                                                                not show it
+      not flip the cell
+P2    No port takes an edge while rst_smp_n is       high      A read select left on is released at port 0's      the same own-sram-clocks
+      asserted, because the enables are low, so                first write, as in P1, which is the only access    condition from the first edge
+      each macro keeps the select state that it                that it can meet. The gates stay closed in reset,  after each reset (the reset
+      powered up with, or that a reset in a read               and the specification says so                      runs and reset_sweep in
+      cycle left. A port 1 word line left on then                                                                 own-sram-clocks-rtl)
+      meets the track clear or the first table load
+      as in P1. In the four-state run 16 of the 20
+      ports still hold an unknown select 300 cycles
+      after reset, and the four track write ports
+      hold the clear's last write
+P3    The specification says that each port enable   low       Specification: the enables come from registers of  sign-off setup and hold at the
+      comes from the gate's own region or from                 any region or of the ungated branch, and the       20 gate latches, func mode, ss
+      u_control, but the calibration table's read              latch closes on the distribution cell, ahead of    and ff
+      port is enabled by cal_rd_en from u_beam.                every register clock of its region
+      Timing holds, because the latch closes at the
+      distribution net, by the trunk plan's figures
+      about 0.4 ns at ss and 0.1 ns at ff before
+      the earliest register clock of any region
+P4    The gates' own power (43.8 uW) counts their    low       Count the branch wires and padding cells in the    sign-off power of the new
+      latch and NAND clock pins, but not the wire              plan's figure                                      layout at the workload,
+      from the distribution cell to each gate nor                                                                 against the 80.0 mW limit
+      the padding cells in front of a gate, which
+      toggle in every cycle of the region. At 250
+      um of wire a gate that is about 0.1 mW more
+P5    rst_smp_n falling close to a rising edge       low       None: the regional gates have the same exposure,   not tested: needs a gate-level
+      drops an enable inside a port latch's setup              since reset sets their enables asynchronously,     run with delays
+      window, which can leave a runt pulse on the              and a runt on a region clock reaches the SRAM
+      SRAM clock                                               pins in the same way
+P6    The gate is 38.8 um2 (inv_1, dlxtn_1,          none      None: the synthesis with the 20 gates gives        outline check on the new
+      nand2_4, clkinv_4), not about 36 um2                     46.061 % against 46 +- 0.070 %, and the P1 and P2  synthesis and layout
+                                                               fixes add no register
+P7    The NAND and inverter replace a tap and a      none      None: both stages invert, so the pin keeps four    own clock-tree check (levels
+      leaf below the distribution cell                         levels and sees the rising edge, and the NAND and  and polarity) at ss and ff
+                                                               latch see the true clock, so the latch is open in
+                                                               its low phase
+P8    Gating check at the port gate NAND             none      None: the latch and the NAND clock input hang on   sign-off clock gating checks
+                                                               one net, and padding goes in front of both, so     at ff
+                                                               the latch's own delay covers the hold, as at the
+                                                               regional gates
+P9    Unknown enables at power-up, scan shift and    none      None: the gated clock is unknown only until the    the review's unit simulation,
+      capture                                                  enables fall in reset, and the model writes        the scan run and the
+                                                               nothing on an unknown edge. scan_en closes every   four-state output checks
+                                                               gate (no port edge in four shift cycles), and
+                                                               capture follows the enables
+P10   Consecutive accesses, a read then an idle      none      None: the model registers only at the port's own   the review's unit simulation
+      port, a write then a read of that word on the            edges, the captured data is right, and a region    and the bench runs (12 of 12,
+      other port, and a region stopped and reopened            that reopens with a changed enable passes the      and 12 of 12 with one lane)
+      with a changed enable                                    edge that the latch then holds
+P11   The power plan's counts and energies           none      None: the edge, read and write counts match the    own-sram-clocks on the final
+                                                               review's own count of the workload, and 13.808     netlist
+                                                               and 9.589 pJ for each rising and falling edge
+                                                               give 16.70 mW now and 0.85 mW gated for the first
+                                                               version. The Power section now counts the read
+                                                               ports' edges at port 0's writes too
+P12   The last equivalence proof predates the        none      None: both sides hold the same kit cells, and      equivalence of the new
+      gates, and it does not look for glitches on              glitch freedom is the gating check's job (P8)      synthesis and placed netlist
+      clocks
+====  =============================================  ========  =================================================  ==============================

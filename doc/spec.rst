@@ -85,8 +85,8 @@ clk_ring    u_ring          ring node, frame decode, toggle handshake to clk_smp
 ==========  ==============  ================================================================
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only through
-wrappers (``sram_2k``, ``sram_1k``, ``clock_gate``, ``port_gate``, ``clock_mux``,
-``sync_2ff``, ``reset_sync``).
+wrappers (``sram_2k``, ``sram_1k``, ``clock_gate``, ``port_gate``,
+``read_port_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``).
 
 Sequencing
 ----------
@@ -424,27 +424,47 @@ arrivals. The ungated branch serves u_control, the reset synchronizers and the
 clk_smp side of the crossings.
 
 Each of the 20 SRAM clock pins is clocked through a port gate of its own,
-behind its region's gate, in the SRAM wrapper (``port_gate``). The gate is
-built like a regional gate and sized for its one pin: a latch
-(sky130_fd_sc_hd__dlxtn_1), open while the region's clock is low, holds the
-port's chip select of the coming edge (the port's enable, forced low by
-scan_en, whose inverse drives csb); a NAND (nand2_4) passes the region's clock
-while the latch holds a one; and a clock inverter (clkinv_4) drives the pin.
-A port's clock therefore rises exactly at the edges at which the SRAM
-registers an access, and its read data, given after the falling edge of that
-pulse, holds until the port's next access. The gate's NAND and inverter are
-the last two stages of the pin's own branch, in place of a tap and a leaf,
-and stand beside the macro with the latch, so the pin keeps the four levels
-below the trunk. The enable must reach the latch before the region's clock
-rises at the latch, and the latch output must settle at the NAND before that
-edge, which sign-off times as the NAND's clock gating check, in func mode at
-every corner. The enables are decoded from registers of the same region or of
-u_control on the rising edge before, so the latch is timed as any register
-input in the same clock. In shift mode scan_en holds every chip select off
-and closes every port gate, so the SRAMs take no clk_scan edge. While
-rst_smp_n is asserted every port enable is low, since each is decoded from
-registers that the reset clears, and the gates stay closed. In capture (test_mode high,
-scan_en low) the gates follow the enables as in func mode.
+behind its region's gate, in the SRAM wrapper. The gate is built like a
+regional gate and sized for its one pin: a latch (sky130_fd_sc_hd__dlxtn_1),
+open while the region's clock is low, holds the gate's enable; a NAND
+(nand2_2) passes the region's clock while the latch holds a one; and a clock
+inverter (clkinv_4) drives the pin. The gate's NAND and inverter are the last
+two stages of the pin's own branch, in place of a tap and a leaf, and stand
+beside the macro with the latch, so the pin keeps the four levels below the
+trunk. The enable is a kit cell in the gate, as follows.
+
+=========  ====================  ===================================================
+Port       Gate module           Gate open at the edge when
+=========  ====================  ===================================================
+0 (clk0)   ``port_gate``         csb0 is low
+1 (clk1)   ``read_port_gate``    csb1 is low, or csb0 and web0 are low (port 0
+                                 writes)
+=========  ====================  ===================================================
+
+A port is therefore clocked at the edges at which the SRAM registers an
+access, and the read port also at every write of port 0. The macro drives a
+read word line while its clock is low and its select of the last edge is on,
+so a read port whose clock stopped after a read holds that row until its next
+edge. A write of port 0 into that row would then fight the held word line. At
+each write edge the read port registers its select again, and the row is
+released in the same cycle, before the write's low phase. A port 0 whose
+clock stopped after an access holds its row too, which the read port can
+only read. Read data is given after the falling edge of the access's pulse,
+as before, and the capture registers take it at the next edge.
+
+Each enable is decoded from registers of the regions or of the ungated branch
+on the edge before, and the latch closes on the region's distribution cell,
+ahead of every register clock of that region, so the enable is timed to the
+latch as any register input of clk_smp, and the latch output settles at the
+NAND before the clock's rising edge there, which sign-off times as the NAND's
+clock gating check in both modes at every corner. While rst_smp_n is asserted
+every port enable is low, since each is decoded from registers that the reset
+clears, and the gates stay closed. A read select that a macro powered up
+with, or that a reset in a read cycle left, is released at port 0's first
+write in the same way. In shift mode scan_en holds every chip
+select off, which closes every gate, so the SRAMs take no clk_scan edge. In
+capture (test_mode high, scan_en low) the gates follow the enables as in
+func mode.
 
 The insertion delay limit follows from the output budget. 12.207 - 7.93 - 0.37
 = 3.90 ns covers the port register's clock arrival, its clock-to-output and the

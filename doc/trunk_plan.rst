@@ -54,7 +54,7 @@ leaf           clkinv_8   clock pins, at the centre of its pins         up to 24
 
 Each SRAM clock pin is clocked through a port gate of its own (specification,
 Clock structure), which stands beside the macro, just outside its halo. The
-gate's NAND (nand2_4) takes the place of a tap and its clock inverter
+gate's NAND (nand2_2) takes the place of a tap and its clock inverter
 (clkinv_4) that of a leaf, so the pin's branch leaves the trunk through a
 spine and a distribution cell like any other and keeps the four levels. The
 distribution cell drives the NAND's clock input and the gate's latch, whose
@@ -113,12 +113,12 @@ between the budget and the extracted layout.
 The SRAM clock pins are budgeted through their port gates on the path of the
 latest register of their region down to its distribution cell, whose wire is
 taken at the full span of the level (250 um) and which drives two taps besides
-the gate. The gate's NAND and inverter then take about 0.24 ns at ss, against
-0.25 to 0.43 ns for a tap and a leaf. Each SRAM pin is budgeted between 0.10 ns
-after (sample) and 0.23 ns before (tracker) the latest register of its region
-at ss, and between 0.02 ns after and 0.13 ns before it at ff, and the balance
-pads an early pin like any early tap. At ss the pins are budgeted at 2.23 to
-2.45 ns and at ff at 0.93 to 1.03 ns, within the 3.0 ns limit at both
+the gate. The gate's NAND and inverter then take about 0.30 ns at ss, against
+0.25 to 0.43 ns for a tap and a leaf. Each SRAM pin is budgeted between 0.15 ns
+after (sample) and 0.18 ns before (tracker) the latest register of its region
+at ss, and between 0.04 ns after and 0.12 ns before it at ff, and the balance
+pads an early pin like any early tap. At ss the pins are budgeted at 2.29 to
+2.51 ns and at ff at 0.95 to 1.05 ns, within the 3.0 ns limit at both
 corners.
 
 Every region meets the 2.75 ns target. The tracker, the latest, is budgeted

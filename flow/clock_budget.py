@@ -44,6 +44,7 @@ ARCS = {
     "mux2_8": ("X", "A0", False),
     "nand2_8": ("Y", "A", True),
     "nand2_4": ("Y", "A", True),
+    "nand2_2": ("Y", "A", True),
     "dlxtn_1": ("Q", "GATE_N", False),
     "clkinv_16": ("Y", "A", True),
     "clkinv_8": ("Y", "A", True),
@@ -205,8 +206,8 @@ def port_branch(region):
     last = max(index for index, stage in enumerate(plan) if stage[0] == "distribution")
     stages = list(plan[:last])
     name, cell, wire, loads, pins = plan[last]
-    stages.append((name, cell, {"met3": 250}, {"clkinv_16": 2, "nand2_4": 1, "dlxtn_1": 1}, 0))
-    stages.append(("port gate NAND", "nand2_4", {"met1": 10}, {"clkinv_4": 1}, 0))
+    stages.append((name, cell, {"met3": 250}, {"clkinv_16": 2, "nand2_2": 1, "dlxtn_1": 1}, 0))
+    stages.append(("port gate NAND", "nand2_2", {"met1": 10}, {"clkinv_4": 1}, 0))
     stages.append(("port gate inverter", "clkinv_4", {"met2": 20, "met3": 20}, {}, -1))
     return stages
 

@@ -57,7 +57,8 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # The design is one flat level, so there is no timing across a hierarchy to
 # check beyond the sign-off run's own.
 OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-spares own-scan-shift \
-              own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks own-sram-clocks
+              own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks own-sram-clocks \
+              own-sram-clocks-rtl
 
 .PHONY: $(OWN_CHECKS)
 
@@ -109,10 +110,13 @@ idle_clocks = $(PYTHON) $(OWN_SCRIPTS)/clock_idle.py files --models $(OWN_MODELS
 	{ $(call idle_clocks_sim,$(2),$(3)) } && \
 	$(PYTHON) $(OWN_SCRIPTS)/clock_idle.py judge --out $(2) --runs $(3) --label $(1)
 
-# Every SRAM port is clocked only in its access cycles, on the workload run
-SRAM_CLOCK_TOP   := sram_clocks_tb
-SRAM_CLOCK_FILES := $(OWN_SCRIPTS)/sram_clocks_tb.sv
-SRAM_CLOCK_RUNS  ?= workload
+# Every SRAM port is clocked only at its accesses and, for a read port, at
+# port 0's writes, on the workload run, and no write goes into a row that
+# the read port holds
+SRAM_CLOCK_TOP      := sram_clocks_tb
+SRAM_CLOCK_FILES    := $(OWN_SCRIPTS)/sram_clocks_tb.sv
+SRAM_CLOCK_RUNS     ?= workload
+SRAM_CLOCK_RTL_RUNS ?= $(BENCH_RUNS)
 
 # $(call sram_clocks,NETLIST,OUT,RUNS)
 sram_clocks = $(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py files --models $(OWN_MODELS) --netlist $(1) \
@@ -120,6 +124,12 @@ sram_clocks = $(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py files --models $(OWN_MODEL
 	{ $(call sram_clocks_sim,$(2),$(3)) } && \
 	$(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py judge --out $(2) --runs $(3) --netlist $(1) \
 	--liberty $(OWN_SLOW_LIBS) --json $(2)/counts.json --label $(1)
+
+# $(call sram_clocks_rtl,RTL_FILES,OUT,RUNS,LABEL)
+sram_clocks_rtl = $(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py files --models $(OWN_MODELS) --rtl $(1) \
+	--bench $(BENCH_FILES) $(SRAM_CLOCK_FILES) --out $(2) && \
+	{ $(call sram_clocks_sim,$(2),$(3)) } && \
+	$(PYTHON) $(OWN_SCRIPTS)/sram_clocks.py judge --out $(2) --runs $(3) --json $(2)/counts.json --label $(4)
 
 # The table is written whether or not the targets are met, and not at all
 # from estimated parasitics
@@ -160,6 +170,12 @@ own-idle-clocks:
 own-sram-clocks: $(MACRO_LIBS)
 	@$(call sram_clocks,$(FINAL_NETLIST),$(OWN_DIR)/sram_clocks,$(SRAM_CLOCK_RUNS))
 
+# The same rules on the RTL, over every bench run
+.PHONY: own-sram-clocks-rtl own-fault-sram-clocks-rtl
+
+own-sram-clocks-rtl:
+	@$(call sram_clocks_rtl,$(RTL_FILES),$(OWN_DIR)/sram_clocks_rtl,$(SRAM_CLOCK_RTL_RUNS),RTL)
+
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -191,7 +207,7 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 
 OWN_FAULTS := own-fault-clock-tree own-fault-port-gate-region own-fault-clock-parasitics own-fault-sram-slew \
               own-fault-gated-fraction own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
-              own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks
+              own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks own-fault-sram-clocks-rtl
 
 .PHONY: $(OWN_FAULTS)
 
@@ -290,6 +306,17 @@ own-fault-sram-clocks: $(MACRO_LIBS)
 	    $(OWN_FAULT_DIR)/open_port_gate.v | tee $(OWN_FAULT_DIR)/open_port_gate.txt
 	@port=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_port_gate.txt | sed 's/[].[]/\\&/g'); \
 	$(call own_fault,sram_clocks,^FAIL  sram port $$port  [0-9]+ edges without access,$(call sram_clocks,$(OWN_FAULT_DIR)/open_port_gate.v,$(OWN_FAULT_DIR)/sram_clocks,workload))
+
+# A copy of the RTL whose tracker banks select port 0 in every cycle, so
+# that the write-only port reads between its writes
+SRAM_SELECT_DIR   = $(OWN_FAULT_DIR)/track_port0_selected
+SRAM_SELECT_PATCH = tests/mutants/track_port0_selected.patch
+SRAM_SELECT_LINE  = ^FAIL  sram port u_tracker\.g_bank\[[0-3]\]\.u_sram 0  [0-9]+ accesses without a write
+
+own-fault-sram-clocks-rtl:
+	@rm -rf $(SRAM_SELECT_DIR) && mkdir -p $(SRAM_SELECT_DIR)/rtl && cp $(RTL_FILES) $(SRAM_SELECT_DIR)/rtl/
+	@patch -s -d $(SRAM_SELECT_DIR)/rtl -p1 < $(SRAM_SELECT_PATCH)
+	@$(call own_fault,sram_clocks_rtl,$(SRAM_SELECT_LINE),$(call sram_clocks_rtl,$(sort $(addprefix $(SRAM_SELECT_DIR)/rtl/,$(notdir $(RTL_FILES)))),$(SRAM_SELECT_DIR)/sram_clocks,workload,$(SRAM_SELECT_PATCH)))
 
 own-checks-faults:
 	@passed=0; failed=0; \

@@ -15,8 +15,15 @@ MACROS = ["u_buffer.u_bank0", "u_buffer.u_bank1", "u_buffer.u_bank2", "u_buffer.
           "u_tracker.g_bank[0].u_sram", "u_tracker.g_bank[1].u_sram",
           "u_tracker.g_bank[2].u_sram", "u_tracker.g_bank[3].u_sram"]
 PORTS = [(macro, port) for macro in MACROS for port in (0, 1)]
-FIELDS = ["edges", "accesses", "writes", "idle", "unknown", "selected", "starts"]
+FIELDS = ["edges", "accesses", "writes", "shared", "idle", "unknown", "selected", "starts", "releases"]
 PORT_LINE = re.compile(r"sram port (\S+) ([01])" + "".join(rf" {field} (\d+)" for field in FIELDS) + "$")
+EVENT_LINE = re.compile(r"sram event (\S+) ([01]) (stray|held-write|unsure-write|read) count (\d+) "
+                        r"time ([\d.]+) cycle (\d+) value ([01xz])$")
+
+# Port 0 of these macros is only ever written
+WRITE_ONLY = {"u_buffer.u_bank0", "u_buffer.u_bank1", "u_buffer.u_bank2", "u_buffer.u_bank3",
+              "u_tracker.g_bank[0].u_sram", "u_tracker.g_bank[1].u_sram",
+              "u_tracker.g_bank[2].u_sram", "u_tracker.g_bank[3].u_sram"}
 
 
 # ----------------------------------------------------------------------------
@@ -61,8 +68,17 @@ def read_run(out, run):
     if "BENCH PASS" not in lines:
         problems.append(f"no BENCH PASS line, see {log}")
 
-    counts = {}
+    counts, events = {}, []
     for line in lines:
+        if line.startswith("sram event "):
+            match = EVENT_LINE.match(line)
+            if match is None:
+                problems.append(f"unparsed line: {line}")
+                continue
+            macro, port, kind, count, time, cycle, value = match.groups()
+            events.append({"macro": macro, "port": int(port), "kind": kind, "count": int(count),
+                           "time": float(time), "cycle": int(cycle), "value": value})
+            continue
         if not line.startswith("sram port "):
             continue
         match = PORT_LINE.match(line)
@@ -71,20 +87,28 @@ def read_run(out, run):
             continue
         values = dict(zip(FIELDS, (int(value) for value in match.groups()[2:])))
         values["reads"] = values["accesses"] - values["writes"]
+        values["events"] = {}
         counts[(match.group(1), int(match.group(2)))] = values
     missing = [f"{macro} {port}" for macro, port in PORTS if (macro, port) not in counts]
     if missing:
         problems.append(f"no counts for {len(missing)} ports, first {missing[0]}")
         return None, problems
+    for event in events:
+        key = (event["macro"], event["port"])
+        if key not in counts:
+            problems.append(f"event for an unknown port {event['macro']} {event['port']}")
+            continue
+        counts[key]["events"][event["kind"]] = event
     for (macro, port), values in counts.items():
-        if values["accesses"] + values["idle"] + values["unknown"] != values["edges"]:
+        parts = ("accesses", "shared", "idle", "unknown")
+        if sum(values[part] for part in parts) != values["edges"]:
             problems.append(f"{macro} {port}: counts do not add up to the edges")
     return counts, problems
 
 
 def print_table(run, counts, gated=None):
     header = f"{'macro':<28}{'port':>5}{'edges':>10}{'accesses':>10}{'reads':>9}{'writes':>9}" \
-             f"{'no access':>11}{'unknown':>9}{'selected':>10}{'share':>8}"
+             f"{'at write':>9}{'stray':>7}{'unknown':>9}{'selected':>10}{'share':>8}"
     if gated is not None:
         header += f"{'gated':>7}"
     print(f"run {run}")
@@ -93,8 +117,8 @@ def print_table(run, counts, gated=None):
         values = counts[(macro, port)]
         share = f"{100.0 * values['accesses'] / values['edges']:.1f}%" if values["edges"] else "-"
         line = f"{macro:<28}{port:>5}{values['edges']:>10}{values['accesses']:>10}{values['reads']:>9}" \
-               f"{values['writes']:>9}{values['idle'] + values['unknown']:>11}{values['unknown']:>9}" \
-               f"{values['selected']:>10}{share:>8}"
+               f"{values['writes']:>9}{values['shared']:>9}" \
+               f"{values['idle'] + values['unknown']:>7}{values['unknown']:>9}{values['selected']:>10}{share:>8}"
         if gated is not None:
             line += f"{'yes' if gated[(macro, port)] else 'no':>7}"
         print(line)
@@ -171,14 +195,56 @@ def port_gates(path, liberty):
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+def first(event):
+    if event is None:
+        return "first edge not logged"
+    return f"first at cycle {event['cycle']} ({event['time']:.3f} ns)"
+
+
+def port_failures(macro, port, values, run):
+    """FAIL lines of one port in one run."""
+    lines = []
+    events = values["events"]
+    name = f"sram port {macro} {port}"
+    stray = values["idle"] + values["unknown"]
+    if stray:
+        lines.append(f"{name}  {stray} edges without access or port 0 write in run {run} "
+                     f"({values['edges']} edges, {values['accesses']} accesses, {values['unknown']} with "
+                     f"the select unknown), {first(events.get('stray'))}")
+    if "held-write" in events:
+        event = events["held-write"]
+        lines.append(f"{name}  write into a held row: {event['count']} writes while csb1_reg was on "
+                     f"and port 1 took no edge in run {run}, {first(event)}")
+    if "unsure-write" in events:
+        event = events["unsure-write"]
+        lines.append(f"{name}  write beside an unknown read select: {event['count']} writes while csb1_reg was "
+                     f"{event['value']} and port 1 took no edge in run {run}, {first(event)}")
+    if values["releases"] == 0:
+        lines.append(f"{name}  no release of the unit's reset seen in run {run}")
+    if macro in WRITE_ONLY and port == 0 and values["reads"]:
+        lines.append(f"{name}  {values['reads']} accesses without a write on a write-only port in run {run}, "
+                     f"{first(events.get('read'))}")
+    if values["edges"] == 0 and values["selected"] > 0:
+        lines.append(f"{name}  no clock edge in run {run} while selected in {values['selected']} cycles")
+    return lines
+
+
 def judge(arguments):
     print(f"SRAM port clock edges against accesses, on {arguments.label}")
     print()
-    try:
-        gated, netlist_problems = port_gates(arguments.netlist, arguments.liberty)
-    except (OSError, ValueError) as error:
-        print(f"FAIL  sram clocks  netlist not read: {error}")
+    gated, netlist_problems = None, []
+    if arguments.netlist and not arguments.liberty:
+        print("FAIL  sram clocks  no Liberty files given to trace the netlist's port gates")
         sys.exit(1)
+    if arguments.netlist:
+        try:
+            gated, netlist_problems = port_gates(arguments.netlist, arguments.liberty)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  sram clocks  netlist not read: {error}")
+            sys.exit(1)
+    else:
+        print("note  RTL: the port gates are taken from the source, not traced")
+        print()
     for problem in netlist_problems:
         print(f"FAIL  sram port {problem}")
 
@@ -193,25 +259,17 @@ def judge(arguments):
         if not counts:
             continue
         for macro, port in PORTS:
-            values = counts[(macro, port)]
-            stray = values["idle"] + values["unknown"]
-            if not gated[(macro, port)]:
-                print(f"FAIL  sram port {macro} {port}  not gated: its clock pin is not driven by "
-                      f"{macro}.u_gate{port}.u_cell")
-                failed = True
-            if stray:
-                print(f"FAIL  sram port {macro} {port}  {stray} edges without access in run {run} "
-                      f"({values['edges']} edges, {values['accesses']} accesses)")
-                failed = True
-            if values["edges"] == 0 and values["selected"] > 0:
-                print(f"FAIL  sram port {macro} {port}  no clock edge in run {run} while selected "
-                      f"in {values['selected']} cycles")
-                failed = True
+            lines = port_failures(macro, port, counts[(macro, port)], run)
+            if gated is not None and not gated[(macro, port)]:
+                lines.insert(0, f"sram port {macro} {port}  not gated: its clock pin is not driven by "
+                                f"{macro}.u_gate{port}.u_cell")
+            for line in lines:
+                print(f"FAIL  {line}")
+            failed = failed or bool(lines)
     if arguments.json:
         write_json(arguments.json, arguments.label, results)
-    gated_count = sum(gated.values())
-    print(f"{'FAIL' if failed else 'PASS'}  sram clocks  {gated_count} of {len(PORTS)} ports gated, "
-          f"runs {' '.join(arguments.runs)}")
+    gated_text = f"{sum(gated.values())} of {len(PORTS)} ports gated" if gated is not None else "RTL"
+    print(f"{'FAIL' if failed else 'PASS'}  sram clocks  {gated_text}, runs {' '.join(arguments.runs)}")
     sys.exit(1 if failed else 0)
 
 
@@ -230,11 +288,12 @@ def main():
     counts.add_argument("--runs", nargs="+", required=True)
     counts.add_argument("--json", required=True)
     counts.add_argument("--label", default="RTL")
-    verdict = commands.add_parser("judge", help="fail any port clocked without an access")
+    verdict = commands.add_parser("judge", help="fail any port clocked outside its accesses and, on a read "
+                                  "port, port 0's writes, or a write into a held read row")
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--runs", nargs="+", required=True)
-    verdict.add_argument("--netlist", required=True)
-    verdict.add_argument("--liberty", nargs="+", required=True)
+    verdict.add_argument("--netlist", help="the netlist simulated, whose port gates are traced; none for RTL")
+    verdict.add_argument("--liberty", nargs="+")
     verdict.add_argument("--json")
     verdict.add_argument("--label", default="netlist")
     arguments = parser.parse_args()

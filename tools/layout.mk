@@ -8,7 +8,13 @@ PNR_RULES   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 PNR_INPUTS  := tools/layout.mk tools/layout_stage.tcl tools/layout_rc.tcl $(PNR_RULES)
 
 # Every session takes its wire estimates from the kit's extraction rules
-pnr_env = LAYOUT_VIEWS_HOOK=tools/layout_rc.tcl LAYOUT_RC_RULES='$(PNR_RULES)'
+pnr_env = LAYOUT_VIEWS_HOOK=tools/layout_rc.tcl LAYOUT_RC_RULES='$(PNR_RULES)' \
+	ECO_HOLD_OPTIONS='$(PNR_ECO_HOLD)'
+
+# The repair stage pads only the hold ends under its margin. By default
+# repair_timing -hold also pads ends that meet it, which cost the sample
+# port inputs up to 2 ns of setup slack at ss.
+PNR_ECO_HOLD := -hold_missed_only
 
 # The SRAM Liberty views carry an attribute that the tool passes by
 # (STA-9790). Any other setting that a stage drops or guesses stops it.

@@ -292,10 +292,28 @@ proc input_slew {inst} {
 # later than its aim has its padding cells, nearest the trunk first, taken
 # out or swapped for the table's cell that brings it nearest the aim. An
 # early tap gets cells from the table.
+# Every swap is timed at once and kept only where the tap ends nearer its
+# aim, an early tap never past the tolerance and a late tap no more than
+# the balance window early. Some taps lie between two table cells that are
+# further apart than the tolerance, and without these bounds the late and
+# early steps undid each other's swaps in every round. The count returned
+# is of the cells that the call changed. Each padding cell is resized at
+# most once over the rounds: a tap that sits at the edge of its band can
+# cross it again by a picosecond when its nets are routed anew, and its
+# cell then flipped between two sizes in every round (runs/release_1_6.rst).
+set balance_resized [dict create]
+
 proc rebalance_taps {} {
-    global balance_tolerance pad_delays
+    global balance_tolerance balance_window pad_delays
     set taps [clock_taps]
     set port_sinks [port_register_sinks {smp_* dec_*}]
+
+    set masters [dict create]
+    foreach net $taps {
+        foreach pad [tap_pads $net] {
+            dict set masters [$pad getName] [[$pad getMaster] getName]
+        }
+    }
 
     # Arrivals are taken at the larger over all scenes, so the shift mode's
     # clock muxes are cut while the functional clock is read
@@ -371,7 +389,6 @@ proc rebalance_taps {} {
     unset_dont_touch [get_cells $cells]
     set added 0
     set removed 0
-    set resized 0
     foreach net $taps {
         set name [$net getName]
         set aim [expr {$name in $ports ? $port_aim : $latest}]
@@ -389,7 +406,11 @@ proc rebalance_taps {} {
                     set best [list $cell [expr {abs($without + $delay - $aim)}]]
                 }
             }
-            if {[lindex $best 1] >= abs($mean - $aim)} {
+            set before [[$pad getMaster] getName]
+            if {[dict exists $::balance_resized [$pad getName]]} {
+                continue
+            }
+            if {[lindex $best 1] >= abs($mean - $aim) || [lindex $best 0] eq $before} {
                 break
             }
             if {[lindex $best 0] eq ""} {
@@ -398,8 +419,13 @@ proc rebalance_taps {} {
                 incr removed
             } else {
                 $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-                set mean [tap_mean $net]
-                incr resized
+                set moved [tap_mean $net]
+                if {abs($moved - $aim) < abs($mean - $aim)
+                    || ($moved <= $aim + $balance_tolerance && $moved >= $aim - $balance_window)} {
+                    set mean $moved
+                } else {
+                    $pad swapMaster [[ord::get_db] findMaster $before]
+                }
             }
         }
         lassign [lrange $pad_delays end-1 end] slowest longest
@@ -421,29 +447,42 @@ proc rebalance_taps {} {
         } else {
             # An early tap that no added cell brings nearer its aim has one
             # of its padding cells swapped for a slower one where that does,
-            # timed at once and taken back where it does not (run r42)
-            set swap {}
+            # timed at once and taken back where it does not (run r42). The
+            # swaps are tried nearest first until one is kept.
+            set swaps {}
             foreach pad [tap_pads $net] {
+                if {[dict exists $::balance_resized [$pad getName]]} {
+                    continue
+                }
                 set scale [pad_scale $pad]
+                set current [[$pad getMaster] getName]
                 foreach {cell delay} $pad_delays {
                     set moved [expr {$mean - [pad_delay $pad] + $delay * $scale}]
                     set miss [expr {abs($moved - $aim)}]
-                    if {$miss < [lindex $best 1] && $moved <= $aim + $balance_tolerance} {
-                        set best [list $cell $miss]
-                        set swap [list $pad $cell]
+                    if {$cell ne $current && $miss < [lindex $best 1] && $moved <= $aim + $balance_tolerance} {
+                        lappend swaps [list $pad $cell $miss]
                     }
                 }
             }
-            if {$swap ne ""} {
+            foreach swap [lsort -real -index 2 $swaps] {
                 lassign $swap pad cell
                 set before [[$pad getMaster] getName]
                 $pad swapMaster [[ord::get_db] findMaster $cell]
                 set moved [tap_mean $net]
-                if {abs($moved - $aim) < abs($mean - $aim)} {
-                    incr resized
-                } else {
-                    $pad swapMaster [[ord::get_db] findMaster $before]
+                if {abs($moved - $aim) < abs($mean - $aim) && $moved <= $aim + $balance_tolerance} {
+                    break
                 }
+                $pad swapMaster [[ord::get_db] findMaster $before]
+            }
+        }
+    }
+    set resized 0
+    foreach net $taps {
+        foreach pad [tap_pads $net] {
+            set name [$pad getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$pad getMaster] getName]} {
+                incr resized
+                dict set ::balance_resized $name 1
             }
         }
     }

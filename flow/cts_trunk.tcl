@@ -928,8 +928,11 @@ proc pad_tap {net cell} {
     }
     set box [$driver getBBox]
     set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    # A tracker bank's gate has brackets in its name, which the parasitics
+    # file would escape past the readers' grammar
+    set name [string map {\\ "" [ _ ] _} [$driver getName]]_pad
     set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
-        -buffer_name [$driver getName]_pad -net_name [$driver getName]_pad]
+        -buffer_name $name -net_name $name]
     lappend ::trunk_cells [[ord::get_db_block] findInst [get_full_name $pad]]
 }
 

@@ -272,6 +272,7 @@ set clean [expr {[clock_pins_met start] && $clean && [check_antennas] == 0}]
 # on the next round's extraction (run r35).
 set late_tried {}
 set eco_diodes 0
+set eco_hold_options [expr {[info exists env(ECO_HOLD_OPTIONS)] ? $env(ECO_HOLD_OPTIONS) : ""}]
 set round 0
 set balanced 0
 while {(!$clean || $round < $eco_clock_rounds || $balanced > 0) && [incr round] <= $eco_rounds} {
@@ -322,12 +323,17 @@ while {(!$clean || $round < $eco_clock_rounds || $balanced > 0) && [incr round] 
     foreach net $input_port_nets {
         $net setDoNotTouch 0
     }
+
+    # Each call repairs every scene, whichever mode is set. Options of the
+    # tool's own, from its make include, keep the repair to ends under the
+    # margin, because by default it also pads ends that meet it (0.6 ns at
+    # ff on the sample port inputs).
     if {[worst -min {ss ff}] < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_options
     }
     set_mode shift
     if {[worst -min {shift_ss shift_ff}] < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_options
     }
     set_mode func
 

@@ -426,17 +426,33 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks gates} {
             set taps $level
         }
     }
-    # Each port gate takes a tap's place, its inverter a leaf's
-    set gate_taps {}
+    if {$distribution_level} {
+        set distributions [cluster_level [concat $taps $port_taps] $distribution_taps $distribution_span]
+    } else {
+        set distributions [lmap tap [concat $taps $port_taps] {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
+    }
+
+    # Each port gate takes a tap's place under the nearest distribution
+    # cell, its inverter a leaf's. Clustered with the taps, the gates beside
+    # the track banks formed distributions and spines of their own, which
+    # doubled the spines on the tracker trunk's end and made its registers
+    # 0.12 ns later (runs/release_1_6.rst). A NAND and its latch load the
+    # distribution cell far less than a tap.
     foreach gate $gates {
         lassign $gate name x y
-        lappend gate_taps [list $x $y [list gate $name]]
-    }
-    set level_taps [concat $taps $port_taps $gate_taps]
-    if {$distribution_level} {
-        set distributions [cluster_level $level_taps $distribution_taps $distribution_span]
-    } else {
-        set distributions [lmap tap $level_taps {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
+        set nearest 0
+        set least inf
+        for {set index 0} {$index < [llength $distributions]} {incr index} {
+            lassign [lindex $distributions $index] centre_x centre_y
+            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$distance < $least} {
+                set least $distance
+                set nearest $index
+            }
+        }
+        set distribution [lindex $distributions $nearest]
+        lset distribution 2 [concat [lindex $distribution 2] [list [list $x $y [list gate $name]]]]
+        lset distributions $nearest $distribution
     }
     set spines [cluster_level $distributions $spine_distributions $spine_span]
 

@@ -299,11 +299,15 @@ own-fault-idle-clocks:
 	@region=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_gate.txt); \
 	$(call own_fault,idle_clocks,^ +BENCH FAIL at .*: $$region clock gave [0-9]+ edges,$(call idle_clocks,$(OWN_FAULT_DIR)/open_gate.v,$(OWN_FAULT_DIR)/idle_clocks,workload))
 
-# One SRAM port gate held open by its NAND's latch input tied high
+# One SRAM port gate held open by its NAND's latch input tied high: bank 1's
+# port 0 gate, which the sign-off's surviving mutant 21 holds open and which
+# the bench cannot see, since the macro ignores an edge without its select
+SRAM_FAULT_GATE ?= u_buffer.u_bank1.u_gate0
+
 own-fault-sram-clocks: $(MACRO_LIBS)
 	@mkdir -p $(OWN_FAULT_DIR)
 	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py open-port-gate $(FINAL_NETLIST) \
-	    $(OWN_FAULT_DIR)/open_port_gate.v | tee $(OWN_FAULT_DIR)/open_port_gate.txt
+	    $(OWN_FAULT_DIR)/open_port_gate.v --gate $(SRAM_FAULT_GATE) | tee $(OWN_FAULT_DIR)/open_port_gate.txt
 	@port=$$(sed -n 's/^opened //p' $(OWN_FAULT_DIR)/open_port_gate.txt | sed 's/[].[]/\\&/g'); \
 	$(call own_fault,sram_clocks,^FAIL  sram port $$port  [0-9]+ edges without access,$(call sram_clocks,$(OWN_FAULT_DIR)/open_port_gate.v,$(OWN_FAULT_DIR)/sram_clocks,workload))
 

@@ -189,11 +189,15 @@ def wrong_region_gate(arguments):
 
 
 def open_port_gate(arguments):
-    """The first SRAM port gate held open by its NAND's latch input tied high."""
+    """An SRAM port gate, the first or the one named, held open by its NAND's
+    latch input tied high."""
     text = open(arguments.source).read()
-    found = re.search(r"\bsky130_fd_sc_hd__nand2_\d+\s+\\(\S+)\.u_gate([01])\.u_nand\s", text)
+    wanted = re.escape(arguments.gate).replace(r"\.u_gate", r")\.u_gate(") if arguments.gate else None
+    pattern = (r"\bsky130_fd_sc_hd__nand2_\d+\s+\\(" + wanted + r")\.u_nand\s" if wanted
+               else r"\bsky130_fd_sc_hd__nand2_\d+\s+\\(\S+)\.u_gate([01])\.u_nand\s")
+    found = re.search(pattern, text)
     if found is None:
-        raise ValueError("no SRAM port gate NAND (u_gate0.u_nand or u_gate1.u_nand)")
+        raise ValueError(f"no SRAM port gate NAND {arguments.gate or '(u_gate0.u_nand or u_gate1.u_nand)'}")
     rewrite_instances(arguments.source, arguments.target, {f"{found.group(1)}.u_gate{found.group(2)}.u_nand": {"B": "1'b1"}})
     print(f"opened {found.group(1)} {found.group(2)}")
 
@@ -317,6 +321,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--netlist", help="netlist that a layout fault queries")
+    parser.add_argument("--gate", help="the port gate that open-port-gate holds open, e.g. u_buffer.u_bank1.u_gate0")
     arguments = parser.parse_args()
     try:
         FAULTS[arguments.fault](arguments)

@@ -11,9 +11,11 @@ import sys
 from collections import Counter, defaultdict
 from decimal import Decimal, InvalidOperation
 
-# Registers and latches of the kit by name. Delay cells (dlygate, dlymetal)
-# and clock gates (dlclkp, sdlclkp) are not registers.
-REGISTER = re.compile(r"^sky130_fd_sc_hd__(s?e?df|dl[rx])")
+# Registers of the kit by name, the flip-flops that a spare register can
+# stand in for. Delay cells (dlygate, dlymetal), clock gates (dlclkp,
+# sdlclkp) and the clock gates' enable latches (dlxtn), which stand beside
+# their gates and the SRAM clock pins, are not counted.
+REGISTER = re.compile(r"^sky130_fd_sc_hd__s?e?df")
 SCAN_REGISTER = re.compile(r"^sky130_fd_sc_hd__se?df")
 NOT_LOGIC = re.compile(r"^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)_")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}

@@ -44,7 +44,8 @@ SIGNOFF_CONFIG := signoff/aosta_tle.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
-CI_STEPS := ci-function ci-model ci-lanes1 ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares
+CI_STEPS := ci-function ci-model ci-lanes1 ci-sram-clocks ci-flow ci-equiv ci-early ci-floorplan \
+            ci-floorplan-fault ci-spares
 
 .PHONY: ci $(CI_STEPS)
 
@@ -66,6 +67,11 @@ ci-model:
 
 ci-lanes1:
 	$(MAKE) --no-print-directory sim-lanes1
+
+# Every SRAM port clocked only as its gate allows, on every bench run of the
+# RTL, and the check on a copy whose write-only ports read
+ci-sram-clocks:
+	$(MAKE) --no-print-directory own-sram-clocks-rtl own-fault-sram-clocks-rtl
 
 ci-flow:
 	$(MAKE) --no-print-directory place placed_report THREADS=$(THREADS)

@@ -540,46 +540,51 @@ Plan
 ----
 
 Each of the 20 SRAM ports gets a clock gate of its own, open at the edges at
-which the port's chip select is asserted (specification, Clock structure).
-No register group gets a gate. The counts below are from the workload run of
-the testbench on the RTL of commit c06d183, in the four-state simulator:
-116,308 clk_smp cycles at 12.207 ns, of which the sample region runs 94,312.
-A port's power is its edge count times the rise and fall energy over the
-run's time, which gives r52's SRAM instance power to within 0.01 %. The
-gate's own power is that of its latch clock pin and NAND clock input in every
-cycle of its region, and of its NAND and inverter outputs in every access
-cycle (tt library, 0.15 ns input slew).
+which the port's chip select is asserted, and a read port also at the edges
+at which port 0 writes (specification, Clock structure). No register group
+gets a gate. The counts below are from the workload run of the testbench in
+the four-state simulator: 116,308 clk_smp cycles at 12.207 ns, of which the
+sample region runs 94,312. The edges now are those of the RTL of commit
+c06d183, and the gated edges those of the RTL with the gates (own-sram-clocks-rtl),
+whose reads and writes are the same. A port's power is its edge count times
+the rise and fall energy over the run's time, which gives r52's SRAM instance
+power to within 0.01 %. The gate's own power is that of its latch clock pin
+and NAND clock input in every cycle of its region, and of its NAND and
+inverter outputs in every access cycle (tt library, 0.15 ns input slew).
 
-==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
-Macro                       Port  Edges now  Reads  Writes  Now (mW)  Gated (mW)  Gate (uW)  Saving (mW)
-==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
-u_buffer.u_bank0               0     94,312      0   4,160     1.835       0.081        4.7        1.749
-u_buffer.u_bank0               1     94,312  4,032       0     1.835       0.078        4.6        1.752
-u_buffer.u_bank1               0     94,312      0   4,160     1.835       0.081        4.7        1.749
-u_buffer.u_bank1               1     94,312  4,032       0     1.835       0.078        4.6        1.752
-u_buffer.u_bank2               0     94,312      0   4,160     1.835       0.081        4.7        1.749
-u_buffer.u_bank2               1     94,312  4,032       0     1.835       0.078        4.6        1.752
-u_buffer.u_bank3               0     94,312      0   4,160     1.835       0.081        4.7        1.749
-u_buffer.u_bank3               1     94,312  4,032       0     1.835       0.078        4.6        1.752
-u_calibration.u_table          0     11,088      0      48     0.216       0.001        0.5        0.214
-u_calibration.u_table          1     11,088    288       0     0.216       0.006        0.5        0.210
-u_beam.u_steering              0     11,976  4,608     512     0.233       0.100        0.9        0.133
-u_beam.u_steering              1     11,976  4,608       0     0.233       0.090        0.8        0.143
-u_tracker.g_bank[0].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
-u_tracker.g_bank[0].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
-u_tracker.g_bank[1].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
-u_tracker.g_bank[1].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
-u_tracker.g_bank[2].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
-u_tracker.g_bank[2].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
-u_tracker.g_bank[3].u_sram     0     10,391      0     274     0.140       0.004        0.5        0.136
-u_tracker.g_bank[3].u_sram     1     10,391     18       0     0.140       0.000        0.5        0.140
-total                                                         16.696       0.849       43.8       15.804
-==========================  ====  =========  =====  ======  ========  ==========  =========  ===========
+==========================  ====  =========  =====  ======  =========  ===========  ========  ==========  =========  ===========
+Macro                       Port  Edges now  Reads  Writes  At writes  Edges gated  Now (mW)  Gated (mW)  Gate (uW)  Saving (mW)
+==========================  ====  =========  =====  ======  =========  ===========  ========  ==========  =========  ===========
+u_buffer.u_bank0            0        94,312      0   4,160          0        4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank0            1        94,312  4,032       0      4,098        8,130     1.835       0.158        4.6        1.672
+u_buffer.u_bank1            0        94,312      0   4,160          0        4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank1            1        94,312  4,032       0      4,096        8,128     1.835       0.158        4.6        1.672
+u_buffer.u_bank2            0        94,312      0   4,160          0        4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank2            1        94,312  4,032       0      4,091        8,123     1.835       0.158        4.6        1.672
+u_buffer.u_bank3            0        94,312      0   4,160          0        4,160     1.835       0.081        4.7        1.749
+u_buffer.u_bank3            1        94,312  4,032       0      4,087        8,119     1.835       0.158        4.6        1.672
+u_calibration.u_table       0        11,088      0      48          0           48     0.216       0.001        0.5        0.214
+u_calibration.u_table       1        11,088    288       0         48          336     0.216       0.007        0.5        0.209
+u_beam.u_steering           0        11,976  4,608     512          0        5,120     0.233       0.100        0.9        0.133
+u_beam.u_steering           1        11,976  4,608       0        512        5,120     0.233       0.100        0.8        0.133
+u_tracker.g_bank[0].u_sram  0        10,391      0     274          0          274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[0].u_sram  1        10,391     18       0        274          292     0.140       0.004        0.5        0.136
+u_tracker.g_bank[1].u_sram  0        10,391      0     274          0          274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[1].u_sram  1        10,391     18       0        274          292     0.140       0.004        0.5        0.136
+u_tracker.g_bank[2].u_sram  0        10,391      0     274          0          274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[2].u_sram  1        10,391     18       0        274          292     0.140       0.004        0.5        0.136
+u_tracker.g_bank[3].u_sram  0        10,391      0     274          0          274     0.140       0.004        0.5        0.136
+u_tracker.g_bank[3].u_sram  1        10,391     18       0        274          292     0.140       0.004        0.5        0.136
+total                                                                                 16.696       1.193       43.8       15.459
+==========================  ====  =========  =====  ======  =========  ===========  ========  ==========  =========  ===========
 
-The plan expects the SRAM clock pins to take 0.85 mW in place of 16.70 mW and
-the gates 0.04 mW, a saving of 15.80 mW, which brings the workload to about
-77.7 mW at tt against the goal of 80.0 mW. The clock tree keeps its cells, so
-its share is expected to stay near 7.4 mW.
+The plan expects the SRAM clock pins to take 1.19 mW in place of 16.70 mW and
+the gates 0.04 mW, a saving of 15.46 mW, which brings the workload to about
+78.1 mW at tt against the goal of 80.0 mW. A read port's edges at port 0's
+writes cost 0.34 mW of it, mostly in the reply buffer banks, whose port 1
+sees every sample write. The clock tree keeps its cells, so its share is
+expected to stay near 7.4 mW, with the gates' branch wires and padding on
+top (about 0.1 mW by the review, P4).
 
 The register groups with the most internal power in r52 are listed below. A
 group is a register name with its bit index taken off, and its load share is

@@ -426,35 +426,55 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks gates} {
             set taps $level
         }
     }
-    if {$distribution_level} {
-        set distributions [cluster_level [concat $taps $port_taps] $distribution_taps $distribution_span]
-    } else {
-        set distributions [lmap tap [concat $taps $port_taps] {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
-    }
-
-    # Each port gate takes a tap's place under the nearest distribution
-    # cell, its inverter a leaf's. Clustered with the taps, the gates beside
-    # the track banks formed distributions and spines of their own, which
-    # doubled the spines on the tracker trunk's end and made its registers
-    # 0.12 ns later (runs/release_1_6.rst). A NAND and its latch load the
-    # distribution cell far less than a tap.
+    # Each port gate takes a tap's place, its inverter a leaf's. A
+    # distribution cell that holds gates alone hangs on the nearest spine of
+    # the registers' distribution cells: clustered on their own, the gates
+    # beside the track banks formed spines of their own and doubled the
+    # spines on the tracker trunk's end, which made its registers 0.12 ns
+    # later (runs/release_1_6.rst).
+    set gate_taps {}
     foreach gate $gates {
         lassign $gate name x y
+        lappend gate_taps [list $x $y [list gate $name]]
+    }
+    set level_taps [concat $taps $port_taps $gate_taps]
+    if {$distribution_level} {
+        set distributions [cluster_level $level_taps $distribution_taps $distribution_span]
+    } else {
+        set distributions [lmap tap $level_taps {list [lindex $tap 0] [lindex $tap 1] [list $tap]}]
+    }
+    set register_distributions {}
+    set gate_distributions {}
+    foreach distribution $distributions {
+        set gates_only 1
+        foreach tap [lindex $distribution 2] {
+            if {[lindex $tap 2 0] ne "gate"} {
+                set gates_only 0
+            }
+        }
+        if {$gates_only} {
+            lappend gate_distributions $distribution
+        } else {
+            lappend register_distributions $distribution
+        }
+    }
+    set spines [cluster_level $register_distributions $spine_distributions $spine_span]
+    foreach distribution $gate_distributions {
+        lassign $distribution x y
         set nearest 0
         set least inf
-        for {set index 0} {$index < [llength $distributions]} {incr index} {
-            lassign [lindex $distributions $index] centre_x centre_y
+        for {set index 0} {$index < [llength $spines]} {incr index} {
+            lassign [lindex $spines $index] centre_x centre_y
             set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
             if {$distance < $least} {
                 set least $distance
                 set nearest $index
             }
         }
-        set distribution [lindex $distributions $nearest]
-        lset distribution 2 [concat [lindex $distribution 2] [list [list $x $y [list gate $name]]]]
-        lset distributions $nearest $distribution
+        set spine [lindex $spines $nearest]
+        lset spine 2 [concat [lindex $spine 2] [list $distribution]]
+        lset spines $nearest $spine
     }
-    set spines [cluster_level $distributions $spine_distributions $spine_span]
 
     # Trunk nodes along the head's row
     set weights [lmap spine $spines {list [lindex $spine 0] [lindex $spine 1] [spine_sinks $spine]}]

@@ -891,9 +891,10 @@ other field, register, port or timing budget changes. Host software that read
 bit 33 as zero must now mask it.
 
 The change is made in metal alone on release 1.4's routed database, which a
-checkout of this tree rebuilds as before in build/aosta_tle, from spare cells
-that release 1.4 placed. The change's RTL and test patches stand in eco/, and
-its layout, views and sign-off in build/eco (runs/release_1_5.rst). The
+checkout of commit b5caaf8 rebuilds in build/aosta_tle, from spare cells that
+release 1.4 placed. At that commit the change's RTL and test patches stand in
+eco/, and its layout, views and sign-off in build/eco (runs/release_1_5.rst).
+From release 1.6 on, the flag is part of the source tree. The
 table below records the change.
 
 =====================  =====================================================
@@ -968,4 +969,118 @@ In the change's own extraction the flag's input path from event_timeout has
 ns of hold in shift mode. The hand-off views were built again from the r52
 layout, and ``make change-views-check`` passes on them (views-check 5 of 5, models within -8.4 to +4.5 ps of flat
 timing at ss and -1.1 to +0.5 ps at ff, views-check-faults 10 of 10).
+
+Release 1.6
+===========
+
+Release 1.6 clocks each SRAM port through a gate of its own (specification,
+Clock structure), following the power plan (section Power), and is laid out
+again from synthesis in release 1.4's outline and spare plan. The function,
+ports, pins, pin order, outline and straps are those of release 1.5, as the
+bench and the frozen check confirm. The table below gives the gates.
+
+=====================  =======================================================
+Item                   Release 1.6
+=====================  =======================================================
+port 0 gates           10, port_gate: inv_1 enable, dlxtn_1, nand2_2,
+                       clkinv_4 (33.8 um2)
+port 1 gates           10, read_port_gate: o21ai_1 enable (csb1 low, or port
+                       0 writing), dlxtn_1, nand2_2, clkinv_4 (35.0 um2)
+gate placement         beside the SRAM clock pin, just outside the halo,
+                       inverters 12 to 26 um from their pins, fixed
+latches                24 in all: 4 regional, 20 port gates; none scanned
+gate clocks            the NAND and latch of each gate hang on one
+                       distribution net of their region, in a tap's place
+starting utilization   46.045 % (46.032 % in release 1.4)
+spare groups           80 groups, 1,120 cells (81 and 1,134 in release 1.4)
+=====================  =======================================================
+
+A parent sees no new port or timing arc. The SRAMs take fewer clock edges,
+and a read port's data holds between its accesses as before, since the
+capture registers take it at the edge after the read. The workload at tt
+takes 77.8 mW in run r58 against the plan's 78.1 mW: the SRAM clock pins and
+the macros' leakage 1.34 mW (1.19 mW planned, and 0.14 mW of leakage), the
+clock-tree cells and gates 7.11 mW against 7.40 mW, and the registers, the
+other logic and the SRAMs' 60 mW allowance as before.
+
+Comparison with release 1.4
+---------------------------
+
+The figures below compare run r58 with release 1.4's layout, timed in func
+mode on each layout's own sign-off extraction, one corner a session
+(signoff/scripts/release_compare.py, which agrees with sign-off's slacks to 2
+ps). Every figure that moved by more than 50 ps is listed, with its reason.
+
+=================================================  ===========  ===========
+Figure (ns)                                        Release 1.4  Release 1.6
+=================================================  ===========  ===========
+worst register or port setup, ss                   +0.054       +0.084
+u_intake.sample_q[4] setup at ss, hold at ff       +0.054       +2.025
+                                                   +0.706       +0.290
+smp_ready output setup, ss                         +0.254       +0.084
+ends 3 to 10 by setup, ss                          +0.115 to    +0.382 to
+                                                   +0.215       +0.530
+clock gating setup at the NANDs, ss                +2.115       +1.944
+bounded crossings (path delay), setup, ss          +3.518       +2.414
+asynchronous recovery, ss                          +4.553       +3.250
+clk_host setup, ss                                 +1.520       +2.538
+clk_ring setup, ss                                 +22.210      +23.517
+hold, func, ff (ten worst)                         +0.114 to    +0.056 to
+                                                   +0.126       +0.070
+clk_ring hold, ss                                  +0.753       +0.457
+clk_host hold, ss                                  +0.743       +0.636
+clock gating hold, ss                              +0.508       +0.428
+clk_smp min, max and skew at ss                    2.401 2.917  2.510 2.965
+                                                   0.516        0.456
+clk_smp min, max and skew at ff                    0.900 1.125  0.947 1.137
+                                                   0.226        0.190
+port registers at ss                               2.401-2.449  2.510-2.548
+SRAM clock pins at ss                              2.627-2.841  2.574-2.838
+clk_ring registers at ss                           1.738-1.751  1.854-1.872
+SRAM read setup at ss, twelve read ports           +4.265 to    +4.206 to
+                                                   +4.590       +4.509
+=================================================  ===========  ===========
+
+The reasons are as follows.
+
+- Sample port inputs. The repair stage's hold repair now pads only ends under
+  its margin, so the sample inputs keep the three delay cells that the clock
+  tree stage's hold repair asked for and lose the fourth. sample_q[4] gains
+  1.97 ns of setup at ss and keeps +0.290 ns of hold at ff, and ends 3 to 10
+  are now tracker paths above +0.38 ns.
+- Port registers and smp_ready. The port taps land at their aim of 2.55 ns
+  (2.510 to 2.548 ns), since the balance no longer undoes its swaps, where
+  release 1.4's stopped 0.1 ns short. The clock of smp_ready is 0.1 ns later,
+  which takes its output setup to +0.084 ns, now the worst port end, and
+  raises the clk_smp minimum at ss by 0.109 ns and at ff by 0.047 ns, which
+  lowers the skew.
+- Gating setup. smp_window reaches the sample gate's latch 0.18 ns later,
+  its input buffer and OR taking 0.37 and 0.84 ns against 0.25 and 0.77 ns,
+  and the open latch passes the delay on to the NAND's check.
+- Bounded crossings. The clk_ring to clk_smp path into smp_ready/D carries two
+  delay cells of the clock tree stage's hold repair (2.07 ns) where release
+  1.4 had one (0.55 ns), and keeps +2.41 ns against its 12.207 ns bound.
+- Recovery. The reset net from u_reset_smp.stage2 is buffered differently;
+  the worst recovery check moved from u_beam.phi_d[6] to u_beam.phi_b[6].
+- clk_host and clk_ring setup. rpt_ready and ring_in_start carry fewer delay
+  cells, as the hold repair pads only what misses, so rpt_data and
+  held_data's enables settle 1.0 and 1.3 ns earlier.
+- Hold at ff and clk_ring hold. For the same reason the inputs' hold ends
+  stop at the margin: the ring inputs (ring_in_data to u_ring.frame_addr and
+  frame_data) have +0.056 to +0.070 ns at ff, and the clk_ring capture clock
+  is 0.12 ns later, through an input buffer that now drives 134 fF against
+  101 fF.
+- Gating hold. The new check at the port gates' NANDs (+0.428 ns at ss, +0.102
+  ns at ff) rests on each latch's own delay, as at the regional gates.
+- Clock table. Beam's minimum is 0.068 ns earlier (u_peak.quotient on
+  beam_tap_75) and its skew 0.085 ns larger; correlator's skew is 0.051 ns
+  larger; the ungated branch's mean is 0.058 ns earlier; clk_host's latest
+  pin is 0.054 ns earlier with two levels below its mux in place of four.
+- SRAM clock pins and read paths. Each pin now ends in its gate's NAND and
+  inverter, with padding in front of some gates, in place of a tap and a
+  leaf. The launching clock moved by -0.134 to +0.249 ns and the capture
+  registers' taps by -0.155 to +0.082 ns, so the read setup slack moved by
+  -0.240 to +0.206 ns (track bank 1 and the calibration table's port 1
+  most), all above +4.2 ns; the read hold at ff moved by -0.082 to +0.070
+  ns, all above +6.3 ns.
 

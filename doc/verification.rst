@@ -185,10 +185,10 @@ that loses such an overrun fails there (``make sim-overrun-lost``).
 Lost-reply flag
 ===============
 
-Word 0 bit 33 (lost_since_last) belongs to the change, the release 1.5
-sources that make builds from the patches in eco/. The release 1.4 RTL drives
-the bit low, so the change's cases fail there in every report that expects it
-set. On the change the bit is compared in every report like any other field.
+Word 0 bit 33 (lost_since_last) came with release 1.5 and is part of the RTL
+from release 1.6 on. The release 1.4 RTL drives the bit low, so the cases fail
+there in every report that expects it set. The bit is compared in every report
+like any other field.
 
 The model gives each lost reply to the first report written into the FIFO
 after it, and a report dropped in a clk_host reset takes none. A reply is lost
@@ -314,6 +314,31 @@ of the kit's cells does not take such a netlist through the track clear.
 simulator as one of the project's own checks, for every bench run but
 reset_sweep, whose idle window follows its last reset as in the three single
 reset runs. The top is not among the sign-off command's runs.
+
+SRAM port clocks
+================
+
+The bench sees the SRAMs only through their data, and the kit's model ignores
+a clock edge without its select, so a port gate held open or a read row held
+against a write passes every run. A top of the project's own
+(signoff/scripts/sram_clocks_tb.sv) runs the bench unchanged and watches each
+macro's clock pins, selects and write enables, in the four-state simulator on
+all 12 runs of the RTL (own-sram-clocks-rtl) and on the workload run of the
+final netlist (own-sram-clocks). It fails a run in which, at any port:
+
+- the clock rises at an edge that selects neither the port nor, at a read
+  port, a write of port 0;
+- port 0 writes at an edge at which the model's registered read select is on
+  or unknown and the read port takes no edge;
+- a write-only port (port 0 of the reply buffer and track banks) is selected
+  without a write;
+- the port is selected and its clock never rises, or the port has no gate of
+  its own in the netlist.
+
+The check fails on the netlist with bank 1's port 0 gate held open (the
+gate that mutant 21 of the sign-off draw holds open), on the first version of
+the gates (3,810 writes of bank 0 against a held read row in the workload),
+and on a copy of the RTL whose track banks select port 0 in every cycle.
 
 Runs
 ====

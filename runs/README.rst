@@ -105,6 +105,18 @@ r52   release_1_5.rst              clean checkout   0         0         +0.114  
                                                                                                                 layers); own checks 10/10
 r53   release_1_5.rst              release bars     0         0         +0.114    --        0      6.00       PASS (31), record 18/18,
                                                                                                                 release 1.5
+r54   release_1_6.rst              full sign-off    --        --        --        --        0      6.00       FAIL: parasitics unreadable
+                                                                                                                (bracketed pad names)
+r55   release_1_6.rst              global place     --        --        --        --        --     6.00       stopped: reset path delay
+                                                                                                                on the port latches
+r56   release_1_6.rst              full sign-off    0         0         +0.081    --        0      6.00       30 passed, record open;
+                                                                                                                own: insertion 3.038 ns
+r57   release_1_6.rst              sign-off parts   0         0         +0.084    --        --     6.00       clock check aborted in the
+                                                                                                                timer; insertion 2.956 ns
+r58   release_1_6.rst              clean checkout   0         0         +0.056    --        0      6.00       PASS (30), power 77.8 mW;
+                                                                                                                own checks 12/12
+r59   release_1_6.rst              release bars     0         0         +0.056    --        0      6.00       PASS (31), record 18/18,
+                                                                                                                release 1.6
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

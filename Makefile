@@ -45,7 +45,7 @@ CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_LAYOUT       = $(BUILD)/aosta_tle/layout
 
 CI_STEPS := ci-function ci-model ci-lanes1 ci-sram-clocks ci-flow ci-equiv ci-early ci-floorplan \
-            ci-floorplan-fault ci-spares
+            ci-floorplan-fault ci-spares ci-reset-capture
 
 .PHONY: ci $(CI_STEPS)
 
@@ -93,6 +93,12 @@ ci-floorplan-fault: ci-flow
 # one spare removed
 ci-spares: ci-flow
 	$(MAKE) --no-print-directory own-spares own-fault-spares FINAL_DEF=$(CI_LAYOUT)/5_place.def
+
+# The reset capture check on the placed netlist, and on a copy whose FIFO
+# write register is cleared straight from the reset
+ci-reset-capture: ci-flow
+	$(MAKE) --no-print-directory own-reset-capture own-fault-reset-capture FINAL_NETLIST=$(CI_LAYOUT)/5_place.v \
+	    OWN_DIR=$(BUILD)/own_checks_placed
 
 # ----------------------------------------------------------------------------
 # Four-state runs with one MAC lane

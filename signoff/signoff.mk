@@ -58,7 +58,7 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # check beyond the sign-off run's own.
 OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-spares own-scan-shift \
               own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks own-sram-clocks \
-              own-sram-clocks-rtl
+              own-sram-clocks-rtl own-reset-capture
 
 .PHONY: $(OWN_CHECKS)
 
@@ -170,6 +170,22 @@ own-idle-clocks:
 own-sram-clocks: $(MACRO_LIBS)
 	@$(call sram_clocks,$(FINAL_NETLIST),$(OWN_DIR)/sram_clocks,$(SRAM_CLOCK_RUNS))
 
+# No register, latch or kept SRAM input outside a reset's domain takes a net
+# that the reset changes between clock edges. Registers and SRAMs without a
+# reset are judged only where their contents outlive the reset: the ring
+# node's held request, the table port registers, the clock gate latches and
+# the calibration and steering tables.
+RESET_KEPT   := u_ring.held_* u_control.tbl_* u_clocks.u_gate_* u_calibration.u_table.* u_beam.u_steering.*
+RESET_STAGES := *.stage1$$* *.stage1[[]*
+
+# $(call reset_capture,NETLIST,REPORT)
+reset_capture = $(PYTHON) $(OWN_SCRIPTS)/reset_capture.py $(1) --liberty $(OWN_SLOW_LIBS) --top $(TOP) \
+	--constant test_mode=0 scan_en=0 --synchronizers $(foreach pattern,$(RESET_STAGES),'$(pattern)') \
+	--kept $(foreach pattern,$(RESET_KEPT),'$(pattern)') --out $(2)
+
+own-reset-capture: $(MACRO_LIBS)
+	@$(call reset_capture,$(FINAL_NETLIST),$(OWN_DIR)/reset_capture.txt)
+
 # The same rules on the RTL, over every bench run
 .PHONY: own-sram-clocks-rtl own-fault-sram-clocks-rtl
 
@@ -207,7 +223,8 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 
 OWN_FAULTS := own-fault-clock-tree own-fault-port-gate-region own-fault-clock-parasitics own-fault-sram-slew \
               own-fault-gated-fraction own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
-              own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks own-fault-sram-clocks-rtl
+              own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks own-fault-sram-clocks-rtl \
+              own-fault-reset-capture
 
 .PHONY: $(OWN_FAULTS)
 
@@ -321,6 +338,14 @@ own-fault-sram-clocks-rtl:
 	@rm -rf $(SRAM_SELECT_DIR) && mkdir -p $(SRAM_SELECT_DIR)/rtl && cp $(RTL_FILES) $(SRAM_SELECT_DIR)/rtl/
 	@patch -s -d $(SRAM_SELECT_DIR)/rtl -p1 < $(SRAM_SELECT_PATCH)
 	@$(call own_fault,sram_clocks_rtl,$(SRAM_SELECT_LINE),$(call sram_clocks_rtl,$(sort $(addprefix $(SRAM_SELECT_DIR)/rtl/,$(notdir $(RTL_FILES)))),$(SRAM_SELECT_DIR)/sram_clocks,workload,$(SRAM_SELECT_PATCH)))
+
+# The tracker's FIFO write register cleared straight from rst_smp_n again,
+# which splits the report FIFO's write pointer on a reset edge
+own-fault-reset-capture: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(PYTHON) $(OWN_SCRIPTS)/faults.py async-fifo-write $(FINAL_NETLIST) $(OWN_FAULT_DIR)/async_fifo_write.v \
+	    --liberty $(OWN_SLOW_LIBS)
+	@$(call own_fault,reset_capture,^ +[0-9]+  u_report\.write_count$$,$(call reset_capture,$(OWN_FAULT_DIR)/async_fifo_write.v,$(OWN_FAULT_DIR)/reset_capture.txt))
 
 own-checks-faults:
 	@passed=0; failed=0; \

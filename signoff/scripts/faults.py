@@ -202,6 +202,32 @@ def open_port_gate(arguments):
     print(f"opened {found.group(1)} {found.group(2)}")
 
 
+def async_fifo_write(arguments):
+    """The tracker's FIFO write register cleared straight from the reset
+    again: its register becomes one with an asynchronous clear on the net
+    that clears the tracker's sequencer."""
+    cells = netlist.read_liberty(arguments.liberty)
+    design = netlist.Netlist(arguments.source, cells)
+    register = next((name for name in sorted(design.instances) if name.startswith("u_tracker.fifo_write")), None)
+    sequencer = next((name for name in sorted(design.instances) if name.startswith("u_tracker.state")
+                      and (name, "RESET_B") in design.net_of), None)
+    if register is None or sequencer is None:
+        raise ValueError("no u_tracker.fifo_write register, or no cleared u_tracker.state register")
+    master = design.instances[register].master
+    if not re.fullmatch(r"sky130_fd_sc_hd__dfxtp_[124]", master):
+        raise ValueError(f"{register} is a {master}, not a plain register")
+    reset = design.net_of[(sequencer, "RESET_B")]
+    text = open(arguments.source).read()
+    pattern = re.compile(rf"\b{master}(\s+\\{re.escape(register)}\s*\()")
+    text, count = pattern.subn(lambda match: master.replace("dfxtp", "dfrtp") + match.group(1)
+                               + f" .RESET_B({verilog_name(reset)}),", text)
+    if count != 1:
+        raise ValueError(f"{register} not found once")
+    with open(arguments.target, "w") as handle:
+        handle.write(text)
+    print(f"cleared {register} from {reset}")
+
+
 def clock_path_limit(arguments):
     """A clock-path slew limit added to the constraints."""
     text = open(arguments.source).read()
@@ -311,7 +337,7 @@ FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
           "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
           "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate,
           "drop-spare": drop_spare, "wrong-region-gate": wrong_region_gate,
-          "open-port-gate": open_port_gate}
+          "open-port-gate": open_port_gate, "async-fifo-write": async_fifo_write}
 
 
 def main():

@@ -18,6 +18,7 @@ class Cell:
         self.flop = False
         self.latch = False
         self.clock_gate = False
+        self.state = {}
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -78,6 +79,10 @@ def read_liberty(paths):
                         cell.functions[pin] = value
                     elif key == "clocked_on" and stack[-1] == "ff":
                         cell.clock_pins = re.findall(r"[A-Za-z_]\w*", value)
+                        cell.state[key] = value
+                    elif stack[-1] in ("ff", "latch") and key in ("clear", "preset", "next_state",
+                                                                  "data_in", "enable"):
+                        cell.state[key] = value
                     elif key == "clock" and value == "true" and pin and pin not in cell.clock_pins:
                         cell.clock_pins.append(pin)
                     elif key == "clock_gating_integrated_cell":

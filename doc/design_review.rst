@@ -167,10 +167,12 @@ V5    Reports emptied from the FIFO by rst_host_n    low       Interface specifi
       lose their flag silently                                 with them
 V6    A window still open when rst_smp_n is          low       Interface specification: it counts, as for STATUS  reset_smp run
       released
-V7    rst_host_n falling in the cycle of a write     low       None: the drop counter and the flag can take the   not tested (needs a gate-level
-      can count a drop while the flag clears                   two outcomes of one asynchronous edge              run with delays)
-V8    rst_smp_n falling in the cycle of a write can  low       None, and not caused by this change: the write     not tested (as V7)
-      update the FIFO's write pointer partly                   pointer is not cleared by rst_smp_n
+V7    rst_host_n falling in the cycle of a write     low       The FIFO write side takes the host reset from a    reset capture check
+      can count a drop while the flag clears                   registered copy, so every register that reads the
+                                                               write decides at the same edge
+V8    rst_smp_n falling in the cycle of a write can  high      fifo_write clears from a registered copy of        reset capture check, and its
+      update the FIFO's write pointer partly                   rst_smp_n and changes only at clock edges; the     fault with fifo_write cleared
+                                                               write pointer is not cleared by rst_smp_n          straight from the reset
 V9    The specification named u_report as the        low       Specification corrected: the top level merges      --
       flag's destination, and did not say whether              the flag into word 0, and a write of 1 to STATUS
       STATUS w1c clears it                                     overrun leaves it
@@ -222,9 +224,9 @@ L11   The Orderings row of a window opened while     none      Row extended     
       that window's reply is discarded and sets
       bit 33
 L12   The RTL comment restated the specification     low       Cut to a label and the write-cycle hazard          --
-L13   An asynchronous reset edge in the cycle of a   low       None: every register that reads report_store       not tested (as V7 and V8)
-      report write                                             samples the same edge, and both outcomes are as
-                                                               specified
+L13   An asynchronous reset edge in the cycle of a   low       report_store comes from registers that change      reset capture check
+      report write                                             only at clock edges (fifo_write, host_ready), so
+                                                               every register that reads it samples one value
 L14   Bit 33 crosses to clk_host with word 0         none      Stored with the word on the same edge and read     sign-off crossings of the
                                                                after the Gray pointer, as bit 32                  change
 ====  =============================================  ========  =================================================  ==============================
@@ -285,10 +287,12 @@ P4    The gates' own power (43.8 uW) counts their    low       Count the branch 
       the padding cells in front of a gate, which
       toggle in every cycle of the region. At 250
       um of wire a gate that is about 0.1 mW more
-P5    rst_smp_n falling close to a rising edge       low       None: the regional gates have the same exposure,   not tested: needs a gate-level
-      drops an enable inside a port latch's setup              since reset sets their enables asynchronously,     run with delays
-      window, which can leave a runt pulse on the              and a runt on a region clock reaches the SRAM
-      SRAM clock                                               pins in the same way
+P5    rst_smp_n falling close to a rising edge       low       The enables of the regional gates and of the       reset capture check (the
+      drops an enable inside a port latch's setup              calibration and steering table ports, and those    buffer and track banks are
+      window, which can leave a runt pulse on the              tables' inputs, clear from registered reset        listed as not judged)
+      SRAM clock                                               copies. The reply buffer and track bank gates
+                                                               keep the exposure, since those contents are
+                                                               rewritten or cleared after the reset
 P6    The gate is 38.8 um2 (inv_1, dlxtn_1,          none      None: the synthesis with the 20 gates gives        outline check on the new
       nand2_4, clkinv_4), not about 36 um2                     46.061 % against 46 +- 0.070 %, and the P1 and P2  synthesis and layout
                                                                fixes add no register

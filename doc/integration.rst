@@ -376,7 +376,12 @@ The max delay bounds the path from the reset pin to each synchronizer that it
 feeds, without clock latency, and hold is not checked on it. After rst_smp_n
 is released, the track table is cleared in 256 clk_smp cycles (3.125 us), and
 smp_ready and dec_ready stay low until then. The effect of each reset alone is
-given in the interface specification (Resets).
+given in the interface specification (Resets). Registers whose outputs reach
+another reset's domain, a clock gate latch or a table port clear from a
+registered copy of their reset, so that a reset edge close to a clock edge
+cannot split a load (design specification, Crossings). A parent that asserts a
+reset must therefore keep the reset's clocks running for the four periods that
+the minimum length covers.
 
 Scan
 ====

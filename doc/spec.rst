@@ -528,10 +528,12 @@ clk_smp        clk_host    report FIFO, Gray pointers through two-stage synchron
 clk_ring       clk_smp     request toggle through a two-stage synchronizer, address and data
                            held stable (qualified)
 rst_smp_n      clk_smp     reset synchronizer
-rst_smp_n      clk_ring    reset synchronizer, clears the handshake toggles
+rst_smp_n      clk_ring    reset synchronizer and its registered copy, which clears the
+                           handshake toggles at a clock edge
 rst_smp_n      clk_host    two-stage synchronizer, flushes the FIFO read side
 rst_host_n     clk_host    reset synchronizer
-rst_host_n     clk_smp     reset synchronizer, clears the FIFO write side
+rst_host_n     clk_smp     reset synchronizer, clears the FIFO write pointer, and its registered
+                           copy, which gates the FIFO writes
 rst_ring_n     clk_ring    reset synchronizer
 =============  ==========  ===================================================================
 
@@ -541,9 +543,42 @@ the read side flushes by taking the synchronized write pointer as its read
 pointer. No pointer changes asynchronously under the read side, so a report
 already loaded in the output stage is completed, and no load can capture a
 half-cleared entry. The flush can move the read pointer by more than one Gray
-step, which the write side may see wrongly for a cycle. Nothing is written to
-the FIFO until the track clear after rst_smp_n has finished, 256 cycles later,
-so that reading is never used.
+step, which the write side may see wrongly for a cycle. Apart from a pair
+written in the first two cycles of rst_smp_n, which the flush removes with the
+rest, nothing is written to the FIFO until the track clear after rst_smp_n has
+finished, 256 cycles later, so that reading is never used.
+
+A reset changes the registers that it clears between clock edges. A register
+that another reset clears, or none, must not take a net that such a change
+reaches, since a multi-bit load would then split at the next edge. The sources
+that cross a reset domain therefore change only at clock edges. Each of them
+either has no reset or clears from a registered copy of its reset, taken in
+its own clock. These sources are listed below.
+
+==============================  ==========================================================
+Source                          Loads
+==============================  ==========================================================
+u_ring.issue_q, take7_q,        request toggle and held request, which rst_ring_n does not
+last_byte                       clear (one register decides the issue, a cycle after byte 7)
+u_ring.smp_alive                registered copy of rst_smp_n in clk_ring. Clears the toggles,
+                                the acknowledge synchronizer and issued at a clock edge
+u_ring.reg_req, result_data     table port registers in u_control, ring_out_data (the result
+                                has no reset)
+u_report.host_ready             registered copy of the FIFO write side's reset. Gates the
+                                writes, report_written, report_dropped and report_store
+u_report.fifo_full              registered full flag for the tracker's report state
+u_tracker.fifo_write            FIFO write pointer, which rst_smp_n does not clear
+u_control: plant, tbl_*,        clock gate latches, calibration and steering table ports
+idle, window_q, sample_hold,
+gate enables
+u_beam: sequencer,              steering table read port, calibration read enable
+cal_rd_en
+==============================  ==========================================================
+
+The reply buffer and the track banks, and their port gates, may take such a
+change during rst_smp_n, because the buffer is written again before it is read
+and the track table is cleared after the reset. The project's reset capture
+check holds the netlist to this rule.
 
 Sign-off
 ========

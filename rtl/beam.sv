@@ -109,8 +109,16 @@ module beam #(
     assign beam_start = beam_pending && !phase_busy && !doppler_pending;
     assign finishing = (state == RESOLVE) && beam_phase_ready && theta_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The sequencer and the calibration read enable drive the table ports,
+    // so they clear from a registered copy of the reset at a clock edge
+    logic reset_q_n;
+
+    always_ff @(posedge clk) begin
+        reset_q_n <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
             state <= IDLE;
             sample_count <= 4'd0;
             step <= 9'd0;
@@ -180,8 +188,8 @@ module beam #(
     logic signed [15:0] waiting_i [3];
     logic signed [15:0] waiting_q [3];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
             cal_rd_en <= 1'b0;
         end else begin
             cal_rd_en <= y_valid;

@@ -150,6 +150,16 @@ module control (
     // Settings
     // ========================================================================
 
+    // Registered copy of the reset. The sources of the clock gate enables and
+    // of the table ports clear from it at a clock edge, because the latches
+    // and the table macros keep no reset and would take a change between
+    // edges in part.
+    logic reset_q_n;
+
+    always_ff @(posedge clk) begin
+        reset_q_n <= rst_n;
+    end
+
     logic        enable;
     logic        enable_next;
     logic [2:0]  shift;
@@ -164,7 +174,6 @@ module control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            plant <= 4'd0;
             shift <= 3'd4;
             period <= 10'd0;
             line_code <= 1'b0;
@@ -173,9 +182,6 @@ module control (
             beta <= 8'h20;
         end else begin
             enable <= enable_next;
-            if (write_control) begin
-                plant <= reg_wdata[4:1];
-            end
             if (write_intake) begin
                 shift <= reg_wdata[2:0];
                 period <= reg_wdata[12:3];
@@ -188,6 +194,16 @@ module control (
                 alpha <= reg_wdata[7:0];
                 beta <= reg_wdata[15:8];
             end
+        end
+    end
+
+    // The planted parity bits reach the table write data, so they clear from
+    // the registered reset copy below
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
+            plant <= 4'd0;
+        end else if (write_control) begin
+            plant <= reg_wdata[4:1];
         end
     end
 
@@ -206,14 +222,20 @@ module control (
     logic       store;
     logic       overrun;
 
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
+            window_q <= 1'b0;
+        end else begin
+            window_q <= smp_window;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_q <= 1'b0;
             window_last_q <= 1'b0;
             ready_seen_q <= 1'b0;
             tag_q <= 4'd0;
         end else begin
-            window_q <= smp_window;
             window_last_q <= window_q;
             ready_seen_q <= smp_ready;
             tag_q <= smp_tag;
@@ -553,21 +575,26 @@ module control (
         if (!rst_n) begin
             cal_access <= 1'b0;
             steer_access <= 1'b0;
-            tbl_req <= 1'b0;
-            tbl_steer <= 1'b0;
-            tbl_write <= 1'b0;
-            tbl_addr <= 9'd0;
-            tbl_wdata <= 31'd0;
         end else begin
             cal_access <= cal_access_next;
             steer_access <= steer_access_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
+            tbl_req <= 1'b0;
+        end else begin
             tbl_req <= table_go;
-            if (table_go) begin
-                tbl_steer <= steer_request;
-                tbl_write <= reg_write;
-                tbl_addr <= reg_addr[8:0];
-                tbl_wdata <= reg_wdata[30:0];
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_go) begin
+            tbl_steer <= steer_request;
+            tbl_write <= reg_write;
+            tbl_addr <= reg_addr[8:0];
+            tbl_wdata <= reg_wdata[30:0];
         end
     end
 
@@ -599,11 +626,17 @@ module control (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle <= 1'b0;
             sticky <= 6'd0;
         end else begin
-            idle <= idle_next;
             sticky <= (sticky & ~sticky_clear) | sticky_set;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
+            idle <= 1'b0;
+        end else begin
+            idle <= idle_next;
         end
     end
 
@@ -750,8 +783,8 @@ module control (
 
     assign reference_next = used_next & paired_next & ~started_next & ~finished_next;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
             sample_hold <= 1'b1;
             gate_correlator_q <= 1'b1;
             gate_beam_q <= 1'b1;

@@ -35,18 +35,15 @@ module report_fifo (
     logic [2:0]  read_gray;
     logic [2:0]  read_gray_smp;
 
-    // Host reset seen in clk_smp. Reports are taken from the cycle after its
-    // release, and the pointers are zero while it is asserted, so the FIFO is
-    // not full and a report offered then is dropped at once.
+    // Host reset seen in clk_smp, as a registered copy, so that store and
+    // the full flag change only at clock edges. Reports are taken from the
+    // cycle after its release, and the pointers are zero while it is
+    // asserted, so the FIFO is not full and a report offered then is dropped.
     logic host_ready;
     logic store;
 
-    always_ff @(posedge clk or negedge rst_host_smp_n) begin
-        if (!rst_host_smp_n) begin
-            host_ready <= 1'b0;
-        end else begin
-            host_ready <= 1'b1;
-        end
+    always_ff @(posedge clk) begin
+        host_ready <= rst_host_smp_n;
     end
 
     assign store = fifo_write & host_ready;
@@ -82,7 +79,11 @@ module report_fifo (
         .q     (read_gray_smp)
     );
 
-    assign fifo_full = write_gray == {~read_gray_smp[2:1], read_gray_smp[0]};
+    // The pointers clear on the host reset between clock edges, so the
+    // tracker takes the full flag from a register
+    always_ff @(posedge clk) begin
+        fifo_full <= write_gray == {~read_gray_smp[2:1], read_gray_smp[0]};
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -39,40 +39,44 @@ module ring_node (
     // ========================================================================
 
     // Cleared only by rst_smp_n, so that rst_ring_n alone neither repeats
-    // nor loses an issued request
+    // nor loses an issued request. smp_alive is the registered copy of that
+    // reset, and the handshake state clears from it at a clock edge, so that
+    // the frame decode of the other reset never sees it change between edges.
     logic request_toggle;
     logic issued;
     logic smp_alive;
     logic ack_level;
     logic pending;
     logic issue;
+    logic issue_q;
 
-    always_ff @(posedge clk_ring or negedge rst_smp_ring_n) begin
-        if (!rst_smp_ring_n) begin
+    always_ff @(posedge clk_ring) begin
+        smp_alive <= rst_smp_ring_n;
+    end
+
+    always_ff @(posedge clk_ring) begin
+        if (!smp_alive) begin
             request_toggle <= 1'b0;
             issued <= 1'b0;
-            smp_alive <= 1'b0;
-        end else begin
-            smp_alive <= 1'b1;
-            if (issue) begin
-                request_toggle <= ~request_toggle;
-                issued <= 1'b1;
-            end
+        end else if (issue_q) begin
+            request_toggle <= ~request_toggle;
+            issued <= 1'b1;
         end
     end
 
     logic ack_toggle;
 
     sync_2ff #(
-        .WIDTH (1)
+        .WIDTH      (1),
+        .SYNC_CLEAR (1'b1)
     ) u_ack_sync (
         .clk   (clk_ring),
-        .rst_n (rst_smp_ring_n),
+        .rst_n (smp_alive),
         .d     (ack_toggle),
         .q     (ack_level)
     );
 
-    assign pending = request_toggle ^ ack_level;
+    assign pending = (request_toggle ^ ack_level) | issue_q;
 
     // ========================================================================
     // Frame decode, clk_ring
@@ -147,12 +151,30 @@ module ring_node (
 
     // Bytes of an accepted frame are assembled apart from the held request,
     // because the next frame arrives before the previous request has been
-    // acknowledged. An assembled request that finds one still pending at
-    // byte 7 waits for it, and frames are refused while it waits.
+    // acknowledged. An assembled request that finds one still pending
+    // after byte 7 waits for it, and frames are refused while it waits.
     logic        frame_write;
     logic [15:0] frame_addr;
     logic [31:0] frame_data;
     logic        want_issue;
+
+    // rst_ring_n clears the byte decode between clock edges, so the last
+    // byte and the decision that byte 7 was taken each go into one register
+    // first. The last byte is captured in every cycle and written into the
+    // frame a cycle later, only when that decision is set.
+    logic [7:0]  last_byte;
+    logic        take7_q;
+
+    always_ff @(posedge clk_ring) begin
+        last_byte <= ring_in_data;
+        take7_q <= byte7;
+    end
+
+    always_ff @(posedge clk_ring) begin
+        if (take7_q) begin
+            frame_data[7:0] <= last_byte;
+        end
+    end
 
     always_ff @(posedge clk_ring) begin
         if (byte1 && command_access && !refuse) begin
@@ -165,14 +187,20 @@ module ring_node (
                 4'd4:    frame_data[31:24] <= ring_in_data;
                 4'd5:    frame_data[23:16] <= ring_in_data;
                 4'd6:    frame_data[15:8] <= ring_in_data;
-                4'd7:    frame_data[7:0] <= ring_in_data;
                 default: ;
             endcase
         end
     end
 
-    assign want_issue = byte7 | queued;
+    assign want_issue = take7_q | queued;
     assign issue = want_issue & ~pending & smp_alive;
+
+    // One register takes the issue decision, and the toggle and the held
+    // request load from it a cycle later. A reset that lands at the decision
+    // edge then issues the whole request or none of it.
+    always_ff @(posedge clk_ring) begin
+        issue_q <= issue;
+    end
 
     always_ff @(posedge clk_ring or negedge rst_ring_n) begin
         if (!rst_ring_n) begin
@@ -188,11 +216,10 @@ module ring_node (
     logic [31:0] held_data;
 
     always_ff @(posedge clk_ring) begin
-        if (issue) begin
+        if (issue_q) begin
             held_write <= frame_write;
             held_addr <= frame_addr;
-            held_data[31:8] <= frame_data[31:8];
-            held_data[7:0] <= byte7 ? ring_in_data : frame_data[7:0];
+            held_data <= frame_data;
         end
     end
 
@@ -241,6 +268,7 @@ module ring_node (
     logic request_level;
     logic request_seen;
     logic busy;
+    logic smp_reset_q_n;
 
     sync_2ff #(
         .WIDTH (1)
@@ -255,22 +283,38 @@ module ring_node (
         if (!rst_smp_n) begin
             request_seen <= 1'b0;
             busy <= 1'b0;
-            reg_req <= 1'b0;
             ack_toggle <= 1'b0;
-            result_data <= 32'd0;
-            result_refused <= 1'b0;
         end else begin
-            reg_req <= 1'b0;
             if (request_level != request_seen && !busy) begin
                 request_seen <= request_level;
                 busy <= 1'b1;
-                reg_req <= 1'b1;
             end else if (reg_ack && busy) begin
                 busy <= 1'b0;
                 ack_toggle <= request_seen;
-                result_data <= reg_rdata;
-                result_refused <= reg_refused;
             end
+        end
+    end
+
+    // reg_req enables loads across the engine, so it clears from a
+    // registered copy of the reset and changes only at clock edges
+    always_ff @(posedge clk_smp) begin
+        smp_reset_q_n <= rst_smp_n;
+    end
+
+    always_ff @(posedge clk_smp) begin
+        if (!smp_reset_q_n) begin
+            reg_req <= 1'b0;
+        end else begin
+            reg_req <= (request_level != request_seen) && !busy;
+        end
+    end
+
+    // The result has no reset. clk_ring reads it only while issued shows a
+    // completed request, and a reset must not change it under a fetch.
+    always_ff @(posedge clk_smp) begin
+        if (reg_ack && busy) begin
+            result_data <= reg_rdata;
+            result_refused <= reg_refused;
         end
     end
 

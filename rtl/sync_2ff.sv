@@ -3,7 +3,8 @@
 // ============================================================================
 
 module sync_2ff #(
-    parameter int WIDTH = 1
+    parameter int WIDTH      = 1,
+    parameter bit SYNC_CLEAR = 1'b0
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -14,13 +15,27 @@ module sync_2ff #(
     logic [WIDTH-1:0] stage1;
     logic [WIDTH-1:0] stage2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= '0;
-            stage2 <= '0;
-        end else begin
-            stage1 <= d;
-            stage2 <= stage1;
+    // With SYNC_CLEAR, rst_n is a registered reset copy and clears both
+    // stages at a clock edge, so that q never changes between edges
+    if (SYNC_CLEAR) begin : g_sync_clear
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                stage1 <= '0;
+                stage2 <= '0;
+            end else begin
+                stage1 <= d;
+                stage2 <= stage1;
+            end
+        end
+    end else begin : g_async_clear
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                stage1 <= '0;
+                stage2 <= '0;
+            end else begin
+                stage1 <= d;
+                stage2 <= stage1;
+            end
         end
     end
 

@@ -312,13 +312,11 @@ module tracker (
             range_waiting <= 1'b0;
             filter_start <= 1'b0;
             filter_range <= 1'b0;
-            fifo_write <= 1'b0;
             track_done <= 1'b0;
             track_parity_err <= 1'b0;
         end else begin
             range_start <= 1'b0;
             filter_start <= 1'b0;
-            fifo_write <= 1'b0;
             track_done <= 1'b0;
             track_parity_err <= 1'b0;
 
@@ -373,7 +371,6 @@ module tracker (
 
                 WRITE, REPORT: begin
                     if (!fifo_full) begin
-                        fifo_write <= 1'b1;
                         state <= FINISH;
                     end else begin
                         state <= REPORT;
@@ -389,6 +386,23 @@ module tracker (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // The FIFO write pointer keeps its value through rst_smp_n, so
+    // fifo_write clears from a registered copy of the reset and changes only
+    // at clock edges
+    logic reset_q_n;
+
+    always_ff @(posedge clk) begin
+        reset_q_n <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_q_n) begin
+            fifo_write <= 1'b0;
+        end else begin
+            fifo_write <= (state == WRITE || state == REPORT) && !fifo_full;
         end
     end
 

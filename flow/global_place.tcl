@@ -140,6 +140,12 @@ foreach macro [get_cells -filter "ref_name =~ sky130_sram_*" *] {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The clock gate cells are kept as synthesis built them: the timing-driven
+# repairs would otherwise take a port gate's enable inverter out with the
+# inverter that drives its chip select.
+set gate_cells [get_cells {u_clocks.u_gate_*.u_* *.u_gate?.u_*}]
+set_dont_touch $gate_cells
+
 set_placement_padding -instances [get_cells u_beam*] -left $beam_padding -right $beam_padding
 global_placement -timing_driven -density $place_density
 
@@ -198,6 +204,7 @@ foreach port [get_ports scan_out*] {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_touch $gate_cells
 report_design_area
 
 source $env(FLOW_DIR)/checks.tcl

@@ -211,7 +211,8 @@ Reference rebuild
 
 The correlator compares the stored half-symbols with a sequence of levels of +1
 or -1, one for each half-symbol, rebuilt from the decoded bits. The line code is
-a setting. Each sequence is a preamble, the nbits data bits and a dummy bit 1.
+a setting. Each sequence is a preamble and the nbits data bits. The dummy bit 1
+that the tag sends after the data is not part of the reference.
 
 FM0
 ---
@@ -236,12 +237,12 @@ The Miller preamble has 8 half-symbols of +1 (the pilot) followed by the bits
 
    +1 +1 +1 +1 +1 +1 +1 +1  +1 +1 +1 -1 -1 -1 -1 +1 +1 -1 -1 +1
 
-Start from s = +1 and p = 1. For each bit b (preamble bits, data bits, dummy
-bit): if b = 0 and p = 0, s = -s; the first half-symbol is s; if b = 1, s = -s;
-the second half-symbol is s; p = b.
+Start from s = +1 and p = 1. For each bit b (preamble bits, then data bits):
+if b = 0 and p = 0, s = -s; the first half-symbol is s; if b = 1, s = -s; the
+second half-symbol is s; p = b.
 
-The reply length is Lr = 12 + 2 (nbits + 1) half-symbols for FM0 and
-Lr = 20 + 2 (nbits + 1) for Miller.
+The reply length is Lr = 12 + 2 nbits half-symbols for FM0 and
+Lr = 20 + 2 nbits for Miller.
 
 EPC hash
 --------

@@ -304,22 +304,27 @@ Reply timeline
 
 The steps of a reply and their cycle counts after t0 (the cycle in which
 dec_last is accepted) are given below for ``LANES`` = 2 and a stored reply of
-256 half-symbols, the longest.
+256 half-symbols, the longest. The correlation starts three cycles after t0,
+because the reference covers only the preamble and the data bits, whose last
+half-symbol is written into the buffer a few cycles after the data end,
+whatever the half-symbol length.
 
 =========================  ================================================  =========
 Step                       Work                                              Ends by
 =========================  ================================================  =========
-correlation                one half-symbol (8 elements) every 2 cycles       t0 + 520
-calibration                16 complex products on the lanes                  t0 + 540
-Doppler product            8 complex products, summed                        t0 + 552
-scan                       512 complex MACs, power, running peak             t0 + 820
-interpolation and phase    division, two CORDIC operations                   t0 + 865
-range and tracking         record read, range division, alpha-beta, write    t0 + 910
-report                     two words into the FIFO, crossing to clk_host     t0 + 925
+correlation                one half-symbol (8 elements) every 2 cycles,      t0 + 538
+                           dec_ready is high again from that cycle
+calibration                16 complex products on the lanes                  t0 + 544
+Doppler product            8 complex products, summed                        t0 + 556
+scan                       512 complex MACs, power, running peak             t0 + 808
+interpolation and phase    division, two CORDIC operations                   t0 + 842
+range and tracking         record read, range division, alpha-beta, write    t0 + 848
+report                     two words into the FIFO, crossing to clk_host     t0 + 850
 =========================  ================================================  =========
 
-The bound is 1,200 cycles at two lanes. With one lane the calibration, Doppler
-and scan steps take 268 cycles more, about t0 + 1,195 against 1,500 cycles.
+The bound is 1,200 cycles at two lanes. With one lane the scan takes 255
+cycles more, and the report's first word is presented by about t0 + 1,106
+against 1,500 cycles.
 Two lanes is the most that the steering table's two read ports can feed.
 
 Planned size

@@ -23,10 +23,11 @@ handshake runs, check the rules of the interface specification directly.
 Stimulus generator
 ==================
 
-A reply's samples follow from its case line. The rebuilt level sequence r[h]
-(interface specification, reference rebuild) covers the reply's Lr
-half-symbols, and every later half-symbol of the window has level 0. The noise
-comes from a 32-bit xorshift generator:
+A reply's samples follow from its case line. A tag sends the dummy bit 1
+after its data, so the level sequence r[h] is the rebuilt reference of the
+data bits followed by that bit (interface specification, Reference rebuild).
+It covers La = Lr + 2 half-symbols, and every later half-symbol of the window
+has level 0. The noise comes from a 32-bit xorshift generator:
 
 .. code-block:: text
 
@@ -37,7 +38,7 @@ and each element e (0 to 7), in that order, one sample is driven:
 
 .. code-block:: text
 
-   lev   = r[h] if h < Lr else 0
+   lev   = r[h] if h < La else 0
    sc    = +1 if P == 0 or floor(n / P) is even, else -1
    s     = next(s);  nI = ((s >> 16) mod 2^k) - 2^(k-1)     (0 if k == 0)
    s     = next(s);  nQ = ((s >> 16) mod 2^k) - 2^(k-1)     (0 if k == 0)
@@ -97,6 +98,8 @@ K        groups lead: as O for the reply of the group's forced window, which is
          the beat is accepted lead - k + 1 cycles before that presentation, in
          the cycle in which it is offered; exactly one of the two reports must
          carry word 0 bit 33 (change testbench only)
+M        name: begin a phase of the run; the workload run gives the report
+         latency of each phase as a figure
 =======  ==========================================================================
 
 A report that the block must never deliver has no E line. The model leaves out
@@ -127,7 +130,7 @@ nbits        number of data bits
 bits         data bits as hex, most significant bit first, padded with zeros to
              a whole number of digits; - when nbits is 0
 delay        decoder timing: dec_last is offered this many cycles after the
-             reply end (window start + Lr * N * 8)
+             reply end (window start + La * N * 8), which may be negative
 err          1: the decoder sends one dec_error beat in place of the bits
 gap          cycles to wait after smp_ready is seen high before opening the window
 force        1: open the window after gap cycles without waiting for smp_ready
@@ -138,7 +141,10 @@ AI7 AQ7
 ===========  ======================================================================
 
 The decoder offers the nbits bits as consecutive beats that end with the
-dec_last beat at the stated time, holding each beat until it is accepted. Its
+dec_last beat at the stated time, holding each beat until it is accepted. A
+first beat due in or before the cycle in which its window opens fails the run,
+and one due within a stored window's first half-symbol must be accepted in the
+cycle in which it is offered. Its
 replies are offered in the order of their T lines, so a late reply can still be
 in progress when the next window opens.
 
@@ -194,12 +200,13 @@ The model gives each lost reply to the first report written into the FIFO
 after it, and a report dropped in a clk_host reset takes none. A reply is lost
 when its buffer is released by the time-out or when it is discarded.
 rst_smp_n clears the flag. The model places each loss in cycles after the last
-stored window opened: a time-out at the window's close plus TIMEOUT, a discard
-at the last beat that the decoder offers. The decoder sends replies in order,
-so the reply of a forced window ends no earlier than one cycle after the reply
-before it. A report is written after its t0 and within the report bound of
-1,500 cycles. A loss before a report's t0 therefore precedes its write, and a
-loss more than the bound plus the 300-cycle margin after t0 follows it.
+stored window opened: a time-out TIMEOUT + 14 cycles after the window's last
+sample, a discard at the last beat that the decoder offers. The decoder sends
+replies in order, so the reply of a forced window ends no earlier than one cycle
+after the reply before it. A report is written after its t0 and within the
+report bound of 1,500 cycles. A loss before a report's t0 therefore precedes its
+write, and a loss more than the bound plus the 300-cycle margin after t0 follows
+it.
 Between the two, the model leaves bit 33 open in that report and in the next
 one written. A report held in the engine behind a held port is written only
 after the release. Where a loss may not happen at all, because a forced window
@@ -340,6 +347,32 @@ gate that mutant 21 of the sign-off draw holds open), on the first version of
 the gates (3,810 writes of bank 0 against a held read row in the workload),
 and on a copy of the RTL whose track banks select port 0 in every cycle.
 
+Reset edges
+===========
+
+A reset asserted close to a clock edge changes the registers that it clears
+while others of the same edge still load, which a zero-delay run cannot show.
+A structural check of the project's own (signoff/scripts/reset_capture.py)
+holds the netlist to the rule of the design specification (Crossings). With
+test_mode and scan_en low, it finds the root of every asynchronous clear and
+set, follows each root's change through the logic that the constants leave
+open, and fails every capture pin that the change reaches, at a register,
+latch or SRAM input, unless the reset clears that element too, either directly
+or from a registered copy that forces its next state. The first stages of the
+synchronizers are exempt. Elements without a reset are judged only where
+their contents outlive the reset (the ring node's held request, the table port
+registers in u_control, the clock gate latches, and the calibration and
+steering tables with their port gates), and the report lists the others.
+
+The check runs on the final netlist (own-reset-capture) and, in CI, on the
+placed netlist. It fails release 1.6's synthesized netlist at 185 capture pins
+of 83 elements, among them the ring node's held request (rst_ring_n and
+rst_smp_n), the FIFO write pointer (rst_smp_n through fifo_write), the
+tracker's report state (rst_host_n through the full flag), the table ports,
+and the clock gate latches. It also fails a copy of the netlist whose FIFO
+write register is cleared straight from the reset again
+(own-fault-reset-capture), naming the write pointer.
+
 Runs
 ====
 
@@ -354,13 +387,19 @@ Run                  Content
 ===================  ============================================================
 workload             sustained replies at the fastest legal rate, windows longer
                      than their replies, two 128-bit replies that fill all 256
-                     half-symbols; prints samples_per_cycle and
-                     report_latency_cycles; activity for power; at one lane,
-                     fails a report beyond the bound
+                     half-symbols; then slow replies of 1 to 1,024 rounds a
+                     half-symbol, FM0 and Miller with a subcarrier, one with a
+                     256-half-symbol correlation, each with its last beat 0 to
+                     4 cycles after its data end; prints samples_per_cycle (the
+                     sustained part), report_latency_cycles (every reply) and
+                     each phase's latency; fails a report beyond the bound
+                     (1,200 cycles, 1,500 at one lane); activity for power up
+                     to the end of the sustained part
 miller               Miller replies with a real subcarrier, shortest and longest
                      half-symbols at full scale, integrator saturation
 tracking             tags over channel hops, a repeated channel, first replies,
-                     an index collision between two identities
+                     an index collision between two identities, replies whose
+                     first beat comes 1, 2 and 3 cycles after the window opens
 errors               error replies, empty slots, overrun, time-out with the late
                      reply discarded, stale tags, a 128-bit reply, a window
                      shorter than its reply, a one-bit reply after one on another

@@ -185,16 +185,31 @@ class Reply:
         return len(self.bits)
 
     @property
-    def length(self):
-        return reply_length(self.code, self.nbits)
+    def air_length(self):
+        return air_length(self.code, self.nbits)
+
+    @property
+    def reference_length(self):
+        return reference_length(self.code, self.nbits)
 
     @property
     def window_cycles(self):
         return self.window * self.rounds * ELEMENTS
 
+    # The time-out releases the buffer TIMEOUT + 14 cycles after the
+    # window's last sample
+    def release_cycle(self, timeout):
+        return self.window_cycles - 1 + timeout + 14
+
+    # Cycles from the window's opening to the end of the dummy bit
     @property
     def end_cycles(self):
-        return self.length * self.rounds * ELEMENTS
+        return self.air_length * self.rounds * ELEMENTS
+
+    # Cycles from the window's opening to the end of the last data bit
+    @property
+    def data_end_cycles(self):
+        return self.reference_length * self.rounds * ELEMENTS
 
     @property
     def last_beat(self):
@@ -224,8 +239,9 @@ class Reply:
         return "T " + " ".join(str(f) for f in fields)
 
 
+# The tag sends a dummy bit 1 after its data bits
 def sample_stream(reply):
-    levels = rebuild(reply.code, reply.bits)
+    levels = rebuild(reply.code, list(reply.bits) + [1])
     s = reply.seed
     for h in range(reply.window):
         level = levels[h] if h < len(levels) else 0
@@ -281,14 +297,20 @@ MILLER_PILOT = [1] * 8
 MILLER_PREAMBLE_BITS = [0, 1, 0, 1, 1, 1]
 
 
-def reply_length(code, nbits):
+# Half-symbols on air, with the dummy bit
+def air_length(code, nbits):
     return (20 if code else 12) + 2 * (nbits + 1)
+
+
+# Half-symbols of the correlation reference, Lr
+def reference_length(code, nbits):
+    return (20 if code else 12) + 2 * nbits
 
 
 def fm0_levels(bits):
     levels = list(FM0_PREAMBLE)
     s = -1
-    for b in list(bits) + [1]:
+    for b in bits:
         s = -s
         levels.append(s)
         if b == 0:
@@ -300,7 +322,7 @@ def fm0_levels(bits):
 def miller_levels(bits):
     levels = list(MILLER_PILOT)
     s, p = 1, 1
-    for b in MILLER_PREAMBLE_BITS + list(bits) + [1]:
+    for b in MILLER_PREAMBLE_BITS + list(bits):
         if b == 0 and p == 0:
             s = -s
         levels.append(s)
@@ -330,7 +352,7 @@ def crc24(bits):
 # ----------------------------------------------------------------------------
 
 def correlation_length(code, nbits, stored):
-    length = min(reply_length(code, nbits), BUFFER_HALF_SYMBOLS, stored)
+    length = min(reference_length(code, nbits), BUFFER_HALF_SYMBOLS, stored)
     return length, length // 2
 
 
@@ -900,6 +922,8 @@ class Engine:
     # Replies
     def reply(self, reply, reset=None):
         self.check_tag(reply)
+        if reply.first_beat < 1:
+            raise ModelError("the first beat must come after the cycle in which its window opens")
         self.quiet = False
         previous, self.previous = self.previous, None
         cut = reset is not None and reset[0] in ("smp", "all")
@@ -974,14 +998,14 @@ class Engine:
 
         # pairing
         if reply.dtag != reply.tag:
-            for at in sorted((reply.last_beat, reply.window_cycles + timeout)):
+            for at in sorted((reply.last_beat, reply.release_cycle(timeout))):
                 self.lost(at)
             self.count("discarded")
             self.count("timeout")
             self.discarded_tags.append([reply.dtag, 2])
             return []
         if not self.reply_in_time(reply, timeout, previous):
-            for at in sorted((reply.last_beat, reply.window_cycles + timeout)):
+            for at in sorted((reply.last_beat, reply.release_cycle(timeout))):
                 self.lost(at)
             self.count("discarded")
             self.count("timeout")

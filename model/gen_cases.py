@@ -50,6 +50,32 @@ LOST_FIRST_WAIT = 400
 LOST_BEAT_AFTER = 200
 LOST_GROUPS = 10
 
+# Slow replies after the workload's sustained traffic. Each row gives the
+# line code, the half-symbol length in rounds, the subcarrier half-period,
+# the shift, the data bits, the channel and the cycles from the end of the
+# last data bit to the last beat. Every window ends with the dummy bit.
+SLOW_TIMEOUT = 5000
+SLOW_REPLIES = [
+    # code  rounds  period  shift  nbits  channel  after
+    (0,     1,      0,      0,     32,    4,       0),
+    (0,     4,      0,      0,     16,    11,      1),
+    (1,     4,      1,      0,     16,    19,      2),
+    (0,     16,     0,      1,     8,     27,      3),
+    (1,     16,     4,      1,     8,     33,      4),
+    (0,     64,     0,      4,     20,    3,       4),
+    (1,     64,     8,      3,     4,     40,      0),
+    (0,     256,    0,      5,     2,     4,       1),
+    (1,     256,    32,     5,     2,     11,      2),
+    (0,     1024,   0,      7,     1,     19,      3),
+    (1,     1024,   256,    7,     1,     27,      4),
+    (0,     32,     0,      2,     122,   33,      4),
+]
+SLOW_CHANNELS = [3]
+
+# Replies whose first beat comes this many cycles after their window opens
+EARLY_TIMEOUT = 500
+EARLY_FIRST_BEATS = (1, 2, 3)
+
 
 def intake(shift, period=0, code=0):
     return shift | (period << 3) | (code << 13)
@@ -113,6 +139,11 @@ class Case:
         data, refused = self.engine.read(addr)
         self.lines.append("F %04x %08x %d" % (addr, data, int(refused)))
         self.cycles += READ_CYCLES
+
+    def phase(self, name):
+        """Starts a named phase of the run, whose report latency the bench gives apart."""
+        self.lines.append("")
+        self.lines.append("M %s" % name)
 
     def c(self, n):
         self.lines.append("C %d" % n)
@@ -312,7 +343,7 @@ class Case:
         after_close = before.last_beat - before.window_cycles
         if after_close > timeout:
             return timeout
-        return max(0, after_close + 2 * min(before.length, BUFFER_HALF_SYMBOLS))
+        return max(0, after_close + 2 * min(before.reference_length, BUFFER_HALF_SYMBOLS))
 
     def text(self):
         return "\n".join(self.lines) + "\n"
@@ -398,7 +429,39 @@ def run_workload():
     case.r(ADDR_COUNT_OVERFLOW)
     case.r(ADDR_COUNT_DISCARDED)
     case.r(ADDR_STATUS)
+
+    slow_replies(case, used)
     return case
+
+
+def slow_replies(case, used):
+    """Replies whose last beat follows the end of their data bits closely."""
+    case.phase("slow")
+    case.comment("settings and tables for the slow replies")
+    case.w(ADDR_CONTROL, 0)
+    case.load_calibration(SLOW_CHANNELS)
+    case.w(ADDR_TIMEOUT, SLOW_TIMEOUT)
+    case.w(ADDR_CONTROL, CONTROL_ENABLE)
+
+    for code, rounds, period, shift, nbits, channel, after in SLOW_REPLIES:
+        case.comment("%s, %d rounds a half-symbol, %d data bits"
+                     % ("Miller" if code else "FM0", rounds, nbits))
+        case.setting(ADDR_INTAKE, intake(shift, period, code))
+        if nbits < 8:
+            bits = [case.rng.getrandbits(1) for _ in range(nbits)]
+        else:
+            bits = distinct_bits(case.rng, nbits, used)
+        reply = case.reply(case.new_tag(bits), channel, code=code, period=period,
+                           rounds=rounds, extra=0)
+        reply.delay = reply.data_end_cycles + after - reply.end_cycles
+        case.t(reply)
+    case.d()
+
+    case.comment("counters after the slow replies")
+    case.r(ADDR_COUNT_REPORTS)
+    case.r(ADDR_COUNT_OVERFLOW)
+    case.r(ADDR_COUNT_TIMEOUT)
+    case.r(ADDR_STATUS)
 
 
 def run_miller():
@@ -440,7 +503,7 @@ def run_miller():
 
 def run_tracking():
     case = Case("tracking", 303)
-    channels = [3, 6, 10, 14, 22, 25]
+    channels = [3, 6, 9, 10, 14, 22, 25]
     case.setup(channels, intake(1), tracker(0x60, 0x18))
     used = set()
     first = case.tag(48, used, distance=4.2)
@@ -467,6 +530,22 @@ def run_tracking():
     case.comment("counters")
     case.r(ADDR_COUNT_REPORTS)
     case.r(ADDR_STATUS)
+
+    # The window is filling from the cycle after it opens, so a reply whose
+    # first beat comes then pairs with it and is neither discarded nor left
+    # to time out.
+    case.setting(ADDR_TIMEOUT, EARLY_TIMEOUT)
+    early = case.tag(5, used)
+    for first_beat in EARLY_FIRST_BEATS:
+        case.comment("first beat in cycle %d of the window, the opening cycle being 0"
+                     % first_beat)
+        reply = case.reply(early, 9, rounds=1, window=20, window_tag=4)
+        reply.delay += first_beat - reply.first_beat
+        case.t(reply)
+    case.d()
+    case.r(ADDR_COUNT_DISCARDED)
+    case.r(ADDR_COUNT_TIMEOUT)
+    case.r(ADDR_COUNT_REPORTS)
     return case
 
 
@@ -490,7 +569,7 @@ def run_errors():
 
     case.comment("forced window while the buffer waits for a slow reply")
     slow = case.reply(other, 8, rounds=4)
-    slow.delay = (slow.window - slow.length) * slow.rounds * ELEMENTS + 1500
+    slow.delay = (slow.window - slow.air_length) * slow.rounds * ELEMENTS + 1500
     case.t(slow)
     case.t(case.reply(tag, 20, rounds=4, window=20, force=1, forced="busy"))
     case.t(case.reply(tag, 20, rounds=4))
@@ -498,7 +577,7 @@ def run_errors():
     case.comment("reply long after its window timed out")
     case.setting(ADDR_TIMEOUT, 400)
     late = case.reply(other, 20, rounds=4)
-    late.delay = (late.window - late.length) * late.rounds * ELEMENTS + 400 + 2500
+    late.delay = (late.window - late.air_length) * late.rounds * ELEMENTS + 400 + 2500
     case.t(late)
     case.setting(ADDR_TIMEOUT, 0x10000)
     case.t(case.reply(other, 8, rounds=4))
@@ -545,7 +624,7 @@ def run_errors():
     after = case.tag(16, used, level=800.0)
     first = case.reply(swept, 8, rounds=2)
     empty = case.reply(None, 20, rounds=2, window=8, error=1)
-    empty.delay = (empty.window - empty.length) * empty.rounds * ELEMENTS \
+    empty.delay = (empty.window - empty.air_length) * empty.rounds * ELEMENTS \
         + REPORT_BOUND + TIMING_MARGIN
     forced = case.reply(None, 20, rounds=2, window=4, error=1, force=1, forced="busy")
     case.t(first)
@@ -573,7 +652,7 @@ def run_errors():
     swept = case.tag(8, used, level=800.0)
     after = case.tag(8, used, level=800.0)
     first = case.reply(swept, 8, rounds=2)
-    first.delay = (first.window - first.length) * first.rounds * ELEMENTS + LOST_FIRST_WAIT
+    first.delay = (first.window - first.air_length) * first.rounds * ELEMENTS + LOST_FIRST_WAIT
     forced = case.reply(None, 20, rounds=2, window=4, error=1, force=1, forced="busy")
     forced.delay = LOST_FIRST_WAIT + LOST_BEAT_AFTER - forced.end_cycles
     case.t(first)
@@ -756,7 +835,7 @@ def run_reset_smp():
     # and no report is written before the reset clears the flag.
     case.comment("overrun with no report after it")
     empty = case.reply(None, 9, rounds=4, error=1)
-    empty.delay = (empty.window - empty.length) * empty.rounds * ELEMENTS + 1500
+    empty.delay = (empty.window - empty.air_length) * empty.rounds * ELEMENTS + 1500
     case.t(empty)
     case.t(case.reply(tag, 9, rounds=4, window=20, force=1, forced="busy"))
     case.d()
@@ -834,7 +913,7 @@ def run_reset_host():
     # its report is due, and the flag passes to the next report written.
     case.comment("long clk_host reset over a whole reply and an overrun")
     dropped = case.reply(other, 11, rounds=4)
-    dropped.delay = (dropped.window - dropped.length) * dropped.rounds * ELEMENTS + 1500
+    dropped.delay = (dropped.window - dropped.air_length) * dropped.rounds * ELEMENTS + 1500
     length = int((dropped.last_beat + 3000) * CLK_SMP_NS)
     case.t(dropped, ("host", length, 100), wait=False)
     case.t(case.reply(tag, 11, rounds=4, window=20, force=1, forced="busy"))

@@ -6,7 +6,7 @@ import cmath
 import math
 from dataclasses import dataclass
 
-from aosta_model import ANGLES, ELEMENTS, Reply, clamp, complex_word, crc24, reply_length
+from aosta_model import ANGLES, ELEMENTS, Reply, air_length, clamp, complex_word, crc24
 
 SPEED_OF_LIGHT = 299792458.0
 BASE_FREQUENCY = 902.75e6
@@ -162,18 +162,18 @@ class Replies:
 
     def make(self, tag, channel, code=0, period=0, rounds=8, extra=4, window=None,
              delay=None, gap=0, force=0, noise=4, dtag=None, error=0, bits=None,
-             level=None, full_scale=False, forced=""):
+             level=None, full_scale=False, forced="", window_tag=None):
         bits = tag.bits if bits is None and tag is not None else (bits or [])
-        length = reply_length(code, len(bits))
         if window is None:
-            window = length + extra
+            window = air_length(code, len(bits)) + extra
         if delay is None:
             delay = 2 * rounds * ELEMENTS + self.rng.randrange(0, 16)
         if tag is None:
             amps = [(0, 0)] * ELEMENTS
         else:
             amps = amplitudes(tag, channel, self.errors, level, full_scale)
-        window_tag = self.take_tag()
+        if window_tag is None:
+            window_tag = self.take_tag()
         return Reply(tag=window_tag, dtag=window_tag if dtag is None else dtag, channel=channel,
                      code=code, period=period, rounds=rounds, window=window, bits=list(bits),
                      delay=delay, error=error, gap=gap, force=force, noise=noise,

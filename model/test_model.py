@@ -81,16 +81,35 @@ def test_bits_hex():
 # ----------------------------------------------------------------------------
 
 def test_fm0_sequence():
-    assert m.fm0_levels([]) == m.FM0_PREAMBLE + [1, 1]
-    assert m.fm0_levels([0, 1]) == m.FM0_PREAMBLE + [1, -1, 1, 1, -1, -1]
-    assert len(m.fm0_levels([1] * 16)) == m.reply_length(0, 16) == 46
+    assert m.fm0_levels([]) == m.FM0_PREAMBLE
+    assert m.fm0_levels([0, 1]) == m.FM0_PREAMBLE + [1, -1, 1, 1]
+    assert m.fm0_levels([0, 1, 1]) == m.FM0_PREAMBLE + [1, -1, 1, 1, -1, -1]
+    assert len(m.fm0_levels([1] * 16)) == m.reference_length(0, 16) == 44
+    assert m.air_length(0, 16) == 46
 
 
 def test_miller_sequence():
     preamble = [1] * 8 + [1, 1, 1, -1, -1, -1, -1, 1, 1, -1, -1, 1]
-    assert m.miller_levels([])[:20] == preamble
-    assert m.miller_levels([0]) == preamble + [1, 1, 1, -1]
-    assert len(m.miller_levels([0] * 16)) == m.reply_length(1, 16) == 54
+    assert m.miller_levels([]) == preamble
+    assert m.miller_levels([0]) == preamble + [1, 1]
+    assert m.miller_levels([0, 1]) == preamble + [1, 1, 1, -1]
+    assert len(m.miller_levels([0] * 16)) == m.reference_length(1, 16) == 52
+    assert m.air_length(1, 16) == 54
+
+
+def test_stimulus_ends_with_the_dummy_bit():
+    # FM0, two data bits and the dummy bit 1 on air, no noise
+    reply = m.Reply(tag=0, dtag=0, channel=0, code=0, period=0, rounds=2, window=20,
+                    bits=[0, 1], delay=0, error=0, gap=0, force=0, noise=0, seed=1,
+                    amplitudes=[(100, 0)] * 8)
+    sums, _ = m.integrate(reply, period=0, shift=0)
+    levels = [row[0][0] // 200 for row in sums]
+    assert reply.reference_length == 16 and reply.air_length == 18
+    assert levels[:16] == m.fm0_levels([0, 1])
+    assert levels[16:18] == [-1, -1]
+    assert levels[18:] == [0, 0]
+    assert reply.data_end_cycles == 16 * 2 * m.ELEMENTS
+    assert reply.end_cycles == 18 * 2 * m.ELEMENTS
 
 
 def test_crc24_check_value():
@@ -116,6 +135,12 @@ def test_correlation_halves():
     assert m.correlation_length(0, 128, 272) == (256, 128)
     assert m.correlation_length(0, 32, 50) == (50, 25)
     assert m.correlation_length(0, 4, 1) == (1, 0)
+
+    # The dummy bit is stored but not correlated
+    assert m.correlation_length(0, 20, 54) == (52, 26)
+    assert m.correlation_length(1, 20, 62) == (60, 30)
+    assert m.correlation_length(0, 122, 256) == (256, 128)
+    assert m.correlation_length(0, 121, 256) == (254, 127)
 
 
 def test_mulq():
@@ -324,7 +349,7 @@ def overrun_case(channel=3):
 
 
 def late(reply):
-    reply.delay = (reply.window - reply.length) * reply.rounds * m.ELEMENTS + 1500
+    reply.delay = (reply.window - reply.air_length) * reply.rounds * m.ELEMENTS + 1500
     return reply
 
 
@@ -425,7 +450,7 @@ def test_overrun_unknown_behind_held_port():
 
 def sweep_group(case, used):
     empty = case.reply(None, 3, rounds=2, window=8, error=1)
-    empty.delay = (empty.window - empty.length) * empty.rounds * m.ELEMENTS \
+    empty.delay = (empty.window - empty.air_length) * empty.rounds * m.ELEMENTS \
         + m.REPORT_BOUND + m.TIMING_MARGIN
     return [case.reply(case.tag(16, used), 3, rounds=2), empty,
             case.reply(None, 3, rounds=2, window=4, error=1, force=1, forced="busy"),
@@ -574,7 +599,7 @@ def test_overrun_sweep_fixes_the_lost_flag():
 
 def lost_group(case, used):
     first = case.reply(case.tag(8, used), 3, rounds=2)
-    first.delay = (first.window - first.length) * first.rounds * m.ELEMENTS + 400
+    first.delay = (first.window - first.air_length) * first.rounds * m.ELEMENTS + 400
     slot = case.reply(None, 3, rounds=2, window=4, error=1, force=1, forced="busy")
     slot.delay = 400 + 200 - slot.end_cycles
     return [first, slot, case.reply(case.tag(8, used), 3, rounds=2)]
@@ -662,8 +687,81 @@ def test_workload_fills_the_buffer():
             fields = line.split()
             code, window, nbits, gap, force = (int(fields[i]) for i in (4, 7, 8, 12, 13))
             assert gap == 0 and force == 0
-            stored.append(min(m.reply_length(code, nbits), window, m.BUFFER_HALF_SYMBOLS))
+            stored.append(min(m.reference_length(code, nbits), window, m.BUFFER_HALF_SYMBOLS))
     assert max(stored) == m.BUFFER_HALF_SYMBOLS
+
+
+def case_replies(case):
+    """T lines of a case with the INTAKE and TIMEOUT settings in force, and the phase."""
+    settings = dict(m.DEFAULTS)
+    phase = "sustained"
+    replies = []
+    for line in case.lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "W" and int(fields[1], 16) in settings:
+            settings[int(fields[1], 16)] = int(fields[2], 16)
+        elif fields[0] == "M":
+            phase = fields[1]
+        elif fields[0] == "T":
+            values = [int(value) for index, value in enumerate(fields[1:]) if index != 8]
+            reply = m.Reply(tag=values[0], dtag=values[1], channel=values[2], code=values[3],
+                            period=values[4], rounds=values[5], window=values[6],
+                            bits=[0] * values[7], delay=values[8], error=values[9],
+                            gap=values[10], force=values[11], noise=values[12], seed=values[13],
+                            amplitudes=[])
+            replies.append((reply, settings[m.ADDR_INTAKE], settings[m.ADDR_TIMEOUT], phase))
+    return replies
+
+
+def test_workload_slow_replies():
+    case = gen_cases.run_workload()
+    sustained = [reply for reply, _, _, phase in case_replies(case) if phase == "sustained"]
+    slow = [(reply, intake, timeout) for reply, intake, timeout, phase in case_replies(case)
+            if phase == "slow"]
+    assert len(sustained) == 18 and len(slow) == len(gen_cases.SLOW_REPLIES)
+
+    rounds = {0: set(), 1: set()}
+    for reply, intake, timeout in slow:
+        shift, period, code = intake & 7, (intake >> 3) & 0x3FF, intake >> 13
+        assert (code, period) == (reply.code, reply.period)
+        assert reply.window == reply.air_length
+        assert 0 <= reply.last_beat - reply.data_end_cycles <= 4
+        assert reply.last_beat < reply.window_cycles
+        assert timeout == gen_cases.SLOW_TIMEOUT
+        if code:
+            assert period > 0 and reply.rounds % (2 * period) == 0
+        rounds[code].add(reply.rounds)
+    assert min(rounds[0]) == 1 and max(rounds[0]) == 1024
+    assert min(rounds[1]) <= 4 and max(rounds[1]) == 1024
+
+    # The longest correlation, and the reply of a 54-half-symbol window
+    assert any(m.correlation_length(reply.code, reply.nbits, reply.window)[0] == 256
+               for reply, _, _ in slow)
+    assert any((reply.code, reply.period, reply.rounds, reply.window, reply.nbits,
+                reply.channel, reply.last_beat - reply.data_end_cycles, intake & 7)
+               == (0, 0, 64, 54, 20, 3, 4, 4) for reply, intake, _ in slow)
+
+
+def test_first_beat_after_the_opening_cycle():
+    replies = [(reply, timeout) for reply, _, timeout, _ in case_replies(gen_cases.run_tracking())
+               if reply.first_beat < reply.rounds * m.ELEMENTS]
+    assert [reply.first_beat for reply, _ in replies] == [1, 2, 3]
+    for reply, timeout in replies:
+        assert (reply.tag, reply.dtag, reply.channel) == (4, 4, 9)
+        assert (reply.rounds, reply.window, reply.nbits) == (1, 20, 5)
+        assert reply.last_beat == reply.first_beat + 4
+        assert timeout == 500
+
+    case, used = overrun_case()
+    reply = case.reply(case.tag(5, used), 3, rounds=1, window=20)
+    reply.delay -= reply.first_beat
+    try:
+        case.t(reply)
+    except m.ModelError:
+        return
+    raise AssertionError("a first beat in the opening cycle was accepted")
 
 
 def test_report_bounds():
@@ -692,9 +790,12 @@ def test_committed_cases_are_current():
             assert handle.read() == case.text(), path
 
 
+# The workload's slow replies, with half-symbols of up to 1,024 rounds, take
+# most of its cycles
 def test_case_budget():
     for case in gen_cases.build_all():
-        assert case.cycles < 150000, (case.name, case.cycles)
+        limit = 700000 if case.name == "workload" else 150000
+        assert case.cycles < limit, (case.name, case.cycles)
         assert case.lines[0].startswith("# Generated by model/gen_cases.py")
 
 

@@ -310,10 +310,16 @@ module control (
     logic reply_paired;
     logic reply_error;
 
+    // A window is filling from the cycle that decides its storage, before
+    // buffer_used and buffer_tag are set, so a first beat in that cycle pairs
+    // against the registered port tag
+    logic [3:0] pair_tag;
+
     assign accept = dec_valid & dec_ready;
-    assign pairable = buffer_used & ~buffer_paired & ~release_buffer;
+    assign pairable = store | (buffer_used & ~buffer_paired & ~release_buffer);
+    assign pair_tag = store ? tag_q : buffer_tag;
     assign port_first = ~reply_open;
-    assign port_paired = port_first ? (pairable & (dec_tag == buffer_tag)) : reply_paired;
+    assign port_paired = port_first ? (pairable & (dec_tag == pair_tag)) : reply_paired;
     assign port_error = dec_error | (~port_first & reply_error);
     assign pair_new = accept & port_first & port_paired;
     assign data_end = accept & dec_last & port_paired & ~port_error;
@@ -455,7 +461,7 @@ module control (
     logic [7:0]  half;
     logic        candidate;
 
-    assign reply_full = {1'b0, nbits, 1'b0} + (snap_code ? 12'd22 : 12'd14);
+    assign reply_full = {1'b0, nbits, 1'b0} + (snap_code ? 12'd20 : 12'd12);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

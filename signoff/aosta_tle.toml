@@ -151,3 +151,10 @@ reason = "the result is held stable in clk_smp from the acknowledge toggle until
 [[goal]]
 figure = "power_mw"
 max    = 80.0
+
+# The workload run ends with slow replies for the latency figure, which hold
+# the engine idle for most of their windows, so power is taken over its
+# sustained traffic alone, up to the time that the run prints
+[power]
+workload = "test=workload"
+to_ns    = "sustained_end_ns"

@@ -72,9 +72,11 @@ Resets
 Each clock domain has its own active-low reset. A reset is asserted
 asynchronously and released through a two-stage synchronizer in its own domain.
 Every reset must be held low for at least 250 ns, which is five clk_ring periods
-and covers at least four periods of every clock whose logic it clears. While a
-domain is in reset, none of its ports accepts a transfer. The effects of each
-reset alone are listed below.
+and covers at least four periods of every clock whose logic it clears. The
+three clocks may run below their nominal rates, if each reset is held for at
+least four periods of every clock that it reaches. While a domain is in reset,
+none of its ports accepts a transfer. The effects of each reset alone are listed
+below.
 
 ==========  ====================================================================
 Reset       Effect
@@ -84,14 +86,16 @@ rst_smp_n   Clears the engine, the settings (to their defaults, engine disabled)
             reset and during the 256-cycle track table clear that follows it.
             The report FIFO is emptied. A report whose two words are already in
             the clk_host output stage is completed. Any request that the ring
-            node has issued and not yet seen completed is lost.
+            node has issued and not yet seen completed is lost. The node's held
+            result is cleared, and a request waiting in the node is lost.
 rst_host_n  rpt_valid is low. The report FIFO is emptied on both sides. Reports
             finished while clk_host is in reset are dropped and counted in
             COUNT_DROPPED. A report is always delivered whole or not at all.
 rst_ring_n  ring_out_valid is low and frames in flight through the node are lost.
             A frame that the node was receiving is abandoned, so no request is
             issued for it. A request already issued to clk_smp completes exactly
-            once, and clk_smp settings keep their values.
+            once, and clk_smp settings keep their values. The node keeps its
+            held result, and a request waiting in the node is lost.
 ==========  ====================================================================
 
 After rst_smp_n is released, the track table is cleared in 256 cycles. STATUS
@@ -107,7 +111,7 @@ Every cycle in which smp_window is high carries one complex sample for element
 smp_element. Elements arrive in the order 0 to 7 and then repeat, so eight
 cycles form one round of samples. A window opens in the first cycle with
 smp_window high after a cycle with it low, and that cycle must carry element 0.
-The window closes after the cycle of its last sample, which should be element 7.
+The window closes after the cycle of its last sample, which must be element 7.
 
 Half-symbol 0 starts with the first sample of the window. smp_half high on an
 element 0 sample starts the next half-symbol. smp_half is ignored on other
@@ -130,9 +134,9 @@ The buffer returns to free when the first of these happens:
 
 * the correlator has read the paired reply and the window has closed,
 * an error reply (dec_error) is paired with the window and the window has closed,
-* TIMEOUT cycles have passed since the window's last half-symbol was written
-  without a paired reply (COUNT_TIMEOUT is incremented). A first decoder beat
-  in the cycle of the time-out is too late.
+* TIMEOUT + 14 cycles after the window's last sample, without a paired reply
+  (COUNT_TIMEOUT is incremented). A first decoder beat in the cycle of the
+  time-out is too late.
 
 Integration
 -----------
@@ -185,6 +189,7 @@ dec_error and dec_last high.
 Pairing
 -------
 
+The first beat of a reply comes after the cycle in which its window opens.
 At its first beat a reply is paired with the window in the buffer if that
 window is filling or full, is not yet paired, and has the same tag. Otherwise
 the whole reply is accepted and discarded, and COUNT_DISCARDED is incremented
@@ -460,8 +465,8 @@ Word      Bits    Field
 0         32      overrun_since_last
 0         31:16   beam phase phi_B
 0         15:0    Doppler phase phi_D
-1         63:48   range, record bits 59:44 (cm)
-1         47:32   angle, record bits 93:80 zero-extended (theta_m units)
+1         63:48   range after the update, record bits 59:44 (cm)
+1         47:32   angle after the update, record bits 93:80 zero-extended
 1         31:16   theta_m
 1         15:8    H, half-symbols in each half
 1         7       track record parity error
@@ -518,10 +523,11 @@ is stopped are carried too.
 Report FIFO
 -----------
 
-The FIFO holds four reports. When it is full, the engine holds the finished
-report and does not start the next correlation, so the reply buffer stays full
-and later windows overrun. While clk_host is in reset (seen through a
-synchronizer in clk_smp), finished reports are dropped and counted.
+The FIFO holds four reports besides the one in the clk_host output stage. When
+it is full, the engine holds the finished report and does not start the next
+correlation, so the reply buffer stays full and later windows overrun. While
+clk_host is in reset (seen through a synchronizer in clk_smp), finished reports
+are dropped and counted.
 
 rst_smp_n empties the FIFO from the clk_host side through a two-stage
 synchronizer. Edge 1 is the first rising edge of clk_host that samples
@@ -571,25 +577,26 @@ Command  Action
 other    no action
 =======  =======================================================================
 
-The node sets response bits in byte 1 of a frame addressed to it:
+The node replaces bits 7:4 of byte 1 of a frame addressed to it with its
+response, which is zero for other commands.
 
 ===  ===========================================================================
 Bit  Meaning
 ===  ===========================================================================
-7    taken: a write or read was issued, or a fetch was served
+7    taken: a fetch, or a write or read not refused at byte 1
 6    refused: a request is already waiting in the node, or clk_smp is in reset
 5    fetch: the last request has completed and the result is valid
 4    fetch: the engine refused the last request (a table access while busy)
 ===  ===========================================================================
 
-A write or read is taken when the eighth byte arrives, if it was not refused at
-byte 1. It is issued to clk_smp at once if the handshake is free, or else kept
-waiting in the node and issued when the previous request completes. Frames can
-therefore follow each other without gaps. A frame that restarts before its eighth
-byte is abandoned. A frame that starts in the first two clk_ring cycles after
-rst_ring_n is released is lost to the reset synchronizer. A fetch is never
-refused; with no valid result it returns zero in bytes 4 to 7 and bits 5 and 4
-clear.
+A write or read not refused at byte 1 is issued two clk_ring cycles after its
+eighth byte arrives if the handshake is free, or else kept waiting in the node
+and issued when the previous request completes. Frames can therefore follow each other
+without gaps. A frame that restarts before its eighth byte is abandoned. A
+frame that starts in the first two clk_ring cycles after rst_ring_n is released
+is lost to the reset synchronizer. A fetch is never refused; with no valid
+result it returns zero in bytes 4 to 7 and bits 5 and 4 clear. A fetch answers
+from the result as it stood when its byte 1 passed.
 
 Handshake
 ---------
@@ -619,7 +626,8 @@ Address  Register            Type  Reset       Content
                                                buffer, calibration, steering, track
 0x0002   INTAKE              rw    0x4         2:0 shift s; 12:3 subcarrier period P;
                                                13 line code (0 FM0, 1 Miller)
-0x0003   TIMEOUT             rw    0x10000     23:0 cycles from window close to release
+0x0003   TIMEOUT             rw    0x10000     23:0 release TIMEOUT + 14 cycles after
+                                               the window's last sample
 0x0004   TRACKER             rw    0x2080      7:0 alpha; 15:8 beta
 0x0008   STATUS              w1c   0           see below
 0x0009   COUNT_OVERFLOW      rc    0           15:0 half-symbols not stored
@@ -633,14 +641,16 @@ Address  Register            Type  Reset       Content
 =======  ==================  ====  ==========  =========================================
 
 Counters saturate at 0xFFFF, except COUNT_REPORTS, which wraps. A write of any
-value clears a counter (type rc), and it wins over an event in the same cycle.
+value clears a counter (type rc), and a read leaves it. The write wins over an
+event in the same cycle.
 A new event wins over a write-1-to-clear of its STATUS bit. STATUS bits are cleared by writing 1 (w1c),
 except idle and ready, which are read-only.
 
 ===  ================  ==========================================================
 Bit  Name              Set when
 ===  ================  ==========================================================
-0    idle              the engine is disabled and no reply is in flight (ro)
+0    idle              the engine is disabled, the reply buffer is free and no
+                       reply is being processed (ro)
 1    buffer_parity     a reply buffer word was read with a parity error
 2    cal_parity        a calibration table word was read with a parity error
 3    steer_parity      a steering table word was read with a parity error

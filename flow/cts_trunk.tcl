@@ -431,7 +431,11 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks gates} {
     # the registers' distribution cells: clustered on their own, the gates
     # beside the track banks formed spines of their own and doubled the
     # spines on the tracker trunk's end, which made its registers 0.12 ns
-    # later (runs/release_1_6.rst).
+    # later (runs/release_1_6.rst). The distance is taken from the trunk row
+    # below the spine's centre, where its wire starts: from the centre
+    # itself, a gate at the south end of track bank 0 hung on the spine of
+    # that bank's capture registers 440 um above it, whose load made them
+    # the latest registers of the tree (runs/release_1_7.rst).
     set gate_taps {}
     foreach gate $gates {
         lassign $gate name x y
@@ -459,13 +463,14 @@ proc build_branch {branch net head_cells head_x head_y sinks port_sinks gates} {
         }
     }
     set spines [cluster_level $register_distributions $spine_distributions $spine_span]
+    set row [expr {[dict exists $trunk_rows $branch] ? [dict get $trunk_rows $branch] : $head_y}]
     foreach distribution $gate_distributions {
         lassign $distribution x y
         set nearest 0
         set least inf
         for {set index 0} {$index < [llength $spines]} {incr index} {
-            lassign [lindex $spines $index] centre_x centre_y
-            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            set centre_x [lindex $spines $index 0]
+            set distance [expr {abs($centre_x - $x) + abs($row - $y)}]
             if {$distance < $least} {
                 set least $distance
                 set nearest $index

@@ -106,6 +106,7 @@ module m111_unit (
         burst_when_idle: assume (!burst_start || (idle && burst_count == 5'd0));
     end
 
+
     // ========================================================================
     // Units
     // ========================================================================
@@ -245,63 +246,68 @@ module m111_unit (
     assign angle = u_beam.u_peak.angle;
     assign counted = (angle == 6'd0 && powers_owed == 8'd0);
 
+    // The sequencer and the calibration read enable clear from the beam's
+    // registered reset copy a clock edge after the units that answer them,
+    // so the invariants hold once both resets have been released
     always_comb begin
-        // Sequencer
-        state_legal: assert (state <= RESOLVE);
-        step_range: assert ((idle || calibrate || resolve) ? u_beam.step == 9'd0
-            : doppler ? u_beam.step <= 9'd7 : u_beam.step <= 9'd255);
-        samples_in_calibration: assert (calibrate || u_beam.sample_count == 4'd0);
-        burst_range: assert (burst_count <= 5'd16);
-        burst_first: assert (burst_count != 5'd1 || idle);
-        burst_rest: assert (burst_count < 5'd2 || calibrate);
+        if (rst_n && u_beam.reset_q_n) begin
+            // Sequencer
+            state_legal: assert (state <= RESOLVE);
+            step_range: assert ((idle || calibrate || resolve) ? u_beam.step == 9'd0
+                : doppler ? u_beam.step <= 9'd7 : u_beam.step <= 9'd255);
+            samples_in_calibration: assert (calibrate || u_beam.sample_count == 4'd0);
+            burst_range: assert (burst_count <= 5'd16);
+            burst_first: assert (burst_count != 5'd1 || idle);
+            burst_rest: assert (burst_count < 5'd2 || calibrate);
 
-        // Calibration products
-        calibration_idle: assert (!idle || (lanes_empty && !cal_rd_en
-            && !u_calibration.read_pending && !cal_rd_valid));
-        calibration_count: assert (!calibrate || calibration_owed == 5'd16);
-        calibration_done: assert (calibrate || idle
-            || !(cal_rd_en || u_calibration.read_pending || cal_rd_valid));
-        calibration_lanes: assert (!calibrate || !(u_beam.scan_read_pending || u_beam.scan_read_done));
+            // Calibration products
+            calibration_idle: assert (!idle || (lanes_empty && !cal_rd_en
+                && !u_calibration.read_pending && !cal_rd_valid));
+            calibration_count: assert (!calibrate || calibration_owed == 5'd16);
+            calibration_done: assert (calibrate || idle
+                || !(cal_rd_en || u_calibration.read_pending || cal_rd_valid));
+            calibration_lanes: assert (!calibrate || !(u_beam.scan_read_pending || u_beam.scan_read_done));
 
-        // Doppler products
-        doppler_lanes: assert (!doppler || (!sum_valid && !operand_last && !product_last && !term_last
-            && operand_valid == (u_beam.step >= 9'd1) && product_valid == (u_beam.step >= 9'd2)
-            && term_valid == (u_beam.step >= 9'd3)
-            && !(u_beam.scan_read_pending || u_beam.scan_read_done)));
-        doppler_sum: assert (!u_beam.doppler_pending || (scan
-            && (u_beam.step != 9'd0 || operand_last) && (u_beam.step != 9'd1 || product_last)
-            && (u_beam.step != 9'd2 || term_last) && (u_beam.step != 9'd3 || sum_valid)
-            && u_beam.step <= 9'd3 && angle == 6'd0 && powers_owed == 8'd66));
+            // Doppler products
+            doppler_lanes: assert (!doppler || (!sum_valid && !operand_last && !product_last && !term_last
+                && operand_valid == (u_beam.step >= 9'd1) && product_valid == (u_beam.step >= 9'd2)
+                && term_valid == (u_beam.step >= 9'd3)
+                && !(u_beam.scan_read_pending || u_beam.scan_read_done)));
+            doppler_sum: assert (!u_beam.doppler_pending || (scan
+                && (u_beam.step != 9'd0 || operand_last) && (u_beam.step != 9'd1 || product_last)
+                && (u_beam.step != 9'd2 || term_last) && (u_beam.step != 9'd3 || sum_valid)
+                && u_beam.step <= 9'd3 && angle == 6'd0 && powers_owed == 8'd66));
 
-        // Power count
-        front_empty: assert (!(idle || calibrate || doppler)
-            || (angle == 6'd0 && powers_empty && !u_beam.doppler_pending));
-        power_count: assert (!(scan || resolve) || u_beam.doppler_pending
-            || counted || 8'(angle) + powers_owed == 8'd64);
-        scan_started: assert (!scan || u_beam.doppler_pending || u_beam.step >= 9'd4);
+            // Power count
+            front_empty: assert (!(idle || calibrate || doppler)
+                || (angle == 6'd0 && powers_empty && !u_beam.doppler_pending));
+            power_count: assert (!(scan || resolve) || u_beam.doppler_pending
+                || counted || 8'(angle) + powers_owed == 8'd64);
+            scan_started: assert (!scan || u_beam.doppler_pending || u_beam.step >= 9'd4);
 
-        // Phase unit
-        phase_order: assert (3'(ph_start) + 3'(u_phase.rotating) + 3'(u_phase.busy) + 3'(ph_done) <= 3'd1);
-        phase_count: assert (u_phase.busy || u_phase.iteration == 4'd0);
-        phase_front: assert (!(idle || calibrate || doppler) || phase_idle);
-        doppler_phase: assert (u_beam.phase_of_beam || phase_idle || (scan
-            && (!ph_start || u_beam.step == 9'd4) && (!u_phase.rotating || u_beam.step == 9'd5)
-            && (!u_phase.busy || u_beam.step == 9'(u_phase.iteration) + 9'd6)
-            && (!ph_done || u_beam.step == 9'd22)));
-        beam_phase: assert (!u_beam.phase_of_beam || phase_idle || (resolve && counted
-            && lanes_empty && !u_beam.beam_pending && !u_beam.peak_found && !u_beam.beam_phase_ready));
-        busy_running: assert (!u_beam.phase_busy || !phase_idle);
-        beam_phase_last: assert (!u_beam.phase_of_beam || !(scan || resolve) || u_beam.doppler_pending
-            || (resolve && counted && lanes_empty && !u_beam.beam_pending && !u_beam.peak_found));
+            // Phase unit
+            phase_order: assert (3'(ph_start) + 3'(u_phase.rotating) + 3'(u_phase.busy) + 3'(ph_done) <= 3'd1);
+            phase_count: assert (u_phase.busy || u_phase.iteration == 4'd0);
+            phase_front: assert (!(idle || calibrate || doppler) || phase_idle);
+            doppler_phase: assert (u_beam.phase_of_beam || phase_idle || (scan
+                && (!ph_start || u_beam.step == 9'd4) && (!u_phase.rotating || u_beam.step == 9'd5)
+                && (!u_phase.busy || u_beam.step == 9'(u_phase.iteration) + 9'd6)
+                && (!ph_done || u_beam.step == 9'd22)));
+            beam_phase: assert (!u_beam.phase_of_beam || phase_idle || (resolve && counted
+                && lanes_empty && !u_beam.beam_pending && !u_beam.peak_found && !u_beam.beam_phase_ready));
+            busy_running: assert (!u_beam.phase_busy || !phase_idle);
+            beam_phase_last: assert (!u_beam.phase_of_beam || !(scan || resolve) || u_beam.doppler_pending
+                || (resolve && counted && lanes_empty && !u_beam.beam_pending && !u_beam.peak_found));
 
-        // Peak and beam phase request
-        peak_last: assert (!u_beam.peak_found || (resolve && counted && lanes_empty && phase_idle
-            && !u_beam.phase_of_beam && !u_beam.beam_pending && !u_beam.beam_phase_ready));
-        request_last: assert (!u_beam.beam_pending || (resolve && counted && lanes_empty && phase_idle
-            && !u_beam.phase_of_beam && !u_beam.beam_phase_ready));
-        beam_phase_done: assert (!u_beam.beam_phase_ready || (resolve && counted && lanes_empty
-            && phase_idle && u_beam.phase_of_beam && !u_beam.beam_pending));
-        request_free: assert (!u_beam.beam_pending || !u_beam.phase_busy);
+            // Peak and beam phase request
+            peak_last: assert (!u_beam.peak_found || (resolve && counted && lanes_empty && phase_idle
+                && !u_beam.phase_of_beam && !u_beam.beam_pending && !u_beam.beam_phase_ready));
+            request_last: assert (!u_beam.beam_pending || (resolve && counted && lanes_empty && phase_idle
+                && !u_beam.phase_of_beam && !u_beam.beam_phase_ready));
+            beam_phase_done: assert (!u_beam.beam_phase_ready || (resolve && counted && lanes_empty
+                && phase_idle && u_beam.phase_of_beam && !u_beam.beam_pending));
+            request_free: assert (!u_beam.beam_pending || !u_beam.phase_busy);
+        end
     end
 
 endmodule

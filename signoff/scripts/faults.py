@@ -214,8 +214,8 @@ def async_fifo_write(arguments):
     if register is None or sequencer is None:
         raise ValueError("no u_tracker.fifo_write register, or no cleared u_tracker.state register")
     master = design.instances[register].master
-    if not re.fullmatch(r"sky130_fd_sc_hd__dfxtp_[124]", master):
-        raise ValueError(f"{register} is a {master}, not a plain register")
+    if not re.fullmatch(r"sky130_fd_sc_hd__s?dfxtp_[124]", master):
+        raise ValueError(f"{register} is a {master}, not a register without a reset")
     reset = design.net_of[(sequencer, "RESET_B")]
     text = open(arguments.source).read()
     pattern = re.compile(rf"\b{master}(\s+\\{re.escape(register)}\s*\()")

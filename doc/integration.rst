@@ -1089,3 +1089,25 @@ The reasons are as follows.
   most), all above +4.2 ns; the read hold at ff moved by -0.082 to +0.070
   ns, all above +6.3 ns.
 
+
+Release 1.7
+===========
+
+Release 1.7 changes what a parent sees in three ways. The report words of a
+reply differ from release 1.6's for the same samples, because the reference
+no longer takes the dummy bit after the data: L is two half-symbols and H
+one smaller wherever the reply's reference is shorter than 256 half-symbols
+and the buffer holds it, which moves the split between the two correlation
+halves. The report of a reply with
+long half-symbols comes within the latency bound, at most about 850 cycles
+after its last decoded bit at two lanes (design specification, Reply
+timeline). A ring request is issued two clk_ring cycles after its eighth byte
+in place of at once, and still completes within one frame (400 ns) at the
+nominal rates.
+
+The resets keep their interface. Registers whose outputs cross a reset
+domain clear from a registered copy of their reset, one or two clock edges
+after the reset is asserted, so each reset's clocks must run while it is
+held. The minimum length of 250 ns covers those edges at the nominal rates.
+The layout is new from synthesis, in the same outline, pins and spare plan,
+so the timing models, abstract and parasitics of release 1.6 do not apply.

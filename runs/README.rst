@@ -117,6 +117,15 @@ r58   release_1_6.rst              clean checkout   0         0         +0.056  
                                                                                                                 own checks 12/12
 r59   release_1_6.rst              release bars     0         0         +0.056    --        0      6.00       PASS (31), record 18/18,
                                                                                                                 release 1.6
+r60   release_1_7.rst              detail place     --        --        --        --        --     6.00       stopped: port gate enable
+                                                                                                                inverter taken out
+r61   release_1_7.rst              sign-off parts   0         0         +0.067    --        --     6.00       timer abort (4 checks);
+                                                                                                                own: insertion 3.150 ns
+r62   release_1_7.rst              sign-off parts   0         0         +0.009    --        --     6.00       timer abort (4 checks);
+                                                                                                                own checks 13/13
+r63   release_1_7.rst              clean checkout   0         0         +0.009    --        0      6.00       FAIL: 26 passed, 4 aborted
+                                                                                                                in the timer; own checks 13/13
+r64   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         {R64OUT}
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

@@ -1,20 +1,19 @@
 name,figure,value
-aosta_tle,bench_cycles,116308
+aosta_tle,bench_cycles,658669
 aosta_tle,bench_report_latency_cycles,869
+aosta_tle,bench_report_latency_slow_cycles,855
+aosta_tle,bench_report_latency_sustained_cycles,869
 aosta_tle,bench_samples_per_cycle,1
-aosta_tle,cell_area_um2,404420
+aosta_tle,bench_sustained_end_ns,1.39076e+06
+aosta_tle,cell_area_um2,396791
 aosta_tle,core_area_um2,5.99876e+06
 aosta_tle,die_area_um2,6.10895e+06
-aosta_tle,excepted_endpoints,9895
-aosta_tle,exceptions,20
-aosta_tle,hold_slack_ns,0.056255
-aosta_tle,max_delays_ns,78.207
+aosta_tle,hold_slack_ns,0.009423
 aosta_tle,period_ns,12.207
-aosta_tle,power_mw,77.8013
+aosta_tle,power_mw,77.8578
 aosta_tle,setup_slack_ns,0
-aosta_tle,synth_cells,24980
-aosta_tle,timed_endpoints,32183
-aosta_tle,wire_length_um,2.72502e+06
+aosta_tle,synth_cells,25073
+aosta_tle,wire_length_um,2.72031e+06
 aosta_tle_eco,bench_cycles,116308
 aosta_tle_eco,bench_report_latency_cycles,869
 aosta_tle_eco,bench_samples_per_cycle,1

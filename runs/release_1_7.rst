@@ -1,0 +1,199 @@
+.. ============================================================================
+.. release_1_7.rst    Release 1.7: four RTL repairs, laid out again
+.. ============================================================================
+
+===========
+Release 1.7
+===========
+
+Change
+======
+
+Release 1.7 mends four faults of release 1.6's RTL and lays the design out
+again from synthesis in the same outline and spare plan. A first beat in the
+cycle after its window opens was discarded, the report of a reply with long
+half-symbols missed the latency bound, and two resets could split a load in
+another reset's domain: rst_ring_n the ring node's held request, and
+rst_smp_n the report FIFO's write pointer. The bench and its cases gained
+the runs and checks that show the first two, and a structural check of the
+project's own shows the last two with every other place of the same cause.
+
+Reset edges
+===========
+
+The reset capture check (signoff/scripts/reset_capture.py, verification
+plan, section Reset edges) was written first and run on release 1.6's
+synthesized netlist:
+
+.. code-block:: text
+
+   FAIL reset capture: 185 capture pins of 83 elements take a net that another
+   reset changes asynchronously (9 synchronizer or copy inputs exempt)
+
+The elements were the ring node's held request and its toggle, issued and
+frame decode registers (rst_ring_n and rst_smp_n), ring_out_data (the held
+result, cleared by rst_smp_n), the FIFO's write pointer (rst_smp_n through
+fifo_write), report_written, report_dropped, the tracker's report state and
+fifo_write, the two report flags in u_control (rst_host_n through host_ready
+and the full flag), the calibration and steering tables' inputs and port
+gates, and the four regional gate latches.
+
+The mend gives every such source a change at clock edges only (design
+specification, Crossings): in the ring node one register decides the issue a
+cycle after byte 7 and the held request loads from it, and the handshake
+state clears from a registered copy of rst_smp_n (smp_alive); the FIFO takes
+the host reset from a registered copy and registers its full flag; fifo_write,
+reg_req, the table port registers, the gate enables and the beam's sequencer
+clear from registered copies or have no reset. The check then passes on the
+synthesized netlist (6,014 capture pins reached by a reset, each in its
+domain or exempt). Its fault, the FIFO write register cleared straight from
+the reset again, fails naming the write pointer. The bench passed its 12
+runs on this RTL with release 1.6's cases, before the latency change.
+
+Pairing and latency
+===================
+
+With the slow replies added to the workload case and the first-beat replies
+added to the tracking case, but the model and cases of release 1.6, the bench
+fails on release 1.6's RTL:
+
+.. code-block:: text
+
+   BENCH FAIL ... report eede6726d0fe4706 0000064506450a01, expected
+   eede6724d0fe4706 0000063a063a0a01 (line 646)
+   BENCH FAIL ... presented 1474 cycles after t0, bound 1200 (line 662)
+   BENCH FAIL ... presented 16775 cycles after t0, bound 1200 (line 692)
+
+Line 646 of the tracking case is the reply whose first beat comes one cycle
+after its window opens: it is discarded, the window times out, and the next
+report carries the lost flag. Line 662 of the workload case is the FM0 reply
+of 20 bits with half-symbols of 64 rounds, and line 692 one with 1,024
+rounds. Six slow replies of 64 rounds and more failed at two lanes and the
+same six at one lane (1,730 cycles for line 662 against 1,500).
+
+Pairing in the store cycle and the reference without the dummy bit mend
+both. On the released RTL the bench gives these latencies.
+
+=================  =========  =========
+Replies            Two lanes  One lane
+=================  =========  =========
+sustained (30)     869        1,124
+slow (12)          855        1,109
+line 662           447        702
+=================  =========  =========
+
+Layout
+======
+
+The first layout stopped in detailed placement (run r60):
+
+.. code-block:: text
+
+   Error: layout_stage.tcl, 6 SRAM port gate cell
+   u_buffer.u_bank2.u_gate0.u_enable is not in the netlist
+
+With the reset copies in the table port logic, synthesis drove that port's
+chip select from an inverter, and the timing-driven repair of global
+placement took it out with the gate's enable inverter behind it. The gate
+cells are now dont_touch through global placement.
+
+Run r61 laid the design out to its GDS. The sign-off parts that ran passed
+but for the clocks, sdc, constrained and exceptions checks, which all rest
+on one audit search of the timer, and that search aborted:
+
+.. code-block:: text
+
+   ERROR clocks       0 of 1 items passed, 173 s
+         error run: openroad exited with -6
+   stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+   sta::CheckCrpr::findCrpr ... sta::Latches::latchBorrowInfo ...
+   sta::Latches::latchOutArrival ... sta::Search::findPathEnds
+
+A session of the project's own repeats it in 27 s on the exported database
+with the constraints but their exceptions, propagated clocks, on-chip
+variation and gated clock checks: setup searches from clk_smp to clk_host and
+clk_ring and from every clk_smp register clock pin, then the hold search from
+those pins aborts. It runs to its end when the sample gate latch's D to Q arc
+is disabled, or both registers that drive that latch's input (window_q and
+sample_hold), and also when the same layout is read from its DEF instead of
+the database, with or without parasitics. Disabling unrelated cells changes
+nothing. The abort therefore follows the timer's object order. The project's
+clock-tree check on r61's parasitics failed:
+
+.. code-block:: text
+
+   FAIL  ss_100C_1v60 clk_smp insertion     3.150 ns at most (limit 3.0 ns)
+   FAIL  ss_100C_1v60 clk_smp skew          0.770 ns (limit 0.6 ns)
+
+The latest pins were track bank 0's capture registers. Their distribution
+hung on tracker_spine_3, a clkbuf_16 at the trunk's east end that also drove
+the gate-only distribution of bank 0's port 0 gate at the bank's south edge,
+1,260 um of wire away, because the gate went to the spine whose cluster
+centre was nearest. The tree builder now measures from the trunk row below
+each spine's centre, where the spine's wire starts, and the gate hangs on a
+spine of the registers around x = 2,310 um, as in release 1.6. The tracker's
+latest tap at the tree stage moved from 3.013 to 2.919 ns.
+
+Run r62, with that change, passes the project's clock-tree check (insertion
+2.954 ns and skew 0.589 ns at ss, 1.141 and 0.245 ns at ff, port registers
+2.365 to 2.574 ns), and its sign-off parts pass but for the same four checks,
+which abort in the same way. The failure is the tool's. Sign-off stops with
+a configuration error when a project keeps its own list of open items beside
+tb/pending, which the lock holds (run r63's first attempt:
+``SIGNOFF ERROR: there are two lists of open items, tb/pending and
+signoff/pending; keep one``), so the four checks stand open under
+tb/pending's row, and the clock-tree check and the early run on the placed
+design stand in.
+
+Release run
+===========
+
+Run r63 was made from a clean clone of the release commit with an empty home
+folder: ``make signoff SIGNOFF_ARGS=--record RUN=r63`` synthesized and laid
+out the design, whose final DEF is byte for byte r62's, and ran the sign-off
+and the project's own checks. Its first attempt stopped at the configuration
+(a second list of open items, above); after that commit the same clone ran
+the sign-off again on the same layout:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 94 (control): u_range.range_done is never reset
+           note: survivor 98 (control): u_intake.s1_emit is never reset
+           note: survivor 100 (control): the case match for 'DECIDE: begin'
+           stuck at 0, in the logic of u_tracker.range_waiting
+   ERROR clocks       0 of 1 items passed
+   figures: ... bench_report_latency_cycles=869 ... power_mw=77.858
+   ... hold_slack_ns=0.009423
+   SIGNOFF FAIL aosta_tle (not signed off): 26 passed; failed: clocks, sdc,
+   constrained, exceptions; not applicable: rebuilt, levels, faults, record
+
+The own checks passed 13 of 13, the reset capture check among them (6,014
+capture pins reached by a reset on the final netlist). The table compares the
+release with release 1.6's run r58.
+
+======================================  ==========  ==========
+Figure                                  r58 (1.6)   r63 (1.7)
+======================================  ==========  ==========
+synthesized cells                       24,980      25,073
+starting utilization (%)                46.045      46.053
+power at tt (mW)                        77.80       77.86
+clk_smp insertion at ss (ns)            2.965       2.954
+clk_smp skew at ss (ns)                 0.456       0.589
+earliest port register at ss (ns)       2.510       2.365
+hold at ff (ns)                         +0.056      +0.009
+worst register or port setup, ss (ns)   +0.084      +0.099
+gating setup at the NANDs, ss (ns)      +1.944      +1.762
+report latency, two lanes (cycles)      869         869
+======================================  ==========  ==========
+
+The skew grew because the port registers now stand earlier in their window
+(from 2.365 ns, against the port aim of 2.55 ns), and the hold at ff is set by
+dec_error into dec_ready, an input path that the repair stage's own
+extraction gave 0.09 ns more. The report latency of the workload is the same
+because its replies end their windows with the dummy bit and take their
+last beat after it; the slow replies, which release 1.6 reported up to 16,775
+cycles after their last beat, now come within 855.
+
+The release bars were not run, since they allow no open item.

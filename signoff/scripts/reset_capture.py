@@ -154,9 +154,14 @@ class Design:
         self.sequential = {}
         self.combinational = []
         self.problems = []
+        self.physical = 0
         for instance in self.net.instances.values():
             cell = cells.get(instance.master)
             if cell is None:
+                # Tap, fill and decap cells of a placed netlist connect no signal
+                if not any(net is not None for net in instance.pins.values()):
+                    self.physical += 1
+                    continue
                 self.problems.append(f"{instance.name}: cell {instance.master} is not in the Liberty files")
                 continue
             if cell.flop or cell.latch or cell.clock_gate or cell.is_macro():
@@ -513,6 +518,7 @@ def main():
     lines = []
     lines.append(f"netlist {arguments.netlist}")
     lines.append(f"constants {' '.join(arguments.constant) or 'none'}")
+    lines.append(f"cells without Liberty and without signal pins, left out: {design.physical}")
     lines.append(f"reset roots {len(roots_used)}: {' '.join(sorted(roots_used))}")
     for root in sorted(copies):
         lines.append(f"registered copies of {root}: {' '.join(sorted(copies[root]))}")

@@ -125,7 +125,8 @@ r62   release_1_7.rst              sign-off parts   0         0         +0.009  
                                                                                                                 own checks 13/13
 r63   release_1_7.rst              clean checkout   0         0         +0.009    --        0      6.00       FAIL: 26 passed, 4 aborted
                                                                                                                 in the timer; own checks 13/13
-r64   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         {R64OUT}
+r64   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
+                                                                                                                cycles; early run passes
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

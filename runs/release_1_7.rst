@@ -170,7 +170,11 @@ the sign-off again on the same layout:
    constrained, exceptions; not applicable: rebuilt, levels, faults, record
 
 The own checks passed 13 of 13, the reset capture check among them (6,014
-capture pins reached by a reset on the final netlist). The table compares the
+capture pins reached by a reset on the final netlist). ``make
+own-checks-faults`` first failed its new fault on this layout, since the
+generator took only the synthesized netlist's plain register and the final
+netlist has a scan register in its place (commit ccdc7b9); with that mended
+it passes 14 of 14 on the release layout. The table compares the
 release with release 1.6's run r58.
 
 ======================================  ==========  ==========
@@ -197,3 +201,35 @@ last beat after it; the slow replies, which release 1.6 reported up to 16,775
 cycles after their last beat, now come within 855.
 
 The release bars were not run, since they allow no open item.
+
+Views
+=====
+
+The hand-off views built from r63's layout pass ``make views-check`` (gds,
+lef, liberty, spef and sdc). ``make views-compare`` fails on one port:
+
+.. code-block:: text
+
+   ss_100C_1v60  inputs, hold    58     +0.457     +0.458      -17.5 to +1.7      ring_in_valid     -17.5
+   FAIL  compare  ss_100C_1v60 inputs, hold: ring_in_valid differs by -17.5 ps, over the 10 ps tolerance
+
+ring_in_valid's flat hold slack at ss is +0.990 ns and the model's +0.973 ns;
+at ff the two differ by -7.9 ps. The model is the more pessimistic. Not
+investigated further in this release. ``make views-check-faults`` passes 8 of
+10: the two comparison faults (smp_ready's delay moved by 20 ps, the latch
+window of smp_window) make the comparison fail as they must, but the
+ring_in_valid line comes first, so the target does not find their own.
+
+CI
+==
+
+The first CI run of the release's head failed its new step: on the placed
+netlist the reset capture check stopped at the 45,653 tap cells, which have
+no Liberty entry (``FAIL reset capture: 45653 netlist problems, the check
+cannot run``). Cells with no Liberty entry and no connected pin are now left
+out and counted (commit 149bb47). Run r64 is ``make ci`` from a clean clone
+of the head after that commit, with an empty home folder: ``ci: 11 passed,
+0 failed`` in 19 minutes. Its one-lane workload run gives 1,124 cycles against
+1,500, and its early run on the placed design passes sdc (23 items),
+constrained (19) and exceptions (3), which stand in for the three checks that
+the timer's abort leaves undecided in the whole run.

@@ -2,7 +2,7 @@
 # views.mk    Place-and-route sessions of the hand-off views
 # ============================================================================
 
-HANDOFF_TOOL_INPUTS := tools/views.mk tools/layout_stage.tcl
+HANDOFF_TOOL_INPUTS := tools/views.mk tools/layout_stage.tcl tools/views_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Messages let pass
@@ -21,7 +21,7 @@ handoff_comma := ,
 
 # $(call handoff_session,SCRIPT,NAME) runs flow/SCRIPT.tcl in a session of
 # its own, with its log and run record under NAME
-handoff_session = $(handoff_env) LAYOUT_STAGE=$(1) LAYOUT_CHECKS='' \
+handoff_session = $(handoff_env) LAYOUT_STAGE=$(1) LAYOUT_CHECKS='' VIEW_TIMING_HOOK=tools/views_timing.tcl \
 	$(PNR) --run-record $(HANDOFF_DIR)/$(2).json --no-guess \
 	--allow $(PNR_ALLOW)$(addprefix $(handoff_comma),$(PNR_ALLOW_$(1))) \
 	-exit tools/layout_stage.tcl > $(HANDOFF_DIR)/$(2).log 2>&1 \

@@ -15,4 +15,8 @@ read_db $env(VIEWS_SOURCE_DIR)/$design.odb
 read_sdc $env(VIEW_SDC)
 read_spef $env(VIEW_SPEF)
 
+# The tool's own timing settings, so that the model times the block as flat
+# timing does
+source $env(VIEW_TIMING_HOOK)
+
 write_timing_model -library_name $env(VIEW_LIBRARY) -cell_name $design $env(VIEW_MODEL)

@@ -305,9 +305,8 @@ Reply timeline
 The steps of a reply and their cycle counts after t0 (the cycle in which
 dec_last is accepted) are given below for ``LANES`` = 2 and a stored reply of
 256 half-symbols, the longest. The correlation starts three cycles after t0,
-because the reference covers only the preamble and the data bits, whose last
-half-symbol is written into the buffer a few cycles after the data end,
-whatever the half-symbol length.
+or twelve cycles after the last sample of the reply's last data bit if that is
+later, and every step below moves with it.
 
 =========================  ================================================  =========
 Step                       Work                                              Ends by

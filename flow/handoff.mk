@@ -191,17 +191,21 @@ views-check:
 # ----------------------------------------------------------------------------
 # Each corner is timed twice, flat on the netlist and SPEF and through its
 # func model in a wrapper, and every port's setup and hold slack must agree.
-# The release views agreed within -6.7 to +4.0 ps. The tolerance leaves room
-# for the model's table interpolation on another layout, and a model that
-# lacks the parent's derate is off by 126 ps and more at ss.
+# The tolerance leaves room for the model's table interpolation, and a model
+# that lacks the parent's derate is off by 126 ps and more at ss.
 VIEW_COMPARE_DIR        = $(HANDOFF_DIR)/compare
 VIEW_COMPARE_MODE      ?= func
 VIEW_COMPARE_CORNERS   ?= ss_100C_1v60 ff_n40C_1v95
 VIEW_COMPARE_TOLERANCE ?= 10
 
+# The timer sessions run on one thread: with several, sta can crash at
+# random (segmentation fault) in the searches from smp_window, which pass the
+# sample gate latch, and the comparison then fails without a figure.
+VIEW_COMPARE_THREADS   ?= 1
+
 # $(call compare_models,MODEL_DIR,WORK)
 compare_models = $(PYTHON) flow/handoff_compare.py compare --top $(TOP) --work $(2) --sta $(STA) \
-	--threads $(VIEWS_THREADS) --netlist $(VIEW_NETLIST) --sdc $(VIEWS_DIR)/$(TOP)_$(VIEW_COMPARE_MODE).sdc \
+	--threads $(VIEW_COMPARE_THREADS) --netlist $(VIEW_NETLIST) --sdc $(VIEWS_DIR)/$(TOP)_$(VIEW_COMPARE_MODE).sdc \
 	--mode $(VIEW_COMPARE_MODE) --models $(1) --tolerance $(VIEW_COMPARE_TOLERANCE) \
 	$(foreach corner,$(VIEW_COMPARE_CORNERS),--corner $(corner) \
 	    $(VIEWS_DIR)/$(TOP)_$(VIEW_RC_$(corner)).spef $(VIEW_LIB_$(corner)) $(MACRO_LIBS))

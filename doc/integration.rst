@@ -686,27 +686,33 @@ the model's arcs. A parent without a design-wide derate does need them, since
 without any derate the outputs come out 124 to 226 ps optimistic in setup at
 ss.
 
+The models time the inputs of a gate that carry one signal one by one, as
+flat timing and sign-off do, not as switching together, which would make
+such gates faster on the early side and the models' hold checks tighter
+than flat timing.
+
 The model writer leaves the gate latches out of the models. The only input
 that reaches a latch is smp_window, whose model constraint is set by a
 register and is no kinder than the latch path (Section `Sample gate and
 smp_window`_).
 
 ``make views-compare`` times every port twice at ss and at ff, flat on the
-netlist and SPEF and through the func model in a wrapper, and fails if a
-port's setup or hold slack differs by more than 10 ps. Where an input borrows
+netlist and SPEF and through the func model in a wrapper, each session in
+sta on one thread, and fails if a port's setup or hold slack differs by more
+than 10 ps. Where an input borrows
 at a latch, its flat figure at that latch is the borrow still allowed or the
 worst slack of the paths that the latch passes on, whichever is less, so both
 sides time the input's real margin. With the derates above the func models of
-release 1.2 differ from flat timing by the amounts below (model minus flat,
-ps).
+release 1.7, built from the layout of sign-off run r65, differ from flat
+timing by the amounts below (model minus flat, ps).
 
 ======================  ===============  ===============
 Ports                   ss               ff
 ======================  ===============  ===============
-inputs, setup           -0.3 to +3.5     -0.4 to +0.3
-inputs, hold            -0.5 to +1.4     -0.4 to +0.4
-outputs, setup          -5.5 to -0.4     -1.4 to -0.5
-outputs, hold           +0.2 to +2.7     +0.0 to +0.4
+inputs, setup           +0.4 to +4.0     -0.6 to +0.3
+inputs, hold            +0.1 to +1.8     -1.8 to +0.7
+outputs, setup          -8.4 to +0.9     -1.4 to +0.0
+outputs, hold           +0.7 to +3.6     +0.0 to +0.4
 ======================  ===============  ===============
 
 The comparison is shown failing on three broken copies of the models: one
@@ -715,8 +721,8 @@ larger, and one without the clk_ring arcs (``make views-check-faults``).
 
 The reset ports are bounded with ``set_max_delay -ignore_clock_latency``, which
 the models cannot hold. Their checks in the models include the capture clock's
-latency and are optimistic by 1.23 ns (rst_smp_n), 1.55 ns (rst_host_n) and
-1.91 ns (rst_ring_n) at ss. The reset bounds are therefore checked on the
+latency and are optimistic by 1.15 ns (rst_smp_n), 2.90 ns (rst_host_n) and
+1.85 ns (rst_ring_n) at ss in release 1.7. The reset bounds are therefore checked on the
 netlist and SPEF, not on the models.
 
 Basis of the figures

@@ -127,6 +127,11 @@ r63   release_1_7.rst              clean checkout   0         0         +0.009  
                                                                                                                 in the timer; own checks 13/13
 r64   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
                                                                                                                 cycles; early run passes
+r65   release_1_7.rst              clean checkout   0         0         +0.009    --        0      6.00       OPEN: 26 passed, 4 'tool:'
+                                                                                                                rows; views 5/5, compare,
+                                                                                                                faults 10/10
+r66   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
+                                                                                                                cycles; early run passes
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

@@ -214,11 +214,43 @@ lef, liberty, spef and sdc). ``make views-compare`` fails on one port:
    FAIL  compare  ss_100C_1v60 inputs, hold: ring_in_valid differs by -17.5 ps, over the 10 ps tolerance
 
 ring_in_valid's flat hold slack at ss is +0.990 ns and the model's +0.973 ns;
-at ff the two differ by -7.9 ps. The model is the more pessimistic. Not
-investigated further in this release. ``make views-check-faults`` passes 8 of
-10: the two comparison faults (smp_ready's delay moved by 20 ps, the latch
-window of smp_window) make the comparison fail as they must, but the
-ring_in_valid line comes first, so the target does not find their own.
+at ff the two differ by -7.9 ps. ``make views-check-faults`` passed 8 of 10:
+the two comparison faults (smp_ready's delay moved by 20 ps, the latch window
+of smp_window) make the comparison fail as they must, but the ring_in_valid
+line comes first, so the target does not find their own.
+
+Cause. The port's worst hold in flat timing is a rising edge into
+u_ring.ring_out_valid (+0.990 ns); the model's is a falling edge
+(+0.973 ns), whose worst end in flat timing is u_ring.byte_count[1] at
++1.001 ns. On that path u_ring._200_, an a221o_1, takes the buffered port
+signal on B1 (net7399) and its inverse on A1 (net4974). sta gives its B1 to X
+arc 0.5273 ns with the 5 % early derate; the model session, in the
+place-and-route tool on the final database with the same constraints and
+parasitics, gave 0.4976 ns and a slack of +0.973 ns. That tool times the
+inputs of a gate that carry one signal as switching together by default,
+which makes the gate faster on the early side; sta and the sign-off timer
+time them one by one. With that setting off in the model session
+(tools/views_timing.tcl, sourced by flow/handoff_model.tcl) the same session
+gives +1.002 ns, and the ss model written from it agrees with flat timing
+within -8.4 to +4.0 ps.
+
+The views were then built again from r63's layout with the mended sessions.
+``make views-check`` passed 5 of 5 and ``make views-check-faults`` 9 of 10,
+and ``make views-compare`` failed once without a figure:
+
+.. code-block:: text
+
+   FAIL  compare  flat_ss_100C_1v60 ended with code -11 before its last line
+
+Its rerun passed twice (ss -8.4 to +4.0 ps, ff -1.8 to +0.7 ps), and so did
+the fault target's failed fault (compare-delay, whose flat ff session had
+also ended with code -11), for 10 of 10. The flat session alone, at four
+threads as the comparison ran it, ended with a segmentation fault in 2 of 24
+runs beside other work, each after the port smp_ready, so in the searches
+from smp_window, which pass the sample gate latch; none in 16 runs alone, 6
+side by side and 18 under a debugger, which gave no backtrace. At one thread
+it ran to its end 72 times in 72 (33 s against 18 s). The comparison now runs
+its sessions on one thread.
 
 CI
 ==
@@ -233,3 +265,64 @@ of the head after that commit, with an empty home folder: ``ci: 11 passed,
 1,500, and its early run on the placed design passes sdc (23 items),
 constrained (19) and exceptions (3), which stand in for the three checks that
 the timer's abort leaves undecided in the whole run.
+
+Open items and run r65
+======================
+
+The locked list of open items, tb/pending, now holds one row for each of
+the four checks that rest on the aborted audit search, each with a reason
+that starts with 'tool:' and names the check that stands in; the project's
+copy is the lock's. The hand-off views' model sessions time gate inputs that
+carry one signal one by one (Views, above), and the comparison runs its
+timer sessions on one thread.
+
+Run r65 was made from a clean clone of commit 089ebe8 with an empty home
+folder: ``make signoff SIGNOFF_ARGS=--record RUN=r65`` (73 minutes, with
+other work beside it). It synthesized and laid out the design again, and its
+final DEF is byte for byte r63's (sha256 41298bcf...). The audit search
+aborted as in r63 (sta::CheckCrpr::findCrpr from
+sta::Latches::latchBorrowInfo, openroad exited with -6), and the four checks
+stand open under their rows:
+
+.. code-block:: text
+
+   OPEN  sdc          0 of 1 items passed
+         error run: openroad exited with -6 ... [open: tool: the same abort of
+         the sign-off timer's audit search on the release 1.7 layout; ...]
+   OPEN  exceptions   0 of 1 items passed
+   OPEN  constrained  0 of 1 items passed
+   OPEN  clocks       0 of 1 items passed
+   figures: ... bench_report_latency_cycles=869 ... power_mw=77.858
+   ... setup_slack_ns=0 hold_slack_ns=0.009423
+   SIGNOFF OPEN aosta_tle (not signed off): 26 passed; open: clocks, sdc,
+   constrained, exceptions; not applicable: rebuilt, levels, faults, record
+
+Every other check passed as in r63, with the same figures, and the project's
+own checks passed 13 of 13 (clock tree: insertion 2.954 ns and skew 0.589 ns
+at ss, 1.141 and 0.245 ns at ff, port registers 2.365 to 2.574 ns; SRAM
+input slew 0.480 ns at ss; spares 176.7 um at most from a spare register).
+The instance power table is byte for byte r63's. ``make own-checks-faults``
+passes 14 of 14 on this layout.
+
+The views built in the same clone from r65's layout pass ``make
+views-check`` (5 of 5), ``make views-compare`` and ``make views-check-faults``
+(10 of 10):
+
+.. code-block:: text
+
+   ss_100C_1v60  inputs, setup   58  +1.751  +1.753  +0.4 to +4.0   ring_in_start     +4.0
+   ss_100C_1v60  inputs, hold    58  +0.457  +0.458  +0.1 to +1.8   ring_in_valid     +1.8
+   ss_100C_1v60  outputs, setup  78  +0.236  +0.234  -8.4 to +0.9   ring_out_valid    -8.4
+   ss_100C_1v60  outputs, hold   78  +2.244  +2.245  +0.7 to +3.6   ring_out_data[0]  +3.6
+   ff_n40C_1v95  inputs, setup   58  +3.250  +3.250  -0.6 to +0.3   rpt_ready         -0.6
+   ff_n40C_1v95  inputs, hold    58  +0.011  +0.011  -1.8 to +0.7   dec_tag[1]        -1.8
+   ff_n40C_1v95  outputs, setup  78  +2.605  +2.604  -1.4 to +0.0   rpt_data[10]      -1.4
+   ff_n40C_1v95  outputs, hold   78  +0.707  +0.708  +0.0 to +0.4   rpt_data[7]       +0.4
+   pass  compare  func models at ss_100C_1v60, ff_n40C_1v95 within 10 ps of flat timing, 76 s
+
+The release bars were not run, since they allow no open item.
+
+Run r66 is ``make ci`` from a clean clone of commit 77e1ec0 with an empty
+home folder: ``ci: 11 passed, 0 failed`` in 18 minutes. Its one-lane workload
+run gives 1,124 cycles, and its early run on the placed design passes sdc
+(23 items), constrained (19) and exceptions (3).

@@ -304,7 +304,8 @@ input slew 0.480 ns at ss; spares 176.7 um at most from a spare register).
 The instance power table is byte for byte r63's. ``make own-checks-faults``
 passes 14 of 14 on this layout.
 
-The views built in the same clone from r65's layout pass ``make
+The views built in the same clone, updated to commit 77e1ec0, from r65's
+layout pass ``make
 views-check`` (5 of 5), ``make views-compare`` and ``make views-check-faults``
 (10 of 10):
 

@@ -58,7 +58,7 @@ OWN_MODELS      = $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v \
 # check beyond the sign-off run's own.
 OWN_CHECKS := own-clock-tree own-sram-slew own-gated-fraction own-outline own-spares own-scan-shift \
               own-four-state-rtl own-four-state-netlist own-clock-slew own-idle-clocks own-sram-clocks \
-              own-sram-clocks-rtl own-reset-capture
+              own-sram-clocks-rtl own-reset-capture own-clock-pin-slew
 
 .PHONY: $(OWN_CHECKS)
 
@@ -67,6 +67,13 @@ clock_tree = $(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --def $(1) --lefs $(OWN_LEFS
 	--slow-libs $(OWN_SLOW_LIBS) --fast-libs $(OWN_FAST_LIBS) --slow-spef $(or $(3),$(SLOW_SPEF)) \
 	--fast-spef $(FAST_SPEF) --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
 	--jobs $(OWN_THREADS) --out $(2)
+
+# $(call clock_pin_slew,TYPICAL_SPEF,OUT): the slew at every clock pin at
+# the typical corner, in both modes, which the sign-off run's clocks check
+# measures too; it stands in while that check cannot run to its end
+clock_pin_slew = $(PYTHON) $(OWN_SCRIPTS)/clock_pin_slew.py --def $(FINAL_DEF) --lefs $(OWN_LEFS) \
+	--modes func=$(FUNC_SDC) shift=$(SHIFT_SDC) --libs $(CELL_LIB_TYPICAL) $(MACRO_LIBS) --spef $(1) \
+	--corner $(TYPICAL_CORNER) --jobs $(OWN_THREADS) --out $(2)
 
 # $(call trunk_plan,FIGURES)
 trunk_plan = $(PYTHON) $(OWN_SCRIPTS)/trunk_plan.py $(1) --run $(RUN) --out $(TRUNK_TABLE)
@@ -139,6 +146,9 @@ own-clock-tree: $(MACRO_LIBS)
 	if [ -n "$(TRUNK_TABLE)" ]; then $(call trunk_plan,$(OWN_DIR)/clock_tree/clock_tree.json) || status=1; \
 	else echo "note  trunk plan table not written, as the parasitics are estimated"; fi; \
 	exit $$status
+
+own-clock-pin-slew: $(MACRO_LIBS)
+	@$(call clock_pin_slew,$(TYPICAL_SPEF),$(OWN_DIR)/clock_pin_slew)
 
 own-sram-slew: $(MACRO_LIBS)
 	@$(call sram_slew,$(MACRO_LIBS),$(OWN_DIR)/sram_slew)
@@ -224,7 +234,7 @@ own_fault = log=$(OWN_FAULT_DIR)/$(1).log; \
 OWN_FAULTS := own-fault-clock-tree own-fault-port-gate-region own-fault-clock-parasitics own-fault-sram-slew \
               own-fault-gated-fraction own-fault-outline own-fault-spares own-fault-scan-shift own-fault-four-state \
               own-fault-clock-slew own-fault-idle-clocks own-fault-sram-clocks own-fault-sram-clocks-rtl \
-              own-fault-reset-capture
+              own-fault-reset-capture own-fault-clock-pin-slew
 
 .PHONY: $(OWN_FAULTS)
 
@@ -263,6 +273,18 @@ own-fault-clock-parasitics: $(MACRO_LIBS)
 	    --netlist $(FINAL_NETLIST) --liberty $(OWN_SLOW_LIBS) | tee $(OWN_FAULT_DIR)/missing_clock_net.txt
 	@net=$$(sed -n 's/^removed //p' $(OWN_FAULT_DIR)/missing_clock_net.txt); \
 	$(call own_fault,clock_parasitics,^FAIL  $(SLOW_CORNER) clock network parasitics .*$$net,$(CLOCK_NET_CHECK))
+
+# The same leaf clock net made forty times heavier in the typical corner's
+# parasitics: its clock pins must go over the limit in both modes
+HEAVY_NET_SPEF = $(OWN_FAULT_DIR)/heavy_clock_net.spef
+
+own-fault-clock-pin-slew: $(MACRO_LIBS)
+	@mkdir -p $(OWN_FAULT_DIR)
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/faults.py heavy-clock-net $(TYPICAL_SPEF) $(HEAVY_NET_SPEF) \
+	    --netlist $(FINAL_NETLIST) --liberty $(OWN_SLOW_LIBS) | tee $(OWN_FAULT_DIR)/heavy_clock_net.txt
+	@net=$$(sed -n 's/^loaded //p' $(OWN_FAULT_DIR)/heavy_clock_net.txt | sed 's/[].[$$]/\\&/g'); \
+	{ $(call own_fault,clock_pin_slew,^ +over  func_$(TYPICAL_CORNER) .* on $$net$$,$(call clock_pin_slew,$(HEAVY_NET_SPEF),$(OWN_FAULT_DIR)/clock_pin_slew)); } && \
+	{ $(call own_fault_line,clock_pin_slew,^ +over  shift_$(TYPICAL_CORNER) .* on $$net$$); }
 
 # The first SRAM view copied with one input limited to 0.001 ns
 SLEW_FAULT_VIEW  = $(OWN_FAULT_DIR)/views/$(notdir $(firstword $(MACRO_LIBS)))

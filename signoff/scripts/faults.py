@@ -235,9 +235,9 @@ def clock_path_limit(arguments):
         handle.write(text + "\nset_max_transition 0.5 -clock_path [all_clocks]\n")
 
 
-def missing_clock_net(arguments):
-    """The parasitics of one leaf clock net taken out: the net on the clock
-    pin of the first register by name whose clock comes from a buffer."""
+def leaf_clock_net(arguments):
+    """The net on the clock pin of the first register by name whose clock
+    comes from a buffer."""
     cells = netlist.read_liberty(arguments.liberty)
     design = netlist.Netlist(arguments.netlist, cells)
     chosen = None
@@ -252,10 +252,12 @@ def missing_clock_net(arguments):
             break
     if chosen is None:
         raise ValueError("no register clocked from a buffer")
+    return chosen
 
+
+def spef_net_keys(lines, chosen):
+    """The names by which a SPEF file may give a net's *D_NET section."""
     # SPEF names escape every character that is not a letter, digit or _
-    with open(arguments.source) as handle:
-        lines = handle.readlines()
     index = None
     for line in lines:
         match = re.match(r"^(\*\d+)\s+(\S+)\s*$", line)
@@ -264,6 +266,16 @@ def missing_clock_net(arguments):
             break
     keys = {index} if index else set()
     keys.add(re.sub(r"([^\w])", r"\\\1", chosen))
+    return keys
+
+
+def missing_clock_net(arguments):
+    """The parasitics of one leaf clock net taken out: the net on the clock
+    pin of the first register by name whose clock comes from a buffer."""
+    chosen = leaf_clock_net(arguments)
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    keys = spef_net_keys(lines, chosen)
     kept = []
     removed = 0
     inside = False
@@ -281,6 +293,38 @@ def missing_clock_net(arguments):
     with open(arguments.target, "w") as handle:
         handle.writelines(kept)
     print(f"removed {chosen}")
+
+
+def heavy_clock_net(arguments):
+    """Every capacitance of one leaf clock net made forty times larger: the
+    net on the clock pin of the first register by name whose clock comes
+    from a buffer."""
+    chosen = leaf_clock_net(arguments)
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    keys = spef_net_keys(lines, chosen)
+    changed = []
+    sections = 0
+    inside = section = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["*D_NET"] and len(words) == 3 and words[1] in keys:
+            inside = True
+            sections += 1
+            line = f"*D_NET {words[1]} {float(words[2]) * 40:g}\n"
+        elif inside and words[:1] == ["*END"]:
+            inside = section = False
+        elif inside and words[:1] and words[0].startswith("*"):
+            section = words[0] == "*CAP"
+        elif inside and section and len(words) in (3, 4):
+            words[-1] = f"{float(words[-1]) * 40:g}"
+            line = " ".join(words) + "\n"
+        changed.append(line)
+    if sections != 1:
+        raise ValueError(f"{chosen}: {sections} *D_NET sections found")
+    with open(arguments.target, "w") as handle:
+        handle.writelines(changed)
+    print(f"loaded {chosen}")
 
 
 def tiny_slew_limit(arguments):
@@ -335,7 +379,7 @@ def drop_spare(arguments):
 
 FAULTS = {"far-gate": far_gate, "ungated": ungated, "short-core": short_core,
           "cut-chain": cut_chain, "undriven-output": undriven_output, "clock-path-limit": clock_path_limit,
-          "missing-clock-net": missing_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate,
+          "missing-clock-net": missing_clock_net, "heavy-clock-net": heavy_clock_net, "tiny-slew-limit": tiny_slew_limit, "open-gate": open_gate,
           "drop-spare": drop_spare, "wrong-region-gate": wrong_region_gate,
           "open-port-gate": open_port_gate, "async-fifo-write": async_fifo_write}
 

@@ -33,7 +33,8 @@ class Corner:
 # Sessions
 # ----------------------------------------------------------------------------
 def run_sessions(script, corners, arguments, prefix):
-    """Run the script once for each corner, at most arguments.jobs at once.
+    """Run the script once for each corner, at most arguments.jobs at once,
+    with the corner's own constraints where it has them (corner.sdc).
     Returns (corner, tsv, log, exit status, seconds) in corner order."""
 
     def run(corner):
@@ -45,7 +46,7 @@ def run_sessions(script, corners, arguments, prefix):
                            SESSION_LEFS=" ".join(arguments.lefs),
                            SESSION_LIBS=" ".join(corner.libs),
                            SESSION_DEF=arguments.def_file,
-                           SESSION_SDC=" ".join(arguments.sdc),
+                           SESSION_SDC=" ".join(getattr(corner, "sdc", None) or arguments.sdc),
                            SESSION_SPEF=corner.spef,
                            SESSION_CORNER=corner.name,
                            SESSION_OUT=out)

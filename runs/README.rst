@@ -132,6 +132,11 @@ r65   release_1_7.rst              clean checkout   0         0         +0.009  
                                                                                                                 faults 10/10
 r66   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
                                                                                                                 cycles; early run passes
+r67   release_1_7.rst              clean checkout   0         0         +0.009    --        0      6.00       OPEN: 26 passed, 4 'tool:'
+                                                                                                                rows; own checks 14/14
+                                                                                                                (clock-pin slew 129.0 ps)
+r68   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
+                                                                                                                cycles; early run passes
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

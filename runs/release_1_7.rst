@@ -327,3 +327,83 @@ Run r66 is ``make ci`` from a clean clone of commit 77e1ec0 with an empty
 home folder: ``ci: 11 passed, 0 failed`` in 18 minutes. Its one-lane workload
 run gives 1,124 cycles, and its early run on the placed design passes sdc
 (23 items), constrained (19) and exceptions (3).
+
+Clock-pin slew and run r67
+==========================
+
+The clocks check was run again alone on r65's layout with the same sign-off
+command (``signoff run signoff/aosta_tle.toml --only clocks``, 159 s); its
+audit search aborted as before:
+
+.. code-block:: text
+
+   OPEN  clocks       0 of 1 items passed, 158 s
+         error run: openroad exited with -6: ... see .../timing/func/ss_100C_1v60/audit.log
+
+Of the clocks check's figures, only the clock-pin slew at tt had nothing in
+its place. The project's own clock-pin slew check (``make
+own-clock-pin-slew``) reads the slew at every register, latch and SRAM clock
+pin of the final DEF on the typical corner's extracted parasitics, in func
+and shift mode, and holds the larger of rise and fall to 150 ps; it lists
+the clock network's other input pins without a limit. Its fault makes one
+leaf clock net forty times heavier in those parasitics, and the check must
+name that net's pins as over the limit in both modes (``make
+own-fault-clock-pin-slew``).
+
+Both were run on the layout that build/base holds, release 1.2's, where the
+sign-off's clocks check runs to its end:
+
+.. code-block:: text
+
+   sign-off  pass slew/func/tt_025C_1v80: 128.87 ps (at most 150),
+             u_clocks.u_gate_sample.u_latch/GATE_N; 0 of 5917 pins over
+   own       PASS  func_tt_025C_1v80 clock-pin slew   5937 clock pins, 0 over the limit, ...
+             largest 0.1289 ns at u_clocks.u_gate_sample.u_latch/GATE_N (sky130_fd_sc_hd__dlxtn_1)
+
+The two agree at the same pin. The own check counts 20 pins more than the
+sign-off item; there are 20 SRAM clock pins, but which pins the sign-off
+item leaves out was not read.
+
+Run r67 was made from a clean clone of commit f4c3a4f with an empty home
+folder: ``make signoff SIGNOFF_ARGS=--record RUN=r67`` (71 minutes). Its
+final DEF is byte for byte r63's (sha256 41298bcf...), the four checks stand
+open under their rows as in r65, every other check passed with r65's figures
+(power 77.858 mW, latency 869 cycles, hold +0.009423 ns), and the own checks
+passed 14 of 14:
+
+.. code-block:: text
+
+   SIGNOFF OPEN aosta_tle (not signed off): 26 passed; open: clocks, sdc,
+   constrained, exceptions; not applicable: rebuilt, levels, faults, record
+   clock             pins        count      min     mean      max  worst pin
+   clk_host          register      146   0.0954   0.0984   0.1037  u_report.rpt_data[4]$_DFFE_PN0P_/CLK
+   clk_ring          register      134   0.0444   0.0605   0.0697  u_clocks.u_reset_smp_ring.stage2$_DFF_PN0_/CLK
+   clk_smp           SRAM           20   0.0389   0.0425   0.0501  u_tracker.g_bank[2].u_sram.u_macro/clk0
+   clk_smp           latch          24   0.0316   0.0667   0.1290  u_clocks.u_gate_tracker.u_latch/GATE_N
+   clk_smp           register     5650   0.0155   0.0627   0.0987  u_report.first_word[2][54]$_DFFE_PP_/CLK
+   note  func_tt_025C_1v80 clock network: 1246 other input pins, largest slew 0.5512 ns at
+         tracker_spine_7/A (sky130_fd_sc_hd__clkinv_16); no limit is applied to them here
+   PASS  func_tt_025C_1v80 clock-pin slew   5974 clock pins, 0 over the limit, ...
+         largest 0.1290 ns at u_clocks.u_gate_beam.u_latch/GATE_N (sky130_fd_sc_hd__dlxtn_1), limit 0.150 ns
+   PASS  shift_tt_025C_1v80 clock-pin slew  5974 clock pins, 0 over the limit, ...
+   14 passed, 0 failed
+
+The four regional gate latches share the largest figure, 129.0 ps, on the
+clk_smp mux's output net, which also drives their NANDs. ``make own-checks-faults`` in the same clone passed 15 of
+15; the new fault's lines:
+
+.. code-block:: text
+
+   pass clock_pin_slew:       over  func_tt_025C_1v80  u_beam.access_pending$_DFF_PN0_/CLK  0.7918 ns  on beam_leaf_25_2_net
+   pass clock_pin_slew:       over  shift_tt_025C_1v80  u_beam.access_pending$_DFF_PN0_/CLK  0.7918 ns  on beam_leaf_25_2_net
+
+The trunk spines' inputs take 0.551 ns at tt at the end of the trunk wire;
+they are within the Liberty limits that the electrical check holds, and no
+clock-path slew limit is set in the constraints.
+
+Run r68 is ``make ci`` from a clean clone of commit 8bd1f10 with an empty
+home folder: ``ci: 11 passed, 0 failed`` in 14 minutes. Its one-lane workload
+run gives 1,124 cycles, and its early run on the placed design passes sdc
+(23 items), constrained (19) and exceptions (3). CI does not run the own
+checks on the final layout, the new one among them, since it builds the
+design only through detailed placement.

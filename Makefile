@@ -135,9 +135,21 @@ endif
 SIGNOFF_ARGS ?=
 
 # The design as this tree builds it, with release 1.2's layout rebuilt by
-# make base for the frozen check
+# make base for the frozen check, then the project's own checks and the
+# early run on the final layout
 signoff: gds base
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-early-final || status=1; \
 	exit $$status
+
+# The sign-off command's early run (constraints and taps, with ideal clocks
+# and no parasitics) on the final DEF, in a folder of its own. While the
+# whole run's audit search aborts on this layout, it stands in for the sdc,
+# constrained and exceptions checks on the final netlist.
+.PHONY: signoff-early-final
+SIGNOFF_EARLY_FINAL = $(BUILD)/signoff/early_final
+
+signoff-early-final:
+	signoff run $(SIGNOFF_CONFIG) --early $(FINAL_DIR)/$(TOP).def -j $(THREADS) --out $(SIGNOFF_EARLY_FINAL)

@@ -407,3 +407,28 @@ run gives 1,124 cycles, and its early run on the placed design passes sdc
 (23 items), constrained (19) and exceptions (3). CI does not run the own
 checks on the final layout, the new one among them, since it builds the
 design only through detailed placement.
+
+Early run on the final layout
+=============================
+
+The sign-off command's early run takes the final DEF as well as a placed
+one, and on r67's layout it runs to its end. Run r69 is ``make
+signoff-early-final`` at commit 139bd13 in r67's clone, on r67's final DEF
+(69 s):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  constrained  19 of 19 items passed, 52 s
+         note: timed by set_max_delay alone, with no port budget: rst_host_n, rst_ring_n, rst_smp_n
+   PASS  sdc          23 of 23 items passed, 52 s
+   PASS  exceptions   3 of 3 items passed, 52 s
+   PASS  placement    2 of 2 items passed, 68 s
+   SIGNOFF PARTIAL aosta_tle (not signed off): 5 passed; not run: ...
+
+It reads the final netlist with ideal clocks and no parasitics, so it stands
+in for the sdc, constrained and exceptions checks on the released netlist,
+beside the early run on the placed design in CI. What only a whole run
+judges (slack, clock latencies, what a port delay counts from) it leaves
+out. ``make signoff`` now ends with it, after the own checks; run r67 was
+made before that.

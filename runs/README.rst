@@ -139,6 +139,8 @@ r68   release_1_7.rst              CI, clean clone  --        --        --      
                                                                                                                 cycles; early run passes
 r69   release_1_7.rst              early on final   --        --        --        --        --     --         PARTIAL: sdc 23, constrained
                                                                                                                 19, exceptions 3 passed
+r70   release_1_7.rst              CI, clean clone  --        --        --        --        --     --         ci 11/11; one lane 1,124
+                                                                                                                cycles; early run passes
 ====  ===========================  ===============  ========  ========  ========  ========  =====  =========  =========================
 
 From r25 on, the WNS that sign-off reports is 0 at the sample

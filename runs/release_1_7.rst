@@ -432,3 +432,9 @@ beside the early run on the placed design in CI. What only a whole run
 judges (slack, clock latencies, what a port delay counts from) it leaves
 out. ``make signoff`` now ends with it, after the own checks; run r67 was
 made before that.
+
+Run r70 is ``make ci`` from a clean clone of commit c268226, which holds the
+sign-off target with its early run on the final layout, with an empty home
+folder: ``ci: 11 passed, 0 failed`` in 15 minutes, with the same one-lane
+latency (1,124 cycles) and early run on the placed design (sdc 23,
+constrained 19, exceptions 3) as r68.
